@@ -1,0 +1,448 @@
+gabbro-cle block plan
+=====================
+
+gabbro-cle estimates the loss of a receive lane's channel during link training and chooses the lane's equalizer presets. It is the channel-loss estimator of an ADC-based 106.25 Gb/s PAM4 receiver lane, and each of the sixteen lanes of the retimer carries one copy. The block registers the ADC word of 48 seven-bit samples, locks a PRBS13 replica to the far end's PAM2 training pattern, and averages a number of pattern periods into 8,191 bins of 16 bits, one per UI. The averaged period is correlated with the replica over 64 lags, which gives the pulse response. A 64-point FFT of the pulse response gives the loss in dB up to Nyquist, and a reweighted least-squares fit splits it into constant, skin and dielectric terms. The fitted loss at Nyquist selects the CTLE peaking code, and the pulse response gives three DFE seeds. The presets leave on a 64-bit valid/ready port to the lane's DSP equalizer.
+
+The block is one flat level, ``gabbro_cle``, in the ASAP7 kit, with 13 SRAM macros. Its core clock runs at 1,106.77 MHz at high rate and 537.11 MHz at low rate. The ports, registers and their protocols are given in the interface specification (interface.rst). This document gives the arithmetic, the pipeline, the memories, the clocking and the floorplan.
+
+Estimate
+--------
+
+An estimate starts when the training port accepts ``train_start`` and runs these phases in order. Cycle counts are core clock cycles at the default of 256 averaged periods, four lag engines and a continuous ``adc_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Unit
+     - Cycles
+   * - Lock: seed words and 16-word windows
+     - cle_prbs_lock
+     - 24 at no errors, about 400 at a raw error rate of 10%
+   * - Averaging, 256 x 8,191 UI
+     - cle_avg_ctrl, cle_avg_rotate, cle_avg_slice
+     - 43,686
+   * - Row update drain
+     - cle_avg_ctrl
+     - 5
+   * - Correlation, ceil(65 / E) passes of 171 rows
+     - cle_corr_ctrl, cle_corr_replica, cle_corr_lane
+     - 2,907 plus 10 at E = 4
+   * - Offset removal into the FFT memory
+     - cle_fft
+     - 70
+   * - FFT, 6 stages of 32 butterflies
+     - cle_fft
+     - 430
+   * - Loss in dB, 33 bins
+     - cle_loss_db
+     - 50
+   * - Fit, 4 iterations
+     - cle_fit
+     - 2,600
+   * - Select and DFE seeds
+     - cle_select
+     - 200
+   * - Total
+     -
+     - about 50,000
+
+The estimate's cycle count runs from the clock edge that accepts ``train_start`` to the first edge at which ``preset_valid`` is 1. The specification's limit is 52,000 cycles at four lag engines. Three engines take about 51,000 cycles and two about 53,000, so two engines miss the limit.
+
+Arithmetic
+----------
+
+Every quantity below is an integer, and the reference model computes each of them exactly as written. ``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``trunc`` is a division rounded toward zero, and ``clamp(v, lo, hi)`` limits v to that range.
+
+Samples and UI numbering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``adc_data[7i+6:7i]`` holds sample i of the word, i = 0 to 47, in two's complement (-64 to 63). Sample 0 is the earliest UI. The sliced bit of a sample is 1 when the sample is 0 or more. A word sampled at an edge where ``adc_valid`` is 0 is an invalid word. Its samples count as 0 in the averager and are left out of every mismatch count, but the line keeps running, so every clock edge advances the UI by 48, valid or not.
+
+Edges are counted from T0, the edge that accepts ``train_start``. The word sampled at edge T0 + d is word d.
+
+PRBS13
+~~~~~~
+
+The training pattern is PRBS13 with the recurrence r[n] = r[n-1] xor r[n-2] xor r[n-12] xor r[n-13]. Its period is 8,191 bits, 4,096 ones and 4,095 zeros. For correlation a bit is taken as x = +1 for a one and x = -1 for a zero.
+
+Lock
+~~~~
+
+1. The seed candidates are the valid words d = 4 to ``LOCK_TIMEOUT``, taken in order while no window is open.
+2. The seed is the sliced bits of samples 0 to 12 of the candidate, r[0] to r[12]. A seed of all zeros is rejected, since the replica would stay at zero, and the next valid word becomes the candidate.
+3. The replica continues the seed by the recurrence, with r[n] belonging to sample n mod 48 of word s + n div 48, where s is the seed word.
+4. The window is the 16 words s + 1 to s + 16. Its mismatch count is the number of samples of its valid words whose sliced bit differs from the replica.
+5. A count below ``LOCK_THRESH`` declares lock. Otherwise the next candidate is the first valid word from s + 20 on.
+6. When no candidate remains and no window is open, the estimate ends with error code 1 (lock timeout).
+
+With lock declared, averaging starts at word a0 = s + 20. The three words s + 17 to s + 19 give the decision its pipeline.
+
+Averaging
+~~~~~~~~~
+
+P = ``AVG_PERIODS`` + 1 periods are averaged. Averaging word j, j = 0 to NW - 1 with NW = ceil(8,191 P / 48), is word a0 + j. Its sample i is UI u = 48 j + i, which falls into bin b = u mod 8,191. Samples with u of 8,191 P or more are dropped.
+
+   bin[b] = sum of the samples of the averaging words that fall into bin b
+
+Each bin is a 16-bit two's complement number and cannot overflow, since 256 samples of at most 64 in magnitude sum to at most 16,384 in magnitude. The averaging replica is x[u] = r[48 (a0 - s) + u], so x has period 8,191 and the correlator's seed is the replica state at the start of word a0.
+
+Loss of lock is checked over complete windows of 16 averaging words, j = 16m to 16m + 15 with 16m + 15 < NW. A window whose mismatch count between the sliced samples of its valid words and x[u] exceeds ``LOL_THRESH`` ends the estimate with error code 2 (lock lost).
+
+Correlation
+~~~~~~~~~~~
+
+The 65 lags are k_i = i - 8 for i = 0 to 63 and k_64 = 4,096. With x in plus and minus one,
+
+   R_i = sum over b = 0 to 8,190 of bin[b] x[(b - k_i) mod 8,191]
+
+Each R_i is a 32-bit two's complement number (its magnitude is below 2^27).
+
+Off the main peak an m-sequence correlates to -1 per period, so R_i = P (8,192 h[k_i] - sum of h) + c P for an ADC offset c, and the lag at 4,096 lies far outside the pulse response. The difference removes both the off-peak offset and c:
+
+   h[k] = (R_(k+8) - R_64) >>> 13, for k = -8 to 55
+
+h[k] is P times the pulse response in ADC codes. Its magnitude is below 2^15. Lag 0 is the main cursor, and pre-cursors k = -8 to -1 are kept.
+
+Spectrum
+~~~~~~~~
+
+h[k] is written as the real part of FFT word k mod 64, with a zero imaginary part, so the FFT's input is in natural order and the pre-cursors change only its phase. The FFT is radix-2 decimation in frequency, in place:
+
+.. code-block:: text
+
+   for s in 0..5:
+     half = 32 >> s
+     for each group start g = 0, 2 half, 4 half, ... below 64:
+       for j in 0..half-1:
+         a = X[g+j];  b = X[g+j+half]
+         X[g+j]      = a + b
+         X[g+j+half] = cmul(a - b, W[j << s])
+
+   W[t] = (round(16384 cos(2 pi t / 64)), round(-16384 sin(2 pi t / 64))),  t = 0..31
+   cmul((dr, di), (wr, wi)) = ((dr wr - di wi) >>> 14, (dr wi + di wr) >>> 14)
+
+The order of the butterflies within a stage does not change the result. Every real and imaginary part stays below 2^23 in magnitude, so 24-bit arithmetic holds them, and the memory keeps each in a 32-bit field. The output is F[f] = X[bitrev6(f)].
+
+The power of bin f is P[f] = Fr^2 + Fi^2 for f = 0 to 32. Its base-2 logarithm in units of 1/256 is
+
+.. code-block:: text
+
+   L2(0) = 0
+   L2(p) = 256 e + TAB[m],  e = floor(log2 p),  m = floor(p 2^8 / 2^e) - 256
+   TAB[m] = round(256 log2(1 + m / 256)),  m = 0..255
+
+and the loss in units of 1/256 dB, relative to DC, is
+
+   loss[f] = clamp(((L2(P[0]) - L2(P[f])) 771) >>> 8, -32768, 32767)
+
+where 771 is 10 log10(2) in units of 1/256. loss[0] is 0.
+
+Fit
+~~~
+
+The loss over bins f = 1 to 32, y_f = loss[f], is fitted to a constant, a skin term in the square root of frequency and a dielectric term linear in frequency. The basis is scaled so that 64 stands for 1 at Nyquist:
+
+   b0 = 64, b1_f = round(64 sqrt(f / 32)), b2_f = 2 f
+
+The fit runs four iterations. The first weighs every bin w_f = 8. Each later one weighs bin f by the residual of the previous iteration's fit, e_f = y_f - fit_f with fit_f = (64 a0 + b1_f a1 + b2_f a2) >>> 6: w_f is 8 for abs(e_f) below 256 (1 dB), 4 below 512, 2 below 1,024 and 1 otherwise. No weight is zero, so the normal matrix stays positive definite. Each iteration solves the weighted normal equations by cofactors:
+
+.. code-block:: text
+
+   S_ij = sum over f of w_f b_i b_j      (i, j in 0..2)
+   T_i  = sum over f of w_f b_i y_f
+   C00 = S11 S22 - S12 S12    C01 = S02 S12 - S01 S22    C02 = S01 S12 - S11 S02
+   C11 = S00 S22 - S02 S02    C12 = S01 S02 - S00 S12    C22 = S00 S11 - S01 S01
+   D   = S00 C00 + S01 C01 + S02 C02
+   N0  = C00 T0 + C01 T1 + C02 T2
+   N1  = C01 T0 + C11 T1 + C12 T2
+   N2  = C02 T0 + C12 T1 + C22 T2
+   a_i = clamp(trunc(64 N_i / D), -32768, 32767)
+
+a0 is the constant loss, and a1 and a2 are the skin and dielectric loss at Nyquist, all in units of 1/256 dB. The bounds that set the widths are S00 up to 2^8, S01 and S02 up to 2^14, the other S up to 2^20, T0 up to 2^23, T1 and T2 up to 2^29, the cofactors below 2^41, D below 2^57 and 64 N_i below 2^79.
+
+Select
+~~~~~~
+
+The fitted loss at Nyquist without its constant is nyq = clamp(a1 + a2, -32768, 32767). The CTLE peaking code is the number of thresholds t = 0 to 30 that nyq reaches (nyq >= T(t)), from the table of the estimate's rate:
+
+   T_hi(t) = 768 + 256 t (3 dB in steps of 1 dB), T_lo(t) = 512 + 192 t (2 dB in steps of 0.75 dB)
+
+A main cursor h[0] of zero or less ends the estimate with error code 4 (no main cursor). Otherwise the DFE seeds are the first three post-cursors over the main cursor, in units of 1/4,096:
+
+   dfe_j = clamp(trunc(4096 h[j] / h[0]), -8192, 8191), j = 1 to 3
+
+The preset word is given in the interface specification.
+
+Averager and memories
+---------------------
+
+Bin b is held in row b div 48, column b mod 48. A row of 48 bins is 768 bits. Rows 0 to 169 are held in SRAM, and row 170, which holds only the 31 bins 8,160 to 8,190, is the wrap row in 496 flip-flops.
+
+Rotation
+~~~~~~~~
+
+The averager keeps the pattern phase as a row r and a column c. A word whose first bin is 48 r + c is rotated by c, so that its sample i lands in column (c + i) mod 48. It then holds the tail of row r (columns c to 47) and the head of row r + 1 (columns 0 to c - 1). The head is held in registers for one word and joined to the next word's tail, so one row completes for every word, and the row's update needs one read and one write.
+
+The word that spans the pattern wrap is split there. Its samples up to bin 8,190 are rotated by c, and go to the tail of row 169 and to the wrap row. Its samples from bin 0 on form the head of row 0, rotated by (c + 17) mod 48, since 8,191 mod 48 is 31. The rotator therefore has a second output, offset by 17 columns, and a select for each column. A word that starts inside the wrap row sends its first samples to the wrap row and the rest to the head of row 0. The phase advances by 17 columns at each wrap, so over 48 periods every offset from 0 to 47 occurs.
+
+The wrap row is updated in place, each bin in the cycle that its sample arrives. It can be updated by two words in a row, which is why it is kept out of SRAM. A period of 8,191 UI spans 170.65 words, and 171 row updates per period cannot fit at one SRAM row update per word.
+
+Row update
+~~~~~~~~~~
+
+Twelve ``fakeram_256x128`` macros (single port, 16.72 x 84 um, 218 ps clock to output, typical view only) form two sets of six. Column group g (bins 8g to 8g + 7 of a row, 128 bits) of set A and of set B sit in one facing pair, served by slice g. The instances are ``u_avg_ram_a0`` to ``u_avg_ram_a5`` and ``u_avg_ram_b0`` to ``u_avg_ram_b5``, behind the wrapper ``cle_sram_256x128``.
+
+A row update reads the row from the set that holds its latest value, given by the row's home bit. Its sum is written to the set that is not read in that cycle, and the home bit follows. Every cycle has at most one row read and one row write, never in the same set, so the averager never stalls. A written bit for each row makes the first update of an estimate add to zero, so the memories need no clearing. The read address is registered at edge 0, the read data at edge 2 and the sum at edge 3, and the write is taken at edge 4. A row's read to its write-back is therefore 4 cycles. Rows are read in order, so no SRAM row is read again within 4 cycles of its read. The testbench asserts both rules.
+
+Correlator
+~~~~~~~~~~
+
+The correlator reads rows 0 to 170 once per pass, one row a cycle, each from its home set, and the wrap row from its registers with columns 31 to 47 as zero. In each pass engine e takes lag index i = q E + e of pass q. An engine whose i is past 64 is idle and writes nothing.
+
+Each engine's replica generator holds a PRBS13 state and produces the 48 replica bits x[48 r - k .. 48 r + 47 - k] of row r. It steps 48 bits a row, and 31 - E bits at the wrap row. A pass therefore ends E bits back from where it began, which is the engine's next lag, because a full period of 8,191 bits would return it to the same lag. At the first pass each engine loads the seed state advanced by 8 - e bits, and the engine that takes lag 4,096 loads the seed advanced by 8,191 - 4,096 = 4,095 bits. Both are fixed linear maps of the seed, so each is a network of exclusive-or gates. The generator sends each slice its 8 replica bits one pipeline stage ahead of the row data.
+
+Slice g forms each engine's signed sum of its 8 bins (19 bits) from the 128-bit row that it has just read, so the wide row never leaves the slice. The six partial sums of each engine travel to its final adder and 32-bit accumulator in the band below the SRAMs. The accumulator updates in one cycle, and at the end of a pass its value is stored as R_i. The 65 results stay in registers, where the offset removal, the ring's result reads and the next estimate find them.
+
+FFT memory
+~~~~~~~~~~
+
+The FFT uses one ``fakeregfile_64x64`` (two-port, 8.36 x 28 um), ``u_fft_ram``, behind ``cle_rf_64x64``, with one read and one write per cycle. A word holds a 32-bit real part in bits 31 to 0 and a 32-bit imaginary part in bits 63 to 32. A butterfly reads two words and writes two, so it takes two cycles, and each stage reads only after the previous stage's writes have landed.
+
+The kit's model of the regfile has the wrong ports, and its model of the RAM ORs writes into the old contents, so both macros have behavioural models of the project's own in ``rtl/models``. The RAM model returns the addressed word one edge after a read, writes a whole word, and leaves its output unknown after a write and while not enabled.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_hi
+     - port, LC PLL word clock
+     - 0.90353 ns
+     - 27 ps
+     - 8 ps
+   * - clk_lo
+     - port, ring PLL word clock
+     - 1.86182 ns
+     - 37 ps
+     - 8 ps
+   * - clk_scan
+     - port, scan shift
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - clk_ring
+     - port, register ring
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - clk_core
+     - generated at the mux output, master by mode
+     - master's
+     - master's
+     - 8 ps
+
+The specification gives no uncertainty for scan shift, so it takes the ring's 300 ps, both being 100 MHz clocks from outside the PLLs. All clocks are asynchronous to each other, except clk_core to its master in each mode.
+
+Clock mux
+~~~~~~~~~
+
+``cle_clock_mux`` is a glitch-free mux of clk_hi and clk_lo, followed by a static test mux that selects clk_scan when ``scan_mode`` is 1. ``train_rate_hi`` is synchronized once, into clk_lo, and a small controller on clk_lo makes every decision. Each word clock has its own enable chain, ending in a register on the clock's falling edge that opens an AND gate. The controller enables a chain only after the other chain's register has been seen off through a synchronizer, so the two gates are never open together.
+
+A switch proceeds in this order. The controller sees the synchronized select differ from the running rate and raises a switch request to the core. The core aborts a running estimate or withdraws a waiting preset, on edges of the old clock, and answers that it is quiet. The controller then turns the old chain off, waits until it is seen off, records the new rate, turns the new chain on, waits until it is seen on, and drops the request. The core then resumes on the new clock. A switch, once begun, completes before the controller looks at the select again, so a select that changes meanwhile waits, and a pulse on the select shorter than two clk_lo periods either causes two complete switches or none.
+
+Since each chain opens and closes only while its clock is low, the mux passes whole clock phases. The shortest phase that it creates is the low phase between the old clock's last falling edge and the new clock's first rising edge, which includes two synchronizers and so lasts several nanoseconds. clk_hi's own phases, 451.765 ps at 50% duty, pass unchanged and are reported apart from the figure of 452 ps.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Effect
+   * - rst_n
+     - clk_hi, clk_lo, clk_core
+     - aborts an estimate, clears lock, the results' status and the outputs of the training and preset ports, and restarts the mux
+   * - ring_rst_n
+     - clk_ring
+     - clears the ring node and the register file to their reset values
+
+``rst_n`` enters the core through a reset synchronizer that asserts at once and releases only once the mux reports a running chain. The core's control registers have a synchronous reset, so their outputs change only on clock edges. The controller samples ``rst_n`` through a two-stage synchronizer without an asynchronous reset, so the running chain keeps clk_core going for at least two core edges after ``rst_n`` falls. Those edges clear ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` while the neighbours still run. Only then does the controller stop both chains.
+
+After ``rst_n`` rises the controller enables the chain that the synchronized select names. Once the chain is seen on, the core's reset synchronizer sees the mux running and releases the core two edges later. Every unit's clock gate is forced on while the core is in reset, so the synchronous resets land. Datapath registers have no reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core master
+     - Case analysis
+   * - func_hi
+     - clk_hi
+     - scan_mode 0, scan_en 0, mux select high rate
+   * - func_lo
+     - clk_lo
+     - scan_mode 0, scan_en 0, mux select low rate
+   * - scan_shift
+     - clk_scan
+     - scan_mode 1, scan_en 1
+
+Clock gates
+~~~~~~~~~~~
+
+Every clk_core unit has its own clock gates (``cle_clock_gate``, an ICG whose test enable is ``scan_en``), shut while the unit is idle. A unit that spans regions gets a gate for each region. Each gate's enable comes from a register beside the gate with no logic after it, because the gate sits early in the tree and its enable path loses the gate's latency deficit. The enable register takes the unit's request for the next cycle, or the core's reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Clocks and resets
+     - cle_clock_mux, cle_clock_gate, cle_sync, cle_reset_sync
+     - clk_core mux, unit clock gates, synchronizers, reset synchronizers
+   * - Capture
+     - cle_capture
+     - two register stages on adc_data and adc_valid, slicing
+   * - Lock
+     - cle_prbs_lock
+     - seeds, windows, reseeding, lock, loss of lock, timeout
+   * - Averager
+     - cle_avg_ctrl, cle_avg_rotate, cle_avg_slice (six), cle_sram_256x128
+     - rotation, row update sequencing, the wrap row, one column group per slice
+   * - Correlator
+     - cle_corr_ctrl, cle_corr_replica, cle_corr_lane
+     - replica generators, per-slice partial sums, final sums, accumulators, results
+   * - Front
+     - cle_front
+     - the capture, lock, averager and correlator, joined
+   * - Spectrum
+     - cle_fft, cle_rf_64x64, cle_loss_db
+     - offset removal, FFT in the two-port memory, power and loss in dB
+   * - Fit and select
+     - cle_fit, cle_select
+     - reweighted least squares, CTLE code, DFE seeds, preset word
+   * - Back
+     - cle_back
+     - the spectrum, fit and select, joined
+   * - Control and ports
+     - cle_estimate_ctrl, cle_train_port, cle_preset_port
+     - estimate sequencing, training handshake, preset valid/ready, settings and results in the core
+   * - Ring
+     - cle_ring_node, cle_regs
+     - daisy-chained register ring on clk_ring, register file, transfers to and from clk_core
+
+The RTL parameter ``LAG_ENGINES`` (default 4, legal 2 to 8) sets the number of lag engines, and so the size of the block.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The front, the back and the control unit meet at these signals, all on clk_core. ``rst`` is the core's synchronous reset, active high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - front_start
+     - control
+     - front
+     - one cycle, in the cycle after edge T0
+   * - abort
+     - control
+     - front, back
+     - one cycle; every unit returns to idle and reports nothing more for this estimate
+   * - lock_thresh[9:0], lol_thresh[9:0], lock_timeout[15:0], avg_periods_m1[7:0]
+     - control
+     - front
+     - settings, unchanged while an estimate runs
+   * - est_rate_hi
+     - control
+     - back
+     - the rate at T0
+   * - locked
+     - front
+     - control
+     - lock declared in this estimate
+   * - lock_timeout_err, lock_lost_err
+     - front
+     - control
+     - one cycle, error codes 1 and 2
+   * - corr_done
+     - front
+     - back, control
+     - one cycle, all 65 results final
+   * - corr_result[2079:0]
+     - front
+     - back, control
+     - R_i in bits 32 i + 31 to 32 i
+   * - back_done
+     - back
+     - control
+     - one cycle, preset word final
+   * - no_cursor_err
+     - back
+     - control
+     - one cycle, error code 4
+   * - preset_word[63:0]
+     - back
+     - control
+     - the preset word
+   * - loss_table[527:0], fit_coeff[47:0], main_cursor[15:0]
+     - back
+     - control
+     - loss[f] in bits 16 f + 15 to 16 f; a0, a1, a2; h[0]
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle W x H with its bottom-right corner, 0.4 W by 0.45 H, notched out for the lane's DSP equalizer. The core's area is 0.82 W H less the margins. The starting utilization is the area of the standard cells after scan insertion plus that of the macros, over the L-shaped core, and the specification sets it at 52%. The sizes below are derived again from the first synthesis and recorded in runs/.
+
+The twelve averager SRAMs stand in one row along the top edge, as six facing pairs. Macros take only the orientations R0 and MY, so their M4 pins stay on a vertical edge. In each pair the set A macro is mirrored, so both macros' pins face a channel of about 12 um in which slice g sits. The pairs' backs abut with a 2 um halo. The band between the SRAM row and the notch is too low for the 28 um tall ``u_fft_ram``, which therefore sits in the left arm's upper right, beside the notch's left face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Bottom-left arm, along the bottom edge
+     - capture, lock, rotation, clock mux and tree root
+   * - Bottom-left arm, upper part
+     - averager control, replica generators, fit, training port on the left edge
+   * - Bottom-left arm, upper right, beside the notch's left face
+     - u_fft_ram and the FFT
+   * - Band below the SRAM row
+     - correlator final adders and accumulators, row update pipeline
+   * - Band above the notch
+     - loss in dB, select, preset port on the notch's top face
+   * - Channels between facing SRAMs
+     - averager and correlator slices
+   * - Top-left corner
+     - ring node and register file
+
+The data flow goes up from the sample pins to the slices, down from the slices to the final adders, and right along the band to the presets at the notch. A wire between regions crosses a register every 100 um or so. The notch has no rows, a placement blockage and routing obstructions on every layer, and the power grid stops at its faces.
+
+The clk_core tree is one tree for all modes, rooted at the mux near the word-clock pins. Its trunk runs up the notch's left face and along the band. The SRAM clock pins are fed from the register tree after it is built. Insertion from either word-clock pin is under 350 ps, and the skew of all sinks, SRAM clock pins included, is under 80 ps at the slow corner in both rate modes. Clock nets use M5 to M7.
+
+The power grid has rails on M1 and M2, straps on M5 and M6, and M7 straps as the block's supply pins. M5 straps cross each SRAM to reach its M4 supply pins. The static drop is at most 3% per rail with 6 mW per 256x128 SRAM and 2 mW for the 64x64 one. Signals use M1 to M7.
+
+Timing budgets
+--------------
+
+At func_hi, slow corner, a register-to-register stage has about 700 ps after setup uncertainty, setup, clock-to-output and 5% derates, and up to 80 ps less between a late and an early sink. RTL stages are designed to about 550 ps at the slow corner. The SRAM's read data is registered in its slice with no logic before the register, and SRAM inputs come straight from slice registers. The input bus has 496 ps after its 407 ps budget plus the capture registers' clock latency. The presets have 60% of the period after the register, less the register's own offset from the mean arrival. Synthesis maps to RVT and LVT cells, and SLVT cells are used only in timing repair, within the specification's 25% of instances.
