@@ -265,7 +265,7 @@ The core's results are read through a window. A write of RESULT_INDEX clears RES
    * - 0x00
      - status: bit 0 train_busy, bit 1 train_done, bit 2 train_error, bit 3 locked, bits 6:4 error code, bit 7 the core clock's rate (1 high), bits 15:8 the number of estimates ended since reset, modulo 256
    * - 0x01 to 0x04
-     - preset word bits 15:0, 31:16, 47:32, 63:48 of the last estimate that reached select
+     - preset word bits 15:0, 31:16, 47:32, 63:48 of the last estimate that produced one
    * - 0x05 to 0x07
      - fit coefficients a0, a1, a2
    * - 0x08
@@ -275,7 +275,7 @@ The core's results are read through a window. A write of RESULT_INDEX clears RES
    * - 0x40 to 0xC1
      - R_i for i = 0 to 64, bits 15:0 at 0x40 + 2i and bits 31:16 at 0x41 + 2i
 
-Other indexes read 0. Results are written as the estimate computes them: the correlations during correlation, the loss table after the FFT, the fit coefficients at the end of each fit iteration, and the cursor and preset word at select. They are not cleared by a new estimate or by a reset. A fetch returns the word as it stood at the core clock edge that took the request, so a value read in two halves, or a set of words read while an estimate runs, can mix two estimates. The estimate count in the status word changes when an estimate ends. A reader that reads it before and after a set of words, with ``train_busy`` at 0 both times, knows that the set belongs to one estimate.
+Other indexes read 0. Results are written as the estimate computes them: the correlations during correlation, the loss table after the FFT, the fit coefficients at the end of each fit iteration, the cursor when select starts, and the preset word when select produces one (an estimate that ends with error code 4 leaves the previous preset word). They are not cleared by a new estimate or by a reset. A fetch returns the word as it stood at the core clock edge that took the request, so a value read in two halves, or a set of words read while an estimate runs, can mix two estimates. The estimate count in the status word changes when an estimate ends. A reader that reads it before and after a set of words, with ``train_busy`` at 0 both times, knows that the set belongs to one estimate.
 
 Rate switch
 -----------

@@ -87,7 +87,7 @@ P = ``AVG_PERIODS`` + 1 periods are averaged. Averaging word j, j = 0 to NW - 1 
 
 Each bin is a 16-bit two's complement number and cannot overflow, since 256 samples of at most 64 in magnitude sum to at most 16,384 in magnitude. The averaging replica is x[u] = r[48 (a0 - s) + u], so x has period 8,191 and the correlator's seed is the replica state at the start of word a0.
 
-Loss of lock is checked over complete windows of 16 averaging words, j = 16m to 16m + 15 with 16m + 15 < NW. A window whose mismatch count between the sliced samples of its valid words and x[u] exceeds ``LOL_THRESH`` ends the estimate with error code 2 (lock lost).
+Loss of lock is checked over complete windows of 16 averaging words, j = 16m to 16m + 15 with 16m + 15 < NW. A window whose mismatch count between the sliced samples of its valid words (all 48 samples of each, including any past 8,191 P) and x[u] exceeds ``LOL_THRESH`` ends the estimate with error code 2 (lock lost).
 
 Correlation
 ~~~~~~~~~~~
@@ -159,7 +159,7 @@ The fit runs four iterations. The first weighs every bin w_f = 8. Each later one
    N2  = C02 T0 + C12 T1 + C22 T2
    a_i = clamp(trunc(64 N_i / D), -32768, 32767)
 
-a0 is the constant loss, and a1 and a2 are the skin and dielectric loss at Nyquist, all in units of 1/256 dB. The bounds that set the widths are S00 up to 2^8, S01 and S02 up to 2^14, the other S up to 2^20, T0 up to 2^23, T1 and T2 up to 2^29, the cofactors below 2^41, D below 2^57 and 64 N_i below 2^79.
+a0 is the constant loss, and a1 and a2 are the skin and dielectric loss at Nyquist, all in units of 1/256 dB. The bounds that set the widths are every S_ij up to 2^20, every T_i up to 2^29 in magnitude, the cofactors below 2^41, D below 2^57 and 64 N_i below 2^79.
 
 Select
 ~~~~~~
@@ -193,7 +193,7 @@ Row update
 
 Twelve ``fakeram_256x128`` macros (single port, 16.72 x 84 um, 218 ps clock to output, typical view only) form two sets of six. Column group g (bins 8g to 8g + 7 of a row, 128 bits) of set A and of set B sit in one facing pair, served by slice g. The instances are ``u_avg_ram_a0`` to ``u_avg_ram_a5`` and ``u_avg_ram_b0`` to ``u_avg_ram_b5``, behind the wrapper ``cle_sram_256x128``.
 
-A row update reads the row from the set that holds its latest value, given by the row's home bit. Its sum is written to the set that is not read in that cycle, and the home bit follows. Every cycle has at most one row read and one row write, never in the same set, so the averager never stalls. A written bit for each row makes the first update of an estimate add to zero, so the memories need no clearing. The read address is registered at edge 0, the read data at edge 2 and the sum at edge 3, and the write is taken at edge 4. A row's read to its write-back is therefore 4 cycles. Rows are read in order, so no SRAM row is read again within 4 cycles of its read. The testbench asserts both rules.
+A row update reads the row from the set that holds its latest value, given by the row's home bit. Its sum is written to the set that is not read in that cycle, and the home bit follows. Every cycle has at most one row read and one row write, never in the same set, so the averager never stalls. A written bit for each row makes the first update of an estimate add to zero, so the memories need no clearing. The wrap row is cleared when averaging starts. In a cycle with no row read, the write may go to either set. The read address is registered at edge 0, the read data at edge 2 and the sum at edge 3, and the write is taken at edge 4. A row's read to its write-back is therefore 4 cycles. Rows are read in order, so no SRAM row is read again within 4 cycles of its read. The testbench asserts both rules.
 
 Correlator
 ~~~~~~~~~~
