@@ -1,0 +1,60 @@
+CLOCK_MUX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# kit cell models
+# poppy reads the kit's own Verilog models in place as libraries (-v), so no
+# kit file is copied into the repository. -nospecify turns off their
+# zero-limit timing checks, whose notifiers would otherwise drive the zero
+# delay RTL to X, for example in the latch of ICGx1_ASAP7_75t_R.
+KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_LIBRARIES := $(addprefix -v $(KIT_CELL_MODELS)/,\
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+POPPY_CELL_OPTIONS := $(KIT_CELL_LIBRARIES) -nospecify --timescale 1ps/1fs
+
+# switching simulation
+# each seed runs from the unknown state with the RTL synchronizers, again with
+# a model that resolves a change near the sampling edge to either value, and
+# again from a random start state of the mux
+CLOCK_MUX_SEEDS ?= 1 2 3 4
+CLOCK_MUX_ITERATIONS ?= 20000
+CLOCK_MUX_LISTS ?= files files_metastable
+
+.PHONY: clock-mux-sim
+clock-mux-sim:
+	@status=0; \
+	for list in $(CLOCK_MUX_LISTS); do \
+	  for seed in $(CLOCK_MUX_SEEDS); do \
+	    echo "clock mux switching, $$list.f, seed $$seed"; \
+	    poppy sim -F $(CLOCK_MUX_ROOT)/tests/clock_mux/$$list.f $(POPPY_CELL_OPTIONS) \
+	      --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) || status=1; \
+	  done; \
+	done; \
+	for seed in $(CLOCK_MUX_SEEDS); do \
+	  echo "clock mux switching, random start state, seed $$seed"; \
+	  poppy sim -F $(CLOCK_MUX_ROOT)/tests/clock_mux/files.f $(POPPY_CELL_OPTIONS) \
+	    --two-state=random:$$seed --two-state-module cle_clock_mux \
+	    --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock-mux-sim: FAIL"; else echo "clock-mux-sim: PASS"; fi; \
+	exit $$status
+
+# four-state reset simulation of the whole block
+FOUR_STATE_RTL ?= \
+  $(sort $(wildcard $(CLOCK_MUX_ROOT)/rtl/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(CLOCK_MUX_ROOT)/rtl/*.sv))) \
+  $(sort $(wildcard $(CLOCK_MUX_ROOT)/rtl/models/*.sv $(CLOCK_MUX_ROOT)/rtl/models/*.v))
+FOUR_STATE_SEED ?= 1
+
+.PHONY: four-state-sim
+four-state-sim:
+	@status=0; \
+	for rate in 0 1; do \
+	  poppy sim $(FOUR_STATE_RTL) -F $(CLOCK_MUX_ROOT)/tests/four_state/files.f $(POPPY_CELL_OPTIONS) \
+	    --top tb --seed $(FOUR_STATE_SEED) +rate_hi=$$rate || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "four-state-sim: FAIL"; else echo "four-state-sim: PASS"; fi; \
+	exit $$status
