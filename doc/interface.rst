@@ -297,7 +297,7 @@ The ring domain sees nothing of a core reset but the delay of a fetch or of a se
 ring_rst_n
 ~~~~~~~~~~
 
-``ring_rst_n`` is asynchronous, and its minimum length is 4 clk_ring periods. While it is low, and at the first two clk_ring edges after it rises, the ring node takes no byte and ``ring_out_valid`` is 0. The node takes bytes from the third clk_ring edge after the rise, and counts packets from there. The settings registers return to their reset values, and the ring domain sends them to the core, which takes them at its next edge with ``train_busy`` at 0. An open fetch is dropped.
+``ring_rst_n`` is asynchronous, and its minimum length is 4 clk_ring periods. The ring node's outputs change only on clk_ring edges, because the next node samples them on its own clock: ``ring_out_valid`` and ``ring_out_data`` fall to 0 at the first clk_ring edge after ``ring_rst_n`` falls. From that edge, while ``ring_rst_n`` is low and at the first two clk_ring edges after it rises, the node takes no byte and ``ring_out_valid`` stays 0. The node takes bytes from the third clk_ring edge after the rise, and counts packets from there. The settings registers return to their reset values, and the ring domain sends them to the core, which takes them at its next edge with ``train_busy`` at 0. An open fetch is dropped.
 
 The core sees nothing of a ring reset but the new settings, so an estimate in progress completes with the settings that it started with.
 

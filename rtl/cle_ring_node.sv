@@ -62,8 +62,12 @@ module cle_ring_node (
       served <= 1'b0;
       write_packet <= 1'b0;
       ring_out_valid <= 1'b0;
+      ring_out_data <= 8'd0;
     end else begin
       ring_out_valid <= ring_in_valid;
+      if (take) begin
+        ring_out_data <= out_next;
+      end
       if (ring_in_valid) begin
         position <= position + 2'd1;
         if (position == 2'd0) begin
@@ -75,9 +79,6 @@ module cle_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      ring_out_data <= out_next;
-    end
     if (take && position == 2'd1) begin
       reg_address <= ring_in_data;
     end

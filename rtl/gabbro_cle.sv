@@ -1,5 +1,5 @@
 module gabbro_cle #(
-  parameter int LAG_ENGINES = 4
+  parameter int LAG_ENGINES = 2
 ) (
   input  logic         clk_hi,
   input  logic         clk_lo,
