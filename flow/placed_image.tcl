@@ -1,0 +1,13 @@
+# picture of a placed DEF
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt { R L SL } {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(FLOW_DEF)
+save_image -resolution 0.25 \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/Welltap} false} \
+  $::env(FLOW_IMAGE)
