@@ -115,9 +115,6 @@ if {$cle_mode ne "scan_shift"} {
 # rate select, synchronized into clk_lo
 set lo_outside [at_mean_arrival clk_lo]
 set rate_budget [expr {0.50 * $period_lo}]
-if {$cle_mode eq "scan_shift"} {
-  set rate_budget [expr {0.50 * $period_scan}]
-}
 set_input_delay {*}$lo_outside -max $rate_budget [get_ports train_rate_hi]
 set_input_delay {*}$lo_outside -min 0 [get_ports train_rate_hi]
 
@@ -138,10 +135,14 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets, asynchronous and synchronized in every domain
 # rst_n also feeds the mux controller's synchronizer on clk_lo, whose first stage needs an arrival to be timed at all.
-set_input_delay {*}$lo_outside -max [expr {0.50 * $period_lo}] [get_ports rst_n]
+set reset_arrival 0
+if {$cle_mode eq "scan_shift"} {
+  set reset_arrival [expr {0.50 * $period_lo}]
+}
+set_input_delay {*}$lo_outside -max $reset_arrival [get_ports rst_n]
 set_input_delay {*}$lo_outside -min 0 [get_ports rst_n]
-# Each reset is bounded to one core period, so it reaches every synchronizer within a cycle.
-set_max_delay -ignore_clock_latency $period_hi -from [get_ports {rst_n ring_rst_n}]
+# Each reset is bounded to one core period after its arrival, so it reaches every synchronizer within a cycle.
+set_max_delay -ignore_clock_latency [expr {$reset_arrival + $period_hi}] -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -8,7 +8,7 @@ The block is one flat level, ``gabbro_cle``, in the ASAP7 kit, with 13 SRAM macr
 Estimate
 --------
 
-An estimate starts when the training port accepts ``train_start`` and runs these phases in order. Cycle counts are core clock cycles at the default of 256 averaged periods, four lag engines and a continuous ``adc_valid``.
+An estimate starts when the training port accepts ``train_start`` and runs these phases in order. Cycle counts are core clock cycles at the default of 256 averaged periods, a continuous ``adc_valid`` and a clean lock, with E lag engines.
 
 .. list-table::
    :header-rows: 1
@@ -16,38 +16,35 @@ An estimate starts when the training port accepts ``train_start`` and runs these
    * - Phase
      - Unit
      - Cycles
-   * - Lock: seed words and 16-word windows
+   * - Lock: seed word 4 and its 16-word window, then 3 words of decision
      - cle_prbs_lock
-     - 24 at no errors, about 400 at a raw error rate of 10%
+     - 24, and about 100 more at a raw error rate of 10%
    * - Averaging, 256 x 8,191 UI
      - cle_avg_ctrl, cle_avg_rotate, cle_avg_slice
      - 43,686
-   * - Row update drain
-     - cle_avg_ctrl
-     - 5
-   * - Correlation, ceil(65 / E) passes of 171 rows
+   * - Correlation, ceil(65 / E) passes of 171 rows, with the last write-backs
      - cle_corr_ctrl, cle_corr_replica, cle_corr_lane
-     - 2,907 plus 10 at E = 4
+     - 171 ceil(65 / E) plus 8
    * - Offset removal into the FFT memory
      - cle_fft
-     - 70
+     - 67
    * - FFT, 6 stages of 32 butterflies
      - cle_fft
-     - 430
+     - 420
    * - Loss in dB, 33 bins
      - cle_loss_db
-     - 50
+     - 43
    * - Fit, 4 iterations
      - cle_fit
-     - 2,600
+     - 1,290 to 1,650
    * - Select and DFE seeds
      - cle_select
-     - 200
-   * - Total
+     - 51
+   * - Hand-offs between units and the preset register
      -
-     - about 50,000
+     - about 20
 
-The estimate's cycle count runs from the clock edge that accepts ``train_start`` to the first edge at which ``preset_valid`` is 1. The specification's limit is 52,000 cycles at four lag engines. Three engines take about 51,000 cycles and two about 53,000, so two engines miss the limit.
+The estimate's cycle count runs from the clock edge that accepts ``train_start`` to the first edge at which ``preset_valid`` is 1. The specification's limit is 52,000 cycles, stated at four engines. The workload run of the testbench measures 48,861 cycles with four engines and 51,597 with two, so every legal engine count meets the limit on a clean lock. With two engines the margin is 403 cycles, and a lock at a raw error rate of 10% uses about a quarter of it. The block is built with two engines, which come nearest the planned size (see runs/).
 
 Arithmetic
 ----------
@@ -346,7 +343,7 @@ Units
      - cle_ring_node, cle_regs
      - daisy-chained register ring on clk_ring, register file, transfers to and from clk_core
 
-The RTL parameter ``LAG_ENGINES`` (default 4, legal 2 to 8) sets the number of lag engines, and so the size of the block.
+The RTL parameter ``LAG_ENGINES`` (default 2, legal 2 to 8) sets the number of lag engines, and so the size of the block. Each engine adds about 4,000 cells.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~

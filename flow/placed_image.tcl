@@ -7,7 +7,12 @@ foreach vt { R L SL } {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(FLOW_DEF)
-save_image -resolution 0.25 \
+
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/Welltap} false} \
   $::env(FLOW_IMAGE)

@@ -1,0 +1,62 @@
+DESIGN   := gabbro_cle
+CONFIG   := signoff/$(DESIGN).toml
+SDC_FUNC := constraints/$(DESIGN).sdc
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+PYTHON   ?= python3
+
+include tools/flow.mk
+include tools/clock_mux.mk
+
+.PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
+
+all: place
+
+# reference model and its cases
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases-check:
+	$(PYTHON) -m model.gen_cases --check
+
+# RTL lint, with stand-ins for the kit cells that the RTL instantiates
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYMRSVDWORD -Wno-SYNCASYNCNET --top-module $(DESIGN) \
+	  $(RTL_FILES) rtl/models/*.sv tb/cells/*.sv
+
+# bench and mutants on the RTL, by the sign-off command
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# constraints and taps on the placed design, every mode
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# floorplan and scan targets on the placed design
+floorplan-check: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --config flow/config.mk
+
+# the whole sign-off
+signoff:
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check
+	@echo "ci: 8 passed, 0 failed"
+
+clean:
+	rm -rf build/*
+
+# the README's picture, from the placed DEF
+doc/images/placed.png: $(PLACED_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(PLACED_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > build/readme_image.log 2>&1
+
+# placed timing in each mode, at both corners
+MODES := func_hi func_lo scan_shift
+.PHONY: mode-report
+mode-report: $(RESULTS)/3_place.odb
+	for mode in $(MODES); do \
+	  CLE_MODE=$$mode MODE_SDC=$(abspath $(SDC_FUNC)) $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_report.tcl) \
+	    RUN_LOG_NAME_STEM=3_7_mode_$$mode > build/mode_$$mode.log 2>&1 || exit 1; \
+	  grep -E '^mode |^tns' build/mode_$$mode.log; \
+	done

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below comes with the case that fails, and the plan was fixed before the RTL was written. A second reading of the plan added rows 18 to 22. The last column names the test or run that shows the fix, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 25 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The wrap word rotated by one amount: at p = 8,170 bins 0 to 16 land in columns 31 to 47, which the wrap row lacks, and row 0 takes bins 17 to 26
+     - serious
+     - The wrap word is split at the wrap, and its samples from bin 0 on rotate by (c + 17) mod 48
+     - Model sub-model of the row scheme at every offset 0 to 47; bench run ``wrap`` (48 periods) compares all correlations
+   * - 2
+     - The replica stepped a whole period per pass (170 x 48 + 31 = 8,191 bits), so every pass computed the same lags
+     - serious
+     - The generator steps 31 - E bits at the wrap row, so a pass ends on the engine's next lag
+     - Model sub-model of the engines for E = 2 to 8; bench compares all 65 correlations
+   * - 3
+     - Lags 0 to 63 dropped the pre-cursors, so with pre-cursors 0.03 and 0.18 the loss at Nyquist read 11.5 dB against 14.7 dB
+     - serious
+     - Lags -8 to 55, with h[k] at FFT word k mod 64
+     - Model case ``precursor``; bench compares the loss table
+   * - 4
+     - Lock needed 64 error-free words, which an unequalized eye with 10% raw errors never gives, and had no timeout
+     - serious
+     - Mismatch counts over 16-word windows against a threshold, reseeding, loss of lock by error rate, a timeout with error code 1
+     - Bench run ``lock``: cases ``err10`` (locks), ``nopattern`` and ``constant`` (error 1), ``lostlock`` (error 2)
+   * - 5
+     - A select reversal during a switch re-enabled the high-rate chain while the low-rate chain rose, so clk_core was the OR of two clocks
+     - serious
+     - A switch completes before the select is looked at again
+     - Switching simulation with reversals and rst_n at random delays of 0 to 12 ns
+   * - 6
+     - At low rate the core left reset on clk_hi, ran a few edges, stopped, then ran on clk_lo, and a train_start in the first cycle was sampled on an untimed path
+     - serious
+     - rst_n stops both chains, the chain of the synchronized rate starts, and the core's reset releases only once the mux reports it running
+     - Bench run ``core_reset`` with train_start held through the release; switching simulation
+   * - 7
+     - Clock gates shut while idle kept synchronous resets from landing, so a gated lock unit kept its flag and preset_valid stayed unknown
+     - serious
+     - Every gate is forced on while the core is in reset; the core clock runs on for the edges that clear the outputs (see row 21)
+     - Four-state simulation after reset; bench resets in mid-estimate and with a preset waiting
+   * - 8
+     - u_fft_ram (28 um tall) did not fit in the 28.2 um band between the SRAM row and the notch
+     - serious
+     - u_fft_ram in the left arm's upper right, beside the notch's left face; macros only in R0 and MY
+     - Floorplan check in CI; placement run
+   * - 9
+     - Output budgets counted from the pin left the training outputs about 20 ps for the route after 310 ps of launch latency
+     - serious
+     - Only the sample bus is referred to the pin; every other budget counts from the mean clock arrival, and outputs come straight from registers
+     - Sign-off timing in every mode at both corners
+   * - 10
+     - A clock gate near the root, enabled from a leaf register, left about 531 ps for the enable's route and logic
+     - serious
+     - Each gate's enable comes from a register beside it, and a unit that spans regions gets a gate per region
+     - Sign-off gating checks; placed timing at the slow corner
+   * - 11
+     - "Write to the other set" collided with the next period's read at the wrap
+     - minor
+     - The write goes to the set not read in that cycle
+     - RTL assertion, run by every bench run: no set read and written in one cycle
+   * - 12
+     - Subtracting the sum of h added an ADC offset to every tap, shifting bin 0 by 64c
+     - minor
+     - Subtract the correlation at lag 4,096
+     - Model case ``offset``; bench compares the correlations and the loss table
+   * - 13
+     - The engine count range contradicted itself, and for 3, 5, 6 and 7 engines the lags past the last wrapped onto h[0]
+     - minor
+     - 2 to 8 engines are legal, passes are ceil(65 / E), idle engines write nothing, and 52,000 cycles is the figure at four
+     - Model sub-model for E = 2 to 8
+   * - 14
+     - The die was sized without its margins, so the start was 54%
+     - minor
+     - The die is sized with the core margin
+     - Utilization over the L in the floorplan check
+   * - 15
+     - A stage budget of 600 ps left 20 ps for a long wire between a late and an early sink
+     - minor
+     - Stages designed to about 550 ps, with a register every 100 um between regions
+     - Placed timing at the slow corner
+   * - 16
+     - The 452 ps figure lies above clk_hi's own half period of 451.765 ps, so a literal check fails before any switch
+     - minor
+     - Every phase that the mux creates or shortens is at least 452 ps, and clk_hi's own phases are reported apart, at 1 fs
+     - Switching simulation
+   * - 17
+     - A rate change during an estimate mixed two rates' words into one average
+     - minor
+     - The rate is latched at train_start, and a change ends the estimate with error code 3
+     - Bench run ``ratechange``
+   * - 18
+     - Two separate copies of the rate select, one per word clock, could both see the other chain off at reset release and enable both, or miss a 1 ns pulse and enable neither
+     - serious
+     - The select is synchronized once, into clk_lo, and one controller derives both chains' requests from that decision, including the first start after reset
+     - Switching simulation: select rising at the release of rst_n, 1 ns pulses at high rate
+   * - 19
+     - A silent lane gave an all-zero seed, the replica stayed at zero, and lock was declared with 0 mismatches, so presets were issued from a flat response
+     - serious
+     - An all-zero seed is rejected and the next valid word is tried, with the timeout still running
+     - Model case ``constant`` (error 1); bench run ``lock``
+   * - 20
+     - The pattern phase during an adc_valid gap was undefined, and pausing it put the next word 48 UI early against the replica
+     - serious
+     - The phase advances 48 UI every core cycle; an invalid word counts as zero samples and is left out of the mismatch counts
+     - Model case ``gaps``; bench run ``gaps_ready``
+   * - 21
+     - preset_valid, train_busy and train_done fell with rst_n and no clock edge, so the DSP could load a mixed preset word
+     - serious
+     - The outputs clear on core clock edges: rst_n reaches the controller through a synchronizer, so the core clock runs on for at least two edges before the chains stop
+     - Bench run ``core_reset`` (outputs fall on edges while a preset waits); switching simulation
+   * - 22
+     - A preset waiting at a rate change stayed valid across the switch and could be taken by the DSP for the wrong rate
+     - serious
+     - A switch request reaches the core first: the core withdraws the preset on an edge of the old clock with error code 3, and only then is the clock switched
+     - Bench run ``ratechange`` (rate change with a preset waiting)
