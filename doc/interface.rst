@@ -250,7 +250,7 @@ Unused bits read 0 and are not stored.
 Settings
 ~~~~~~~~
 
-Registers 0x01 to 0x04 are the settings. The ring domain holds them and sends a copy to the core after each write, and the core takes the copy at an edge where ``train_busy`` is 0. An estimate uses the settings that the core holds at T0, so a setting written during an estimate applies from the next estimate on, and an estimate never sees a setting change. While the core is idle a write reaches it within 8 ring cycles of the edge that takes the packet's byte 3. SETTINGS_STATUS is 1 from that write until the core has taken the copy.
+Registers 0x01 to 0x04 are the settings. The ring domain holds them and sends a copy to the core after each write. The core takes every copy as it arrives, and applies the last one at the first edge where ``train_busy`` is 0, which can be the edge T0 of the next estimate. An estimate uses the settings that the core holds at T0, so a setting written during an estimate applies from the next estimate on, and an estimate never sees a setting change. While the core is idle a write reaches it within 8 ring cycles of the edge that takes the packet's byte 3. SETTINGS_STATUS is 1 from that write until the core has applied the copy.
 
 Results
 ~~~~~~~

@@ -48,6 +48,7 @@ module cle_estimate_ctrl (
   input  logic          settings_request,
   input  logic [43:0]   settings_transfer,
   output logic          settings_ack,
+  output logic          settings_pending,
   input  logic          fetch_request,
   input  logic [7:0]    fetch_index,
   output logic          fetch_ack,
@@ -155,14 +156,17 @@ module cle_estimate_ctrl (
 
   assign status_word = {estimate_count, rate_core, error_code, locked, train_error, train_done, train_busy};
 
+  // the copy waits only for the switch, as train_start does, so that a start at the
+  // last quiet edge takes the waiting copy; its request is fresh once switch_sync is 0
   cle_ctrl_settings u_settings (
     .clk              (clk),
     .rst              (rst),
-    .hold             (hold),
+    .hold             (switch_sync),
     .train_busy       (train_busy),
     .settings_request (settings_request),
     .settings_transfer(settings_transfer),
     .settings_ack     (settings_ack),
+    .settings_pending (settings_pending),
     .lock_thresh      (lock_thresh),
     .lol_thresh       (lol_thresh),
     .lock_timeout     (lock_timeout),

@@ -13,6 +13,7 @@ module cle_regs (
   output logic        settings_request,
   output logic [43:0] settings_transfer,
   input  logic        settings_ack,
+  input  logic        settings_pending,
   output logic        fetch_request,
   output logic [7:0]  fetch_index,
   input  logic        fetch_ack,
@@ -23,6 +24,7 @@ module cle_regs (
 
   logic        ready_sync;
   logic        settings_ack_sync;
+  logic        settings_pending_sync;
   logic        fetch_ack_sync;
 
   logic [9:0]  lock_thresh;
@@ -58,6 +60,12 @@ module cle_regs (
     .q  (settings_ack_sync)
   );
 
+  cle_sync u_settings_pending_sync (
+    .clk(clk),
+    .d  (settings_pending),
+    .q  (settings_pending_sync)
+  );
+
   cle_sync u_fetch_ack_sync (
     .clk(clk),
     .d  (fetch_ack),
@@ -87,7 +95,9 @@ module cle_regs (
 
   assign settings_write = reg_write & (reg_address >= 8'h01) & (reg_address <= 8'h04);
   assign settings_issue = (settings_dirty | settings_write) & ~settings_request & ~settings_ack_sync & ready_sync;
-  assign settings_status = settings_dirty | settings_request;
+  // pending rises with the acknowledge and the request falls an edge after that is seen,
+  // so the status stays 1 while the core holds a copy for the next estimate
+  assign settings_status = settings_dirty | settings_request | settings_pending_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin

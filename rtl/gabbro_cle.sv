@@ -73,6 +73,7 @@ module gabbro_cle #(
   logic          settings_request;
   logic [43:0]   settings_transfer;
   logic          settings_ack;
+  logic          settings_pending;
   logic          fetch_request;
   logic [7:0]    fetch_index;
   logic          fetch_ack;
@@ -199,6 +200,7 @@ module gabbro_cle #(
     .settings_request (settings_request),
     .settings_transfer(settings_transfer),
     .settings_ack     (settings_ack),
+    .settings_pending (settings_pending),
     .fetch_request    (fetch_request),
     .fetch_index      (fetch_index),
     .fetch_ack        (fetch_ack),
@@ -257,6 +259,7 @@ module gabbro_cle #(
     .settings_request (settings_request),
     .settings_transfer(settings_transfer),
     .settings_ack     (settings_ack),
+    .settings_pending (settings_pending),
     .fetch_request    (fetch_request),
     .fetch_index      (fetch_index),
     .fetch_ack        (fetch_ack),
