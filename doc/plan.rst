@@ -409,7 +409,9 @@ The front, the back and the control unit meet at these signals, all on clk_core.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle W x H with its bottom-right corner, 0.4 W by 0.45 H, notched out for the lane's DSP equalizer. The core's area is 0.82 W H less the margins. The starting utilization is the area of the standard cells after scan insertion plus that of the macros, over the L-shaped core, and the specification sets it at 52%. The sizes below are derived again from the first synthesis and recorded in runs/.
+The outline is a 3:2 rectangle W x H with its bottom-right corner, 0.4 W by 0.45 H, notched out for the lane's DSP equalizer. The core's area is 0.82 W H less the margins. The starting utilization is the area of the standard cells after scan insertion plus that of the macros, over the L-shaped core, and the specification sets it at 52%.
+
+The synthesized netlist with two lag engines has 8,731 um2 of standard cells. The scan swap replaces 13,919 flip-flops by scan flip-flops 0.0729 um2 larger, which gives 9,746 um2, and the twelve 256x128 macros (16.72 x 84 um) and the 64x64 one (8.36 x 28 um) add 17,088 um2. At 52% the L-shaped core needs (9,746 + 17,088) / 0.52 = 51,604 um2. With W = 1.5 H and a core margin m of 1.08 um, which puts the core's corner on the site and row grid, the core is (W - 2m)(H - 2m) - 0.18 W H = 1.23 H^2 - 5.4 H + 4.67, so H = 207.0 um. On an even number of 0.27 um rows, H = 206.82 um and W = 310.23 um, and the notch lies above x = 186.14 um and below y = 93.15 um. The core is then 51,408 um2, and the floorplan starts at 52.2%. The sizes are derived again whenever the netlist's area moves, and each derivation is recorded in runs/.
 
 The twelve averager SRAMs stand in one row along the top edge, as six facing pairs. Macros take only the orientations R0 and MY, so their M4 pins stay on a vertical edge. In each pair the set A macro is mirrored, so both macros' pins face a channel of about 12 um in which slice g sits. The pairs' backs abut with a 2 um halo. The band between the SRAM row and the notch is too low for the 28 um tall ``u_fft_ram``, which therefore sits in the left arm's upper right, beside the notch's left face.
 
