@@ -817,7 +817,7 @@ module gabbro_cle_tb;
   int last_bin = 32;
   int last_lag = 64;
   int lock_case_count = 3;
-  int plain_case_count = 4;
+  int plain_case_count = 5;
   int unlisted_count = 10;
   int sweep_kinds = 4;
 
@@ -1187,7 +1187,7 @@ module gabbro_cle_tb;
   // runs
 
   string lock_cases [0:2] = '{"nopattern", "constant", "lostlock"};
-  string plain_cases [0:3] = '{"precursor", "offset", "fullscale", "nocursor"};
+  string plain_cases [0:4] = '{"precursor", "offset", "fullscale", "nocursor", "clean"};
   logic [7:0] unlisted [0:9] = '{8'h05, 8'h06, 8'h07, 8'h09, 8'h0F, 8'h13, 8'h20, 8'h7F, 8'h80, 8'hFF};
 
   task automatic run_workload();
@@ -1234,9 +1234,25 @@ module gabbro_cle_tb;
     fetch_strict = 1'b1;
     check_status(1'b0, 1'b0, 1'b0, 0, 0, 0);
     run_case(1'b1);
+
+    // a rate change while rst_n is low, so the core leaves reset at the new rate
+    @(core_tick);
+    #(GUARD + 0.3);
+    flip = $realtime;
+    core_reset_fall();
+    wait_time(flip + 4 * PERIOD_LO);
+    train_rate_hi = 1'b1;
+    bench_hi = 1'b1;
+    wait_time(flip + 16 * PERIOD_LO);
+    core_reset_rise();
+    core_reset_settle();
+    check_status(1'b0, 1'b0, 1'b0, 0, 0, 0);
+    load_case(SHORT_CASE);
+    run_case(1'b0);
   endtask
 
   task automatic run_ratechange();
+    longint duration;
     string first;
     realtime flip;
     realtime error_seen;
@@ -1342,6 +1358,37 @@ module gabbro_cle_tb;
     check_status(1'b0, 1'b1, 1'b0, 0, 3, -1);
     fetch_strict = 1'b1;
     run_case(1'b0);
+
+    // rate changes in the correlation, the spectrum and the fit, after which every
+    // unit is idle again and the next estimate matches the model
+    duration = est_first_valid - est_t0;
+    abort_late(duration - 5000);
+    abort_late(duration - 1965);
+    abort_late(duration - 700);
+    run_case(1'b1);
+    if (ended_count != 8) begin
+      fail("estimate count wrong after the rate changes late in an estimate");
+    end
+  endtask
+
+  task automatic abort_late(input longint offset);
+    realtime flip;
+    ensure_rate(case_rate);
+    ready_level = 1'b1;
+    start_estimate();
+    wait_until_edge(est_t0 + offset);
+    fetch_strict = 1'b0;
+    flip = $realtime;
+    train_rate_hi = ~bench_hi;
+    while (est_end == 0 && $realtime < flip + 40 * PERIOD_LO) @(core_tick);
+    if (est_end != 2 || est_first_valid >= 0) begin
+      fail($sformatf("a rate change %0d cycles after T0 did not end the estimate with train_error", offset));
+    end
+    bench_hi = train_rate_hi;
+    wait_time(flip + 70 * PERIOD_LO);
+    wait_core(2);
+    fetch_strict = 1'b1;
+    check_status(1'b0, 1'b0, 1'b1, 3, ended_count, -1);
   endtask
 
   task automatic run_core_reset();
@@ -1699,7 +1746,19 @@ module gabbro_cle_tb;
     logic [15:0] held_r8;
     load_case("err10");
     power_up(case_rate[0], 1'b0);
-    run_case(1'b1);
+
+    // a window with any mismatch would lose lock under the new LOL_THRESH, but
+    // the running estimate keeps the one it started with
+    configure();
+    ready_level = 1'b1;
+    start_estimate();
+    wait_until_edge(est_t0 + longint'(expect_mem[106]) + 100);
+    ring_write(8'h02, 16'h0000);
+    expect_register(8'h02, 16'h0000, "LOL_THRESH written during an estimate");
+    expect_register(8'h08, 16'h0001, "SETTINGS_STATUS while an estimate runs");
+    wait_end(case_limit());
+    check_outcome();
+    check_results(1'b1);
     held_h0 = expect_mem[102][15:0];
     held_r8 = expect_mem[9][15:0];
 
@@ -1709,6 +1768,11 @@ module gabbro_cle_tb;
       configure();
       ready_level = 1'b1;
       start_estimate();
+
+      // a longer timeout written during the search applies only from the next estimate
+      if (case_error == 1) begin
+        ring_write(8'h03, set_timeout + 16'd1000);
+      end
       wait_end(case_limit());
       check_outcome();
       end_cycles = est_end_edge - est_t0;
