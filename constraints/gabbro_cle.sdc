@@ -125,13 +125,19 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_vali
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# scan ports
-set scan_outside [at_mean_arrival clk_scan]
-set scan_budget [expr {0.50 * $period_scan}]
-set_input_delay {*}$scan_outside -max $scan_budget [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
-set_output_delay {*}$scan_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+# scan ports, against the clock of the chain's flops; the last chain holds the ring's flops
+set scan_budget [expr {0.50 * $core_period}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_en scan_mode}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set ring_scan_budget [expr {0.50 * $period_ring}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets, asynchronous and synchronized in every domain
 # rst_n also feeds the mux controller's synchronizer on clk_lo, whose first stage needs an arrival to be timed at all.
@@ -160,9 +166,4 @@ cle_bound_crossing clk_lo clk_hi $period_hi
 if {$cle_mode ne "func_lo"} {
   cle_bound_crossing clk_lo clk_core $core_period
   cle_bound_crossing clk_core clk_lo $period_lo
-}
-# scan chains in functional modes: scan_in and scan_out belong to clk_scan, the chain's flops to clk_core
-if {$cle_mode ne "scan_shift"} {
-  cle_bound_crossing clk_scan clk_core $period_scan
-  cle_bound_crossing clk_core clk_scan $period_scan
 }

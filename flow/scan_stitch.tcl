@@ -152,6 +152,11 @@ dict for { clock members } $flops {
 # chains bottom to top, as the scan pins stand on the left edge
 set chains [lsort -integer -index 2 $chains]
 
+# the ring's chain takes the last scan port, which the constraints time against clk_ring
+set core_chains [lsearch -all -inline -not -index 0 $chains clk_ring]
+set ring_chains [lsearch -all -inline -index 0 $chains clk_ring]
+set chains [concat $core_chains $ring_chains]
+
 # stitch: SI from the port or the previous QN; the last QN drives the scan output through a buffer
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set index 0
