@@ -6,6 +6,7 @@ PYTHON   ?= python3
 
 include tools/flow.mk
 include tools/clock_mux.mk
+include tools/scan_shift.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -23,9 +24,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYMRSVDWORD -Wno-SYNCASYNCNET --top-module $(DESIGN) \
 	  $(RTL_FILES) rtl/models/*.sv tb/cells/*.sv
 
-# bench and mutants on the RTL, by the sign-off command
+# bench, mutants and coverage on the RTL, by the sign-off command
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # constraints and taps on the placed design, every mode
 early: $(PLACED_DEF)
@@ -35,12 +36,18 @@ early: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --config flow/config.mk
 
+# SLVT share of the routed layout
+FINAL_DEF := build/final/$(DESIGN).def
+.PHONY: vt-share
+vt-share:
+	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF)
+
 # the whole sign-off
 signoff:
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
 
-ci: model-test cases-check lint function ci-place equivalence early floorplan-check
-	@echo "ci: 8 passed, 0 failed"
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf build/*
