@@ -63,3 +63,20 @@ export SKIP_VT_SWAP        = 1
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export SKIP_REPORT_METRICS = 1
+
+# clock tree: one tree from the test mux, SRAM clocks hung on it afterwards (cts_pre.tcl, cts_post.tcl),
+# and the repair after it in every mode, from the project's SDC
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CLE_SDC               := $(SDC_FILE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 \
+                                -buf_list "$(foreach size,24 16f 12f 8 6f 4f 2,BUFx$(size)_ASAP7_75t_SL)"
+export MIN_CLK_ROUTING_LAYER  = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+# trunk up the notch's left face (cts_post.tcl); 0 keeps the tree builder's, some 30 ps earlier
+export CTS_TRUNK_ON_NOTCH     = 1
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/outline.tcl
+set block [ord::get_db_block]
+
+# clock nets on M5 to M7, signals on M2 to M7
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+
+# the range above binds only nets that reach no register; the leaf nets get it by name
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    lappend clock_nets [$net getName]
+  }
+}
+set_net_routing -layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) [get_nets $clock_nets]
+
+# repair after global routing in every mode too
+load_modes
+
+# The preset pins stand on the notch's top face, where the notch's routing obstructions end: each pin
+# touched one (a short and an end-of-line space). The obstructions now stop a space short of that face.
+set outline [outline]
+dict with outline {}
+set clearance [dbu 0.2]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box xMin] == $notch_x && [$box yMax] == $notch_y } {
+    set layer [$box getTechLayer]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $notch_x $die_ly $die_ux [expr { $notch_y - $clearance }]
+  }
+}
