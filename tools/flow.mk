@@ -85,13 +85,15 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC) FORCE
 FORCE:
 
 # a stage whose inputs or own scripts changed is run again, and the stages after it with it
-STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 4_1_cts 5_1_grt
 STAGE_INPUTS_1_synth               := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 STAGE_INPUTS_2_1_floorplan         := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/outline.tcl
 STAGE_INPUTS_2_2_floorplan_macro   := flow/macros.tcl
 STAGE_INPUTS_2_3_floorplan_tapcell := flow/taps.tcl
 STAGE_INPUTS_2_4_floorplan_pdn     := flow/pdn.tcl flow/scan_swap.tcl flow/scan_domains.tcl
 STAGE_INPUTS_3_3_place_gp          := flow/global_place_post.tcl flow/scan_stitch.tcl flow/checks.tcl
+STAGE_INPUTS_4_1_cts               := flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl
+STAGE_INPUTS_5_1_grt               := flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl
 
 .PHONY: stale-stages
 stale-stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
@@ -173,3 +175,46 @@ equivalence: ci-place
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log" ) > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml
+
+# clock tree and the repair after it, in every mode
+.PHONY: cts route final gds clock-report route-report
+cts: stale-stages
+	$(ORFS) cts
+
+# global routing with repair, detailed routing, filler cells
+route: stale-stages
+	$(ORFS) route
+
+# extraction and the final report, then the routed DEF for sign-off
+FINAL_DIR := build/final
+final: stale-stages
+	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.sdc
+	mkdir -p $(FINAL_DIR)
+	FLOW_DB=$(RESULTS)/6_final.odb FLOW_OUT=$(abspath $(FINAL_DIR))/$(DESIGN).def \
+	  $(LAYPNR) -exit -no_splash flow/write_def.tcl > $(FLOW_DIR)/write_final_def.log 2>&1
+
+# the flow's merge of cell and macro layouts with KLayout
+gds: final
+	$(ORFS) $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+
+# insertion and skew of clk_core at the slow corner on the final layout, in both rate modes
+CLOCK_STAGE         ?= 6_final
+CLOCK_MAX_INSERTION ?= 350
+CLOCK_MAX_SKEW      ?= 80
+clock-report:
+	for mode in func_hi func_lo; do \
+	  CLE_MODE=$$mode CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	    $(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$$mode \
+	    > $(FLOW_DIR)/clock_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(clock report|clk_core sinks|insertion|skew|registers|  SRAM|PASS|FAIL)' $(FLOW_DIR)/clock_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# setup, hold and electrical limits of the final layout, one mode and one corner a session
+route-report:
+	for mode in func_hi func_lo scan_shift; do for corner in slow fast; do \
+	  CLE_MODE=$$mode $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/route_report.tcl) \
+	    RUN_LOG_NAME_STEM=6_route_$${mode}_$$corner > $(FLOW_DIR)/route_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(mode|tns|electrical|cells by)' $(FLOW_DIR)/route_$${mode}_$$corner.log; \
+	done; done
