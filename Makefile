@@ -42,9 +42,16 @@ FINAL_DEF := build/final/$(DESIGN).def
 vt-share:
 	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF)
 
-# the whole sign-off
-signoff:
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+# the whole sign-off from a clean checkout, then the project's own checks on the same layout
+SIGNOFF_FLAGS ?=
+FINAL_NETLIST := $(RESULTS)/6_final.v
+signoff: gds
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+.PHONY: own-checks
+own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
+	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final
 
 ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim
 	@echo "ci: 9 passed, 0 failed"
@@ -67,3 +74,9 @@ mode-report: $(RESULTS)/3_place.odb
 	    RUN_LOG_NAME_STEM=3_7_mode_$$mode > build/mode_$$mode.log 2>&1 || exit 1; \
 	  grep -E '^mode |^tns' build/mode_$$mode.log; \
 	done
+
+# picture of the routed layout
+doc/images/routed.png: $(FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > build/routed_image.log 2>&1

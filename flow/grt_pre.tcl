@@ -32,3 +32,17 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_create $block $layer $notch_x $die_ly $die_ux [expr { $notch_y - $clearance }]
   }
 }
+
+# Outside the die counts as metal to the sign-off's spacing check, so no wire may run along the notch's
+# faces closer than the wide-metal space of 0.072 um: horizontal layers keep clear of the top face and
+# vertical layers of the left face. The preset pins stand across the top face on M5 and stay reachable.
+set band [dbu 0.1]
+set tech [ord::get_db_tech]
+foreach name { M1 M2 M3 M4 M5 M6 M7 } {
+  set layer [$tech findLayer $name]
+  if { [$layer getDirection] eq "HORIZONTAL" } {
+    odb::dbObstruction_create $block $layer [expr { $notch_x - $band }] $notch_y $die_ux [expr { $notch_y + $band }]
+  } else {
+    odb::dbObstruction_create $block $layer [expr { $notch_x - $band }] $die_ly $notch_x [expr { $notch_y + $band }]
+  }
+}
