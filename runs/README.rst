@@ -86,3 +86,55 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - sizing.rst
+   * - route-1
+     - 9a8144c
+     - GDS, flow's extraction
+     - +41.0
+     - 0
+     - +10.2
+     - 0
+     - 0 (router)
+     - 10,725
+     - route.rst
+   * - signoff-1
+     - ae52741, with the clock tree and routing stages not yet committed
+     - whole sign-off without the function group
+     - +59.7
+     - 0
+     - +12.4
+     - 0
+     - 19 routing markers
+     - 10,711
+     - signoff.rst
+   * - signoff-2
+     - 9a8144c (route-1)
+     - whole sign-off, recorded
+     - +45.8
+     - 0
+     - +11.8
+     - 0
+     - 10 routing markers
+     - 10,725
+     - signoff.rst
+   * - route-2
+     - 32ec426
+     - GDS, notch faces kept clear
+     - +41.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,725
+     - route.rst
+   * - signoff-3
+     - 32ec426
+     - whole sign-off, recorded
+     - see signoff.rst
+     - 0
+     - see signoff.rst
+     - 0
+     - see signoff.rst
+     - 10,725
+     - signoff.rst
+
+The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit.

@@ -1,7 +1,7 @@
 Clock tree and routing
 ======================
 
-route-1 takes the placed design of commit 79a01e6 (RTL of 4899a28) through the clock tree, repair, global and detailed routing, fill and the GDS merge with `make gds`, in about four minutes from the floorplan on eight cores. A second run from the floorplan gave the same figures.
+route-1 (commit 9a8144c, RTL of 4899a28) takes the placed design through the clock tree, repair, global and detailed routing, fill and the GDS merge with `make gds`, in about four minutes from the floorplan on eight cores. A second run from the floorplan gave the same figures.
 
 The first tree measured 393.7 ps of insertion, over the specification's 350 ps. Three causes were found in the layout. The placer had pulled the test mux to the scan pins on the left edge, so the root is now moved beside the word-clock pins with the gates of the enable chains. The tree builder had balanced the mux's own registers on clk_hi and clk_lo to the core's latency, which put 450 ps of buffers ahead of the chains and failed the clock-gating check of the AND gates by 84 ps; those registers are now driven by one buffer per word clock. Most leaf wire ran on M2 to M4, so every clock net is now routed on M5 to M7. The SRAM clock pins are taken off before the tree and each gets a buffer beside its pin, fed from its slice gate's tree.
 

@@ -1,0 +1,85 @@
+Sign-off
+========
+
+signoff-1 ran every check but the function group on the first routed layout. It failed three checks. crossings listed 207 crossings with no entry, so the configuration now names each crossing with its scheme and reason. sdc found the scan ports' budgets measured against clk_scan, whose mean arrival no chain shares, so each scan port is now timed against the clock of its chain's flops, and the stitcher gives the ring's flops the last chain. routing found 19 spacing markers where the preset pins met the notch's obstructions.
+
+signoff-2 ran the whole sign-off on route-1 and passed every check but routing, which kept 10 spacing markers on M4 to M6:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 7 items passed, 1302 s
+           fail rules/Metal_Spacing/M4: 6 ... preset_data[61] at 248.310 93.183 um ...
+           fail rules/Metal_Spacing/M5: 3 ... at 186.105 93.097 um ...
+           fail rules/Metal_Spacing/M6: 1 ... at 186.111 93.072 um
+
+Wires ran along the notch's top and left faces 0.02 to 0.03 um from the die's edge, which the checker treats as metal at the wide-metal space of 0.072 um; the router had not flagged them. Thin obstructions 0.1 um inside the faces, horizontal layers at the top face and vertical layers at the left face, keep the wires clear (route-2), and `signoff run --only routing` then passed.
+
+signoff-3 ran the whole sign-off with --record on route-2 (commit 32ec426) in 23 minutes on eight cores:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        81 of 81 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        6 of 6 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          32 of 32 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2
+     - signoff-3
+   * - setup slack, worst (func_hi, slow)
+     - +45.8 ps
+     - +46.5 ps
+   * - hold slack, worst (fast)
+     - +11.8 ps
+     - +11.5 ps
+   * - clock skew at the registers
+     - 30.3 ps
+     - 30.8 ps
+   * - clock slew at the typical corner
+     - 30.7 ps
+     - 30.6 ps
+   * - static IR drop
+     - 0.75% (5.3 mV)
+     - 0.75% (5.3 mV)
+   * - power on the workload
+     - 120.0 mW
+     - 120.0 mW
+   * - router markers
+     - 10
+     - 0
+   * - coverage, lines and branches
+     -
+     - 98.8%, 97.8%
+   * - estimate cycles
+     - 51,597
+     - 51,597
+
+The figures are recorded in runs/signoff.csv. Notes that the run printed and that bound what it shows: paths through the SRAMs rest on their typical-only timing views (with a 10% derate), so they are estimates, and so are the SRAMs' power and the IR drop, which take the specification's 6 mW and 2 mW; the drop is static, fed over the 29 M7 pin shapes of each rail, with no bump plan of the retimer top; the rtl check rests on 20,000 random cycles for 741 of 43,929 compare points in the FFT's multipliers; ASAP7 has no LVS deck, so lvs traced metal and vias to the cells' pins and extracted no devices; drc ran on 135 of the die's 672 windows and does not judge the 67,159 markers in the 15 rules that stock blocks break too. The mutation check caught 26 of 30 and 16 of 20; the eight survivors change nothing a test at the ports can see, as far as the analysis in the testbench's record of them goes (a clock gate's tail after reset, an abort in the cycle a unit finishes, a stale rate bit in a one-edge window across a rate switch, a leading-one bit that needs a bin power of 2^40).
