@@ -30,6 +30,16 @@ Figures come from the whole sign-off run signoff-3 (`signoff run signoff/gabbro_
 
 signoff-3 ended in SIGNOFF PASS (28 checks passed, 5 not applicable), and the project's own checks pass on the same layout. That run was made on a layout built with `make gds` in a working checkout; a `make signoff` from a clean checkout, which rebuilds and checks everything in one command, has not been run yet. The hand-off views (LEF, Liberty for both rate modes, SPEF and the released SDC) are not built yet, so the block is not ready for hand-off.
 
+## Known weaknesses
+
+- The clk_core insertion has 4 to 6 ps of margin to 350 ps, because the trunk follows the notch's left face as the plan asks; placements have moved it by up to 4 ps.
+- The estimate has 403 cycles of margin to 52,000 with two lag engines, and a lock at a raw error rate of 10% uses about 100 of them.
+- The block is 17% over the planned 50,000 cells at the smallest legal engine count.
+- The immediate assertion in rtl/cle_fit_mac.sv fires at time 0 when a simulation starts from some random states (seeds 9, 10 and 13 of 30 with the both_resets run, and every run from all ones), before reset has acted; the listed runs use seeds that avoid it.
+- The spectrum unit has one clock gate, although its loss-in-dB part is placed in the band above the notch and the FFT in the left arm, where the plan asks for a gate per region.
+- The notch's routing obstructions stop 0.2 um short of its faces, and thin obstructions inside the faces keep wires a wide-metal space away, because the preset pins stand on the top face.
+- Eight mutants survive the mutation check (26 of 30 and 16 of 20 caught); each is analysed in runs/signoff.rst as unobservable at the ports.
+
 ## Layout of the repository
 
 | Folder | Contents |
