@@ -104,3 +104,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_estimate_cycles"
 max = 52000
+
+# outline at RTL freeze: 52% starting utilization over the L gives a 310.23 x 206.82 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 64162
