@@ -89,7 +89,8 @@
       "+test=ratechange",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=both_resets +verilator+rand+reset+1",
       "+test=gaps_ready",
       "+test=lock",
       "+test=cases",

@@ -202,11 +202,20 @@ module cle_fit_mac #(
     end
   end
 
-  // a new sum must not land while the previous one still resolves
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  // a new sum must not land while the previous one still resolves. The check judges only
+  // after the unit's first reset: before it, the registers hold the simulation's start state.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(last_a_q && (step_q[0] || step_q[1])));
     end
   end
+`endif
 
 endmodule
