@@ -87,15 +87,25 @@ module cle_back (
     end
   end
 
-  // spectrum clock, running while the state is SPECTRUM
-  logic spectrum_clk;
+  // spectrum clocks, running while the state is SPECTRUM: one gate for the FFT and one for
+  // the loss in dB, since the two are placed in different regions
+  logic fft_clk;
+  logic loss_clk;
 
-  cle_clock_gate u_spectrum_gate (
+  cle_clock_gate u_fft_gate (
     .clk     (clk),
     .enable  (state_next == SPECTRUM),
     .force_on(rst),
     .scan_en (scan_en),
-    .gclk    (spectrum_clk)
+    .gclk    (fft_clk)
+  );
+
+  cle_clock_gate u_loss_gate (
+    .clk     (clk),
+    .enable  (state_next == SPECTRUM),
+    .force_on(rst),
+    .scan_en (scan_en),
+    .gclk    (loss_clk)
   );
 
   // spectrum
@@ -105,7 +115,7 @@ module cle_back (
   logic [23:0] bin_im;
 
   cle_fft u_fft (
-    .clk        (spectrum_clk),
+    .clk        (fft_clk),
     .rst        (rst),
     .start      (spectrum_start_q),
     .abort      (abort),
@@ -117,7 +127,7 @@ module cle_back (
   );
 
   cle_loss_db u_loss (
-    .clk       (spectrum_clk),
+    .clk       (loss_clk),
     .rst       (rst),
     .abort     (abort),
     .bin_valid (bin_valid),
