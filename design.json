@@ -85,17 +85,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lowrate",
-      "+test=ratechange",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=both_resets +verilator+rand+reset+1",
-      "+test=gaps_ready",
-      "+test=lock",
+      "+test=lowrate,ratechange",
+      "+test=core_reset,ring_reset",
+      "+test=gaps_ready,lock",
       "+test=cases",
-      "+test=wrap",
-      "+test=ring"
+      "+test=wrap,ring",
+      "+test=abort_end,fetch_switch",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=both_resets +verilator+rand+reset+1",
+      "+test=both_resets +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -140,13 +140,17 @@ module gabbro_cle_tb;
     end
   endtask
 
-  real watchdog_ns = 250000.0;
+  // each test of a run sets its own deadline as it starts
+  realtime test_deadline = 250000.0;
 
   initial begin
-    #1;
-    #(watchdog_ns - 1.0);
-    fail("watchdog expired");
-    finish_run();
+    forever begin
+      #1000.0;
+      if ($realtime > test_deadline) begin
+        fail("watchdog expired");
+        finish_run();
+      end
+    end
   end
 
   // case files
@@ -1074,6 +1078,8 @@ module gabbro_cle_tb;
   realtime rst_rise_time = 0.0;
 
   task automatic power_up(input bit rate_hi, input bit shortest);
+    realtime fall;
+    fall = $realtime;
     train_rate_hi = rate_hi;
     bench_hi = rate_hi;
     rst_n = 1'b0;
@@ -1081,16 +1087,16 @@ module gabbro_cle_tb;
     #20.0;
     ring_check_on = 1'b1;
     if (shortest) begin
-      wait_time(16 * PERIOD_LO);
+      wait_time(fall + 16 * PERIOD_LO);
       rst_n = 1'b1;
       rst_rise_time = $realtime;
-      wait_time(4 * PERIOD_RING);
+      wait_time(fall + 4 * PERIOD_RING);
       ring_rst_n = 1'b1;
     end else begin
-      wait_time(40.3);
+      wait_time(fall + 40.3);
       rst_n = 1'b1;
       rst_rise_time = $realtime;
-      wait_time(43.0);
+      wait_time(fall + 43.0);
       ring_rst_n = 1'b1;
     end
     wait_time(rst_rise_time + 24 * PERIOD_LO);
@@ -1975,15 +1981,196 @@ module gabbro_cle_tb;
     expect_register(8'h11, expect_mem[102][15:0], "RESULT_DATA after a replaced RESULT_INDEX");
   endtask
 
-  initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+  // the preset word of a high-rate case at low rate: the low-rate thresholds give the
+  // ctle code, and the other fields do not depend on the rate
+  int ctle_steps = 31;
+
+  function automatic logic [63:0] preset_at_low(input logic [63:0] word);
+    logic signed [15:0] nyquist;
+    int code;
+    nyquist = word[21:6];
+    code = 0;
+    for (int t = 0; t < ctle_steps; t++) begin
+      if (int'(nyquist) >= 512 + 192 * t) begin
+        code = code + 1;
+      end
     end
+    return {word[63:6], 1'b0, 5'(code)};
+  endfunction
+
+  task automatic fetch_preset(output logic [63:0] word);
+    logic [15:0] value;
+    for (int k = 0; k < 4; k++) begin
+      fetch(8'(1 + k), value);
+      word[16 * k +: 16] = value;
+    end
+  endtask
+
+  // one estimate at low rate ended by a rate switch at edge T0 + offset, with preset_ready
+  // at 0 so that a preset, if offered, is withdrawn
+  longint switch_latency = 0;
+  longint sweep_first_offer = 99;
+  longint sweep_first_change = 99;
+  longint sweep_offset = 0;
+
+  task automatic abort_trial(input longint offset, input logic [63:0] fresh, inout logic [63:0] held);
+    realtime flip;
+    longint flip_edge;
+    logic [63:0] seen;
+    start_estimate();
+    wait_until_edge(est_t0 + offset);
+    fetch_strict = 1'b0;
+    flip = $realtime;
+    flip_edge = core_edge;
+    train_rate_hi = 1'b1;
+    while (est_end == 0 && $realtime < flip + 40 * PERIOD_LO) @(core_tick);
+    if (est_end != 2 || est_xfers != 0) begin
+      fail($sformatf("a rate change %0d cycles after T0 did not end the estimate with train_error", offset));
+    end
+    if (est_first_valid >= 0 && est_first_word != fresh) begin
+      fail($sformatf("%s preset word 0x%016x at low rate, expected 0x%016x", case_name, est_first_word, fresh));
+    end
+    switch_latency = est_end_edge - flip_edge;
+    bench_hi = 1'b1;
+    wait_time(flip + 70 * PERIOD_LO);
+    wait_core(2);
+    fetch_strict = 1'b1;
+    check_status(1'b0, 1'b0, 1'b1, 3, ended_count, -1);
+
+    // the window holds the last preset that select produced: this estimate's or the one before
+    fetch_preset(seen);
+    if (seen != held && seen != fresh) begin
+      fail($sformatf("preset word 0x%016x in the results after a switch at T0 + %0d, expected 0x%016x or 0x%016x",
+                     seen, offset, held, fresh));
+    end else if (est_first_valid >= 0 && seen != fresh) begin
+      fail("a preset offered and then withdrawn is missing from the results");
+    end
+    if (est_first_valid >= 0 && sweep_first_offer == 99) begin
+      sweep_first_offer = sweep_offset;
+    end
+    if (seen != held && sweep_first_change == 99) begin
+      sweep_first_change = sweep_offset;
+    end
+    held = seen;
+    switch_rate_idle(1'b0);
+  endtask
+
+  task automatic run_abort_end();
+    longint duration;
+    logic [63:0] held;
+    logic [63:0] fresh;
+    load_case(SHORT_CASE);
+    power_up(case_rate[0], 1'b0);
+    run_case(1'b0);
+    duration = est_first_valid - est_t0;
+
+    // the results window then holds a word that the sweep's estimates cannot produce
+    load_case("offset");
+    run_case(1'b0);
+    held = {expect_mem[104], expect_mem[103]};
+    load_case(SHORT_CASE);
+    fresh = preset_at_low({expect_mem[104], expect_mem[103]});
+    switch_rate_idle(1'b0);
+    configure();
+    ready_level = 1'b0;
+    withdraw_allowed = 1'b1;
+
+    // a switch in select measures the latency to train_error, then the sweep ends the
+    // estimate at every edge from 12 before the preset would be offered to 2 after
+    sweep_offset = -40;
+    abort_trial(duration - 40, fresh, held);
+    $display("note: train_error %0d edges after the rate change at low rate", switch_latency);
+    for (longint n = -12; n <= 2; n++) begin
+      sweep_offset = n;
+      abort_trial(duration - switch_latency + n, fresh, held);
+    end
+    $display("note: train_error at T0 + %0d + n; the results changed from n = %0d, a preset was offered from n = %0d",
+             duration, sweep_first_change, sweep_first_offer);
+    if (held != fresh) begin
+      fail("presets offered in the sweep never reached the results");
+    end
+    withdraw_allowed = 1'b0;
+    ready_level = 1'b1;
+    run_case(1'b1);
+  endtask
+
+  // a status fetch across the start of a rate switch: the word comes from an edge before
+  // the switch or after it, whole
+  int fetch_steps = 45;
+
+  task automatic run_fetch_switch();
+    logic [15:0] prior;
+    logic [15:0] value;
+    realtime taken;
+    realtime flip;
+    int id;
+    load_case(SHORT_CASE);
+    power_up(case_rate[0], 1'b0);
+    run_case(1'b0);
+    fetch(8'h00, prior);
+    for (int k = 0; k < fetch_steps; k++) begin
+      ring_drain();
+      @(negedge clk_ring);
+      #0.1;
+
+      // byte 3 of this RESULT_INDEX write is taken 7.5 ring periods from here
+      ring_idle(3);
+      id = ring_post(1'b1, 1'b0, 0, 8'h10, 16'h0000, 16'h0000);
+      taken = $realtime - 0.1 + 7.5 * PERIOD_RING;
+      fetch_strict = 1'b0;
+      wait_time(taken - 40.0 + real'(k));
+      flip = $realtime;
+      train_rate_hi = ~bench_hi;
+      wait_time(flip + 8 * PERIOD_LO);
+      bench_hi = train_rate_hi;
+      ring_wait(id);
+      ring_read(8'h12, value);
+      for (int t = 0; t < poll_limit && !value[0]; t++) begin
+        ring_read(8'h12, value);
+      end
+      if (!value[0]) begin
+        fail("a fetch written as a rate switch began never completed");
+      end
+      ring_read(8'h11, value);
+      if (value != prior && value != (prior ^ 16'h0080)) begin
+        fail($sformatf("status word 0x%04x fetched across a rate switch, expected 0x%04x or 0x%04x", value, prior,
+                       prior ^ 16'h0080));
+      end
+      wait_time(flip + 70 * PERIOD_LO);
+      wait_core(2);
+      fetch_strict = 1'b1;
+      check_status(1'b0, 1'b1, 1'b0, 0, 1, -1);
+      prior = prior ^ 16'h0080;
+    end
+  endtask
+
+  // a run takes a list of tests (+test=ratechange,core_reset) and resets the block
+  // before each, so a test starts from the state it would meet at time 0
+  task automatic close_test();
+    ring_drain();
+    monitor_on = 1'b0;
+    edge_check_on = 1'b0;
+    ring_check_on = 1'b0;
+    fetch_strict = 1'b0;
+    start_level = 1'b0;
+    ready_level = 1'b1;
+    ready_random = 1'b0;
+    adaptive_t0 = 1'b0;
+    withdraw_allowed = 1'b0;
+    reset_window = 1'b0;
+    reset_hold = 1'b0;
+    start_planned = -1;
+    est_running = 1'b0;
+    est_t0 = -1;
+    est_first_valid = -1;
+    est_xfer_edge = -1;
+    est_xfers = 0;
+    est_end = 0;
+  endtask
+
+  task automatic run_test(input string test);
     test_name = test;
-    if (test == "cases" || test == "both_resets") begin
-      watchdog_ns = 500000.0;
-    end
+    test_deadline = $realtime + ((test == "cases" || test == "both_resets" || test == "abort_end") ? 500000.0 : 250000.0);
     case (test)
       "workload": run_workload();
       "lowrate": run_lowrate();
@@ -1996,9 +2183,30 @@ module gabbro_cle_tb;
       "cases": run_cases();
       "wrap": run_wrap();
       "ring": run_ring();
+      "abort_end": run_abort_end();
+      "fetch_switch": run_fetch_switch();
       default: fail({"unknown test ", test});
     endcase
-    ring_drain();
+    close_test();
+  endtask
+
+  initial begin
+    string list;
+    string run_names;
+    int first;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    first = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list.getc(k) == ",") begin
+        if (k > first) begin
+          run_test(list.substr(first, k - 1));
+        end
+        first = k + 1;
+      end
+    end
+    test_name = list;
     finish_run();
   end
 
