@@ -84,7 +84,9 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC) FORCE
 .PHONY: FORCE
 FORCE:
 
-# a stage whose inputs or own scripts changed is run again, and the stages after it with it
+# a stage whose inputs, own scripts or command-line settings changed in content is run again, and the
+# stages after it with it; dates are not compared, since a new checkout dates every file anew
+CONFIG_VARIABLES = $(foreach name,CTS_TRUNK_ON_NOTCH HOLD_DELAY_CELLS SRAM_CLOCK_TAP_LEVELS HOLD_SLACK_MARGIN NUM_CORES,$(name)=$($(name)))
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 4_1_cts 5_1_grt
 STAGE_INPUTS_1_synth               := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 STAGE_INPUTS_2_1_floorplan         := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/outline.tcl
@@ -97,10 +99,13 @@ STAGE_INPUTS_5_1_grt               := flow/grt_pre.tcl flow/grt_post.tcl flow/mo
 
 .PHONY: stale-stages
 stale-stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	@$(foreach stage,$(STAGES), \
-	  if [ -f $(RESULTS)/$(stage).odb ] && [ -n "$$(find $(STAGE_INPUTS_$(stage)) -newer $(RESULTS)/$(stage).odb)" ]; then \
+	@previous=""; $(foreach stage,$(STAGES), \
+	  digest=$$( { echo "$$previous"; echo "$(CONFIG_VARIABLES)"; sha256sum $(STAGE_INPUTS_$(stage)) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1); \
+	  previous=$$digest; \
+	  if [ -f $(RESULTS)/$(stage).odb ] && [ "$$(cat $(RESULTS)/$(stage).inputs 2>/dev/null)" != "$$digest" ]; then \
 	    echo "$(stage): inputs changed, run again"; rm -f $(RESULTS)/$(stage).odb; \
-	  fi;)
+	  fi; \
+	  echo $$digest > $(RESULTS)/$(stage).inputs;)
 
 .PHONY: floorplan place
 floorplan: stale-stages
@@ -202,12 +207,14 @@ gds: final
 CLOCK_STAGE         ?= 6_final
 CLOCK_MAX_INSERTION ?= 350
 CLOCK_MAX_SKEW      ?= 80
+CLOCK_SPEF          ?=
+CLOCK_TAG           ?=
 clock-report:
 	for mode in func_hi func_lo; do \
-	  CLE_MODE=$$mode CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
-	    $(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$$mode \
-	    > $(FLOW_DIR)/clock_$$mode.log 2>&1; status=$$?; \
-	  grep -E '^(clock report|clk_core sinks|insertion|skew|registers|  SRAM|PASS|FAIL)' $(FLOW_DIR)/clock_$$mode.log; \
+	  CLE_MODE=$$mode CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	    $(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$$mode$(CLOCK_TAG) \
+	    > $(FLOW_DIR)/clock_$$mode$(CLOCK_TAG).log 2>&1; status=$$?; \
+	  grep -E '^(clock report|clk_core sinks|insertion|skew|registers|  SRAM|PASS|FAIL)' $(FLOW_DIR)/clock_$$mode$(CLOCK_TAG).log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
