@@ -12,6 +12,13 @@ read_sdc $::env(CLE_SDC)
 set_propagated_clock [all_clocks]
 
 set spef $::env(RESULTS_DIR)/6_final.spef
+if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
+  set spef $::env(CLOCK_SPEF)
+  if { ![file exists $spef] } {
+    puts "FAIL no parasitics $spef"
+    exit 1
+  }
+}
 if { $stage eq "6_final" && [file exists $spef] } {
   read_spef $spef
   set parasitics "extracted ($spef)"

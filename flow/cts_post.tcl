@@ -34,6 +34,22 @@ proc walk_tree { net } {
   return [dict create buffers $buffers leaves $leaves]
 }
 
+# the net that many buffer levels above a clock net
+proc net_above { net levels } {
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        set net [$input getNet]
+      }
+    }
+  }
+  return [list $net $level]
+}
+
 # The mux's own registers on the word clocks, the gates' enable registers among them, take their clock
 # straight from the pins: the tree builder delayed them to the core's latency, which broke the gating
 # check. One buffer drives them, so that each pin's wire to its gate carries no other load.
@@ -70,8 +86,16 @@ if { !$::env(CTS_TRUNK_ON_NOTCH) } {
   puts "trunk left as built: the root buffer drives [llength $branch_points] cells"
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net above the nearest leaf of
+# the moved trunk, evened out with the rest
+detailed_placement
+repair_clock_tree -max_skew 40 -no_timing
+detailed_placement
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from a net above the nearest leaf of
 # its own gate's tree: hung on the leaf itself, its pin and the wire to it made it the latest sink by 60 ps.
+# SRAM_CLOCK_TAP_LEVELS counts the levels above that leaf. The SRAM inputs need 50 ps of hold, so a tap
+# that clocks the SRAM ahead of the registers that drive it takes that hold out of the data paths.
+set tap_levels $::env(SRAM_CLOCK_TAP_LEVELS)
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -86,12 +110,7 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set parent $best
-  foreach input [[[$best getFirstOutput] getInst] getITerms] {
-    if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-      set parent [$input getNet]
-    }
-  }
+  lassign [net_above $best $tap_levels] parent level
   $iterm connect $parent
   set box [$inst getBBox]
   if { $px - [$box xMin] < [$box xMax] - $px } {
@@ -102,12 +121,81 @@ foreach entry $::sram_clock_pins {
   set pin [get_pins [string map {\\/ /} $inst_name]/$pin_name]
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pin -location [list [um $bx] [um $py]] \
     -buffer_name sram_clkbuf -net_name sram_clknet
-  puts "sram clock $inst_name/$pin_name: own buffer on [$parent getName], above [$best getName]"
+  puts "sram clock $inst_name/$pin_name: own buffer on [$parent getName], $level levels above [$best getName]"
 }
 detailed_placement
 
-# the moved trunk and the SRAM branches, evened out with the rest
-repair_clock_tree -max_skew 40 -no_timing
+# The sample bus's earliest arrival (250 ps after the word clock at the pin) is earlier than the tree's
+# insertion, so the first capture stage is clocked early: its flops leave their leaves for a branch of
+# their own, a buffer on the net CAPTURE_CLOCK_TAP_LEVELS levels above their leaves and one buffer for
+# each leaf's group behind it. One load on each upper net keeps the rest of the tree as it was.
+set capture_groups {}
+foreach inst [$block getInsts] {
+  if { [string match $::env(CAPTURE_REGISTERS) [string map { \\ {} } [$inst getName]]] } {
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    lassign [net_above $leaf $::env(CAPTURE_CLOCK_TAP_LEVELS)] parent level
+    dict lappend capture_groups [$parent getName] [list $iterm [$leaf getName]]
+  }
+}
+set capture_count 0
+set emptied {}
+dict for { parent_name members } $capture_groups {
+  set parent [$block findNet $parent_name]
+  set leaves {}
+  foreach member $members {
+    lassign $member iterm leaf_name
+    dict lappend leaves $leaf_name $iterm
+  }
+
+  # the branch's root buffer, at the centre of its flops
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign [[[lindex $member 0] getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] capture_branch_$capture_count]
+  set branch_net [odb::dbNet_create $block capture_branch_net_$capture_count]
+  $branch_net setSigType CLOCK
+  [$branch_inst findITerm A] connect $parent
+  [$branch_inst findITerm Y] connect $branch_net
+  $branch_inst setLocation [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]
+  $branch_inst setPlacementStatus PLACED
+
+  # the flops of each leaf behind a buffer of their own on the branch
+  dict for { leaf_name iterms } $leaves {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    set pins [lmap iterm $iterms { get_pins [string map {\\/ /} [[$iterm getInst] getName]]/CLK }]
+    set centre_x 0
+    set centre_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] px py
+      incr centre_x $px
+      incr centre_y $py
+    }
+    set location [list [um [expr { $centre_x / [llength $iterms] }]] [um [expr { $centre_y / [llength $iterms] }]]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $location \
+      -buffer_name capture_clkbuf -net_name capture_clknet
+    incr capture_count [llength $iterms]
+    lappend emptied $leaf_name
+  }
+  puts "capture branch on $parent_name: [llength $members] flops from [dict size $leaves] leaves"
+}
+
+# leaf buffers left without loads
+foreach leaf_name [lsort -unique $emptied] {
+  set leaf [$block findNet $leaf_name]
+  if { [llength [$leaf getITerms]] == 1 } {
+    odb::dbInst_destroy [[$leaf getFirstOutput] getInst]
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "capture registers moved: $capture_count"
 detailed_placement
 
 load_modes
@@ -115,8 +203,11 @@ estimate_parasitics -placement
 report_clock_latency -clock clk_core
 report_modes
 
-# after the tree, repair may also swap Vt
+# after the tree, repair may also swap Vt, and hold repair may take the delay cells
 set ::env(SKIP_VT_SWAP) 0
+if { $::env(HOLD_DELAY_CELLS) } {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -16,8 +16,11 @@ foreach net [$block getNets] {
 }
 set_net_routing -layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) [get_nets $clock_nets]
 
-# repair after global routing in every mode too
+# repair after global routing in every mode too, hold repair with the delay cells as after the tree
 load_modes
+if { $::env(HOLD_DELAY_CELLS) } {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
 
 # The preset pins stand on the notch's top face, where the notch's routing obstructions end: each pin
 # touched one (a short and an end-of-line space). The obstructions now stop a space short of that face.
@@ -44,5 +47,15 @@ foreach name { M1 M2 M3 M4 M5 M6 M7 } {
     odb::dbObstruction_create $block $layer [expr { $notch_x - $band }] $notch_y $die_ux [expr { $notch_y + $band }]
   } else {
     odb::dbObstruction_create $block $layer [expr { $notch_x - $band }] $die_ly $notch_x [expr { $notch_y + $band }]
+  }
+}
+
+# Setup repair on the global routes changes a few cells at a time. Left to size every cell together,
+# it upsized some 2,000 cells on paths that already met, and hold repair then added as many buffers.
+if { $::env(GRT_FEW_CELLS) } {
+  proc repair_timing_helper { args } {
+    set setup_margin [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0 }]
+    set margins [list -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN)]
+    log_cmd repair_timing {*}$margins -few_cells -skip_vt_swap {*}$args -verbose
   }
 }

@@ -118,11 +118,55 @@ while { [tcl::mathop::+ {*}[dict values $share]] > $chain_count } {
   dict incr share [shortest $flops $share] -1
 }
 
+# the clock gate (or clock root) whose output clocks a flop, before the tree is built
+proc clock_branch { inst } {
+  set net [[clock_pin $inst] getNet]
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq {} } {
+      return ""
+    }
+    lassign $driver kind object
+    if { $kind eq "port" } {
+      return $object
+    }
+    set source [$object getInst]
+    if { ![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]] } {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# Flops of one clock gate follow each other, so that a shift step rarely crosses from one gate's
+# branch to another's: across branches, skew took most steps below the hold margin. Branches come
+# in the order of their mean position along the half, and flops by position within a branch.
+proc branch_order { entries decreasing } {
+  set sums {}
+  foreach entry $entries {
+    lassign $entry inst x y branch
+    dict lappend sums $branch $x
+  }
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y branch
+    set xs [dict get $sums $branch]
+    set mean [expr { round(double([tcl::mathop::+ {*}$xs]) / [llength $xs]) }]
+    if { $decreasing } {
+      lappend keyed [list $inst [expr { -$mean }] [expr { -$x }]]
+    } else {
+      lappend keyed [list $inst $mean $x]
+    }
+  }
+  return [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+}
+
 # each chain is a band across the die: out along its lower half, back along its upper half,
 # so that both ends lie near the scan pins on the left edge
 set chains {}
 dict for { clock members } $flops {
-  set members [lsort -integer -index 2 [lmap inst $members { list $inst {*}[center $inst] }]]
+  set members [lsort -integer -index 2 [lmap inst $members { list $inst {*}[center $inst] [clock_branch $inst] }]]
   set count [dict get $share $clock]
   set size [llength $members]
   for { set band 0 } { $band < $count } { incr band } {
@@ -130,8 +174,8 @@ dict for { clock members } $flops {
     set last [expr { ($band + 1) * $size / $count - 1 }]
     set strip [lrange $members $first $last]
     set half [expr { [llength $strip] / 2 }]
-    set out [lsort -integer -index 1 [lrange $strip 0 [expr { $half - 1 }]]]
-    set back [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set out [branch_order [lrange $strip 0 [expr { $half - 1 }]] 0]
+    set back [branch_order [lrange $strip $half end] 1]
     set chain [lmap entry [concat $out $back] { lindex $entry 0 }]
 
     # no chain may end on a synchronizer's first stage
