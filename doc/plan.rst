@@ -437,7 +437,7 @@ The twelve averager SRAMs stand in one row along the top edge, as six facing pai
 
 The data flow goes up from the sample pins to the slices, down from the slices to the final adders, and right along the band to the presets at the notch. A wire between regions crosses a register every 100 um or so. The notch has no rows, a placement blockage and routing obstructions on every layer, and the power grid stops at its faces.
 
-The clk_core tree is one tree for all modes, rooted at the mux near the word-clock pins. Its trunk runs straight through the left arm, as the tree builder lays it. A trunk up the notch's left face and along the band was built on the same placement and measured 36 ps more insertion, 15 ps more skew and about a thousand more hold buffers, so the trunk through the arm is kept. The SRAM clock pins are fed from the register tree after it is built. The sample bus's first capture stage is clocked from higher in the tree than the other registers, so that the bus's earliest arrival, 250 ps after the word clock at the pin, needs little hold padding. Insertion from either word-clock pin is under 350 ps, and the skew of all sinks, SRAM clock pins included, is under 80 ps at the slow corner in both rate modes. Clock nets use M5 to M7.
+The clk_core tree is one tree for all modes, rooted at the mux near the word-clock pins. Its trunk runs straight through the left arm, as the tree builder lays it. A trunk up the notch's left face and along the band was built on the same placement and measured 36 ps more insertion, 15 ps more skew and about a thousand more hold buffers, so the trunk through the arm is kept. The SRAM clock pins are fed from the register tree after it is built. The sample bus's capture registers stay on the register tree. Clocked some 50 ps early they needed fewer hold buffers at the inputs but as many between the two capture stages, which have no logic between them, and the skew rose from 27 to 63 ps. Insertion from either word-clock pin is under 350 ps, and the skew of all sinks, SRAM clock pins included, is under 80 ps at the slow corner in both rate modes. Clock nets use M5 to M7.
 
 The power grid has rails on M1 and M2, straps on M5 and M6, and M7 straps as the block's supply pins. M5 straps cross each SRAM to reach its M4 supply pins. The static drop is at most 3% per rail with 6 mW per 256x128 SRAM and 2 mW for the 64x64 one. Signals use M1 to M7.
 

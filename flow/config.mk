@@ -79,14 +79,10 @@ export HOLD_DELAY_CELLS      ?= 1
 # SRAM clock pins hang this many levels above their nearest leaf (cts_post.tcl); two levels took
 # hold buffers off the SRAM inputs but put as many on other paths
 export SRAM_CLOCK_TAP_LEVELS ?= 1
-# the sample bus's first capture stage, clocked early from this many levels above its leaves
-export CAPTURE_REGISTERS        = u_front/u_capture/stage1_*
-export CAPTURE_CLOCK_TAP_LEVELS ?= 3
 # 0 keeps the tree builder's trunk through the left arm; 1 runs it up the notch's left face
 # (cts_post.tcl), which cost 36 ps of insertion on the same placement
 export CTS_TRUNK_ON_NOTCH    ?= 0
 
-# global and detailed routing; setup repair on the global routes a few cells at a time (grt_pre.tcl)
-export GRT_FEW_CELLS ?= 1
+# global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl

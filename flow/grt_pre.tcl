@@ -49,13 +49,3 @@ foreach name { M1 M2 M3 M4 M5 M6 M7 } {
     odb::dbObstruction_create $block $layer [expr { $notch_x - $band }] $die_ly $notch_x [expr { $notch_y + $band }]
   }
 }
-
-# Setup repair on the global routes changes a few cells at a time. Left to size every cell together,
-# it upsized some 2,000 cells on paths that already met, and hold repair then added as many buffers.
-if { $::env(GRT_FEW_CELLS) } {
-  proc repair_timing_helper { args } {
-    set setup_margin [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0 }]
-    set margins [list -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN)]
-    log_cmd repair_timing {*}$margins -few_cells -skip_vt_swap {*}$args -verbose
-  }
-}
