@@ -7,6 +7,7 @@ PYTHON   ?= python3
 include tools/flow.mk
 include tools/clock_mux.mk
 include tools/scan_shift.mk
+include tools/handoff.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -48,6 +49,12 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 signoff: gds
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) own-checks
+	$(MAKE) clock-report-signoff
+
+# clock insertion and skew again on the sign-off's own extraction at the slow corner
+.PHONY: clock-report-signoff
+clock-report-signoff:
+	$(MAKE) clock-report CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)/parasitics/SS.spef) CLOCK_TAG=_signoff
 
 .PHONY: own-checks
 own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim

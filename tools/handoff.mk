@@ -1,0 +1,140 @@
+# hand-off views of the routed block, each from the final database
+
+HANDOFF_DIR      := build/handoff
+HANDOFF_WORK     := build/handoff_work
+HANDOFF_THREADS  := 4
+HANDOFF_MODES    := func_hi func_lo scan_shift
+HANDOFF_CORNERS  := SS FF
+
+# the live layout, or a folder that holds 6_final.odb, 6_final.def and the GDS of an earlier one
+HANDOFF_SNAPSHOT ?=
+ifeq ($(HANDOFF_SNAPSHOT),)
+HANDOFF_DB  := $(RESULTS)/6_final.odb
+HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def
+HANDOFF_GDS := $(FINAL_DIR)/$(DESIGN).gds
+else
+HANDOFF_DB  := $(abspath $(HANDOFF_SNAPSHOT))/6_final.odb
+HANDOFF_DEF := $(HANDOFF_SNAPSHOT)/6_final.def
+HANDOFF_GDS := $(HANDOFF_SNAPSHOT)/$(DESIGN).gds
+endif
+
+# rewritten whenever the source files change in content, so that a switch of layouts counts too
+HANDOFF_SOURCE := $(HANDOFF_WORK)/source.txt
+$(HANDOFF_SOURCE): FORCE
+	mkdir -p $(@D)
+	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+HANDOFF_DB_NAME := $(patsubst $(CURDIR)/%,%,$(HANDOFF_DB))
+HANDOFF_LAYPNR = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_splash
+HANDOFF_VIEWS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+HANDOFF_FILES  := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).physical.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).spef) \
+                  $(foreach view,$(HANDOFF_VIEWS),$(DESIGN).$(view).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc) clock_mux_sim.rpt
+
+# Liberty of one corner; the sequential views lose the when condition of the ICG clock arcs, as at
+# sign-off, because a gate whose enable is held would otherwise pass no clock edge
+handoff_libs = $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(abspath $(HANDOFF_WORK))/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+$(HANDOFF_WORK)/lib/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
+
+.PHONY: handoff views-check
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/MANIFEST
+
+# layout
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_SOURCE)
+	mkdir -p $(@D)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SOURCE) flow/handoff/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/abstract
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_WORK=$(HANDOFF_WORK)/abstract HANDOFF_LEF=$@ \
+	  $(HANDOFF_LAYPNR) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract/abstract.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/abstract/abstract.log; exit 1)
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).physical.v &: $(HANDOFF_SOURCE) flow/handoff/netlists.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/netlists
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN).physical.v \
+	  $(HANDOFF_LAYPNR) flow/handoff/netlists.tcl > $(HANDOFF_WORK)/netlists/netlists.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/netlists/netlists.log; exit 1)
+
+# parasitics, one extraction for both corners
+HANDOFF_SPEF := $(HANDOFF_WORK)/extract/$(DESIGN).spef
+$(HANDOFF_SPEF): $(HANDOFF_SOURCE) flow/handoff/extract.tcl
+	mkdir -p $(@D)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(HANDOFF_LAYPNR) flow/handoff/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+
+$(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+# timing views, one mode and one corner a session, from the constraints less their drivers
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/views/$(DESIGN).undriven.sdc
+$(HANDOFF_VIEW_SDC): $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	grep -q '^ *set_driving_cell' $<
+
+define handoff_view
+$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).lib $(HANDOFF_WORK)/views/$(1).$(2)/flat.rpt &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) flow/handoff/views.tcl $(call handoff_libs,$(2))
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/views/$(1).$(2)
+	CLE_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_WORK=$(HANDOFF_WORK)/views/$(1).$(2) \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).lib \
+	  $(HANDOFF_LAYPNR) flow/handoff/views.tcl > $(HANDOFF_WORK)/views/$(1).$(2)/views.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/views/$(1).$(2)/views.log; exit 1)
+	grep '^view ' $(HANDOFF_WORK)/views/$(1).$(2)/views.log
+
+# the constraints as the timer holds them at one corner, with the arrivals behind their port budgets
+$(HANDOFF_WORK)/released/$(1).$(2)/constraints.sdc $(HANDOFF_WORK)/released/$(1).$(2)/arrivals.tsv &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(SDC_FUNC) flow/handoff/released.tcl $(call handoff_libs,$(2))
+	mkdir -p $(HANDOFF_WORK)/released/$(1).$(2)
+	CLE_MODE=$(1) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WORK=$(HANDOFF_WORK)/released/$(1).$(2) \
+	  $(HANDOFF_LAYPNR) flow/handoff/released.tcl > $(HANDOFF_WORK)/released/$(1).$(2)/released.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/released/$(1).$(2)/released.log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+# released constraints, one file a mode, port budgets as numbers at each corner
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: scripts/release_sdc.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/released/%.$(corner)/constraints.sdc $(HANDOFF_WORK)/released/%.$(corner)/arrivals.tsv)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/release_sdc.py --mode $* --database $(HANDOFF_DB_NAME) --output $@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/released/$*.$(corner)/constraints.sdc $(HANDOFF_WORK)/released/$*.$(corner)/arrivals.tsv)
+
+# clock mux switching simulation, by its own target
+$(HANDOFF_DIR)/clock_mux_sim.rpt: $(RTL_FILES) $(wildcard tests/clock_mux/*)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory clock-mux-sim > $(HANDOFF_WORK)/clock_mux_sim.rpt 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/clock_mux_sim.rpt; exit 1)
+	cp $(HANDOFF_WORK)/clock_mux_sim.rpt $@
+
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	( echo "gabbro_cle hand-off views, from $(HANDOFF_DB_NAME) (written $$(date -r $(HANDOFF_DB) '+%Y-%m-%d %H:%M'))"; \
+	  echo "and its GDS $(HANDOFF_GDS). Corners: SS slow, FF fast; one extraction serves both, since the kit has one set of rules."; \
+	  echo; \
+	  printf '%-34s %s\n' $(DESIGN).gds "merged and filled GDS, as signed off (a copy of $(HANDOFF_GDS))"; \
+	  printf '%-34s %s\n' $(DESIGN).lef "abstract: L-shaped die as its bounding box, obstructions on M1 to M7 over the L only, pins as routed"; \
+	  printf '%-34s %s\n' $(DESIGN).v "netlist without taps, fill and decap cells"; \
+	  printf '%-34s %s\n' $(DESIGN).physical.v "netlist with every cell and the supply connections"; \
+	  $(foreach corner,$(HANDOFF_CORNERS),printf '%-34s %s\n' $(DESIGN).$(corner).spef "parasitics extracted from the database, $(corner) corner";) \
+	  $(foreach view,$(HANDOFF_VIEWS),printf '%-34s %s\n' $(DESIGN).$(view).lib "timing model, $(subst ., mode at ,$(view)) with its SPEF; delay arcs underated, setup and hold derated";) \
+	  $(foreach mode,$(HANDOFF_MODES),printf '%-34s %s\n' $(DESIGN).$(mode).sdc "released constraints of $(mode), port budgets as numbers at SS or FF (CLE_CORNER)";) \
+	  printf '%-34s %s\n' clock_mux_sim.rpt "clock mux switching simulation on the RTL (make clock-mux-sim)"; \
+	  echo; \
+	  echo "Leakage, internal energy and any arc through an SRAM rest on the macros' typical-only views and are estimates." ) > $@
+
+# the views against the routed DEF and against flat timing of each mode and corner
+views-check:
+	$(PYTHON) scripts/check_views.py --sdc $(SDC_FUNC) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_DEF) \
+	  $(foreach view,$(HANDOFF_VIEWS),--view $(HANDOFF_DIR)/$(DESIGN).$(view).lib $(HANDOFF_WORK)/views/$(view)/flat.rpt) \
+	  > $(HANDOFF_WORK)/views_check.rpt; status=$$?; cat $(HANDOFF_WORK)/views_check.rpt; exit $$status
