@@ -212,9 +212,9 @@ CLOCK_TAG           ?=
 clock-report:
 	for mode in func_hi func_lo; do \
 	  CLE_MODE=$$mode CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
-	    $(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$$mode$(CLOCK_TAG) \
-	    > $(FLOW_DIR)/clock_$$mode$(CLOCK_TAG).log 2>&1; status=$$?; \
-	  grep -E '^(clock report|clk_core sinks|insertion|skew|registers|  SRAM|PASS|FAIL)' $(FLOW_DIR)/clock_$$mode$(CLOCK_TAG).log; \
+	    $(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$${mode}$(CLOCK_TAG) \
+	    > $(FLOW_DIR)/clock_$${mode}$(CLOCK_TAG).log 2>&1; status=$$?; \
+	  grep -E '^(clock report|clk_core sinks|insertion|skew|registers|  SRAM|PASS|FAIL)' $(FLOW_DIR)/clock_$${mode}$(CLOCK_TAG).log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
