@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command that decided something. The records beside this file give the cause and the fix. Slack is the worst setup (WNS) and hold slack at the slow and fast corner respectively, in ps, with ideal clocks before the clock tree. Area is the standard-cell area without macros.
+Each row is one run of the flow or of the sign-off command that decided something. The records beside this file give the cause and the fix. Slack is the worst setup (WNS) and hold slack at the slow and fast corner respectively, in ps, with ideal clocks before the clock tree. Runs route-3 to route-14 ran on four threads, each in its own build folder, with the settings named beside the commit given on make's command line; their slacks are the flow's, at func_hi after extraction. Area is the standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -136,5 +136,135 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - see signoff.rst
      - 10,725
      - signoff.rst
+   * - route-3
+     - 736d6e5, CTS_TRUNK_ON_NOTCH = 1
+     - GDS, trunk up the notch face
+     - +44.9
+     - 0
+     - +11.5
+     - 0
+     - not read
+     -
+     - clock_tree.rst
+   * - route-4
+     - 736d6e5, CTS_TRUNK_ON_NOTCH = 0
+     - GDS, trunk through the left arm, same placement
+     - +58.5
+     - 0
+     - +8.5
+     - 0
+     - not read
+     -
+     - clock_tree.rst
+   * - route-5
+     - flow of 3b16e41 without its scan order and capture branch, SRAM_CLOCK_TAP_LEVELS = 1
+     - GDS, delay cells for hold
+     - +54.9
+     - 0
+     - +9.1
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-6
+     - as route-5, HOLD_DELAY_CELLS = 0, SRAM_CLOCK_TAP_LEVELS = 2
+     - GDS, SRAM clocks two levels up
+     - +56.1
+     - 0
+     - +11.2
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-7
+     - as route-5, SRAM_CLOCK_TAP_LEVELS = 2
+     - GDS, delay cells and SRAM clocks two levels up
+     - +45.5
+     - 0
+     - +13.1
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-8
+     - flow of 72e53b7
+     - GDS, scan order by clock gate
+     - +55.7
+     - 0
+     - +10.4
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-9
+     - flow of 72e53b7, RTL of e1a9a25
+     - GDS, one spectrum clock gate
+     - +44.7
+     - 0
+     - -0.4
+     - 0
+     - not read
+     -
+     - clock_tree.rst
+   * - route-10
+     - route-8 with a capture buffer for each leaf on the upper nets
+     - GDS, early capture stage
+     - +51.5
+     - 0
+     - +13.4
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-11
+     - 3b16e41, GRT_FEW_CELLS = 0
+     - GDS, early capture branch, three levels
+     - +54.9
+     - 0
+     - +6.5
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-12
+     - 3b16e41, GRT_FEW_CELLS = 0, CAPTURE_CLOCK_TAP_LEVELS = 4
+     - GDS, early capture branch, four levels
+     - +58.0
+     - 0
+     - +7.2
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-13
+     - 3b16e41, CAPTURE_REGISTERS = none
+     - GDS, setup repair a few cells at a time on the global routes
+     - +19.1
+     - 0
+     - +10.2
+     - 0
+     - not read
+     -
+     - hold.rst
+   * - route-14
+     - 736d6e5, HOLD_SLACK_MARGIN = 25
+     - detailed route, hold margin 25 ps
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - hold.rst
+   * - signoff-4
+     - 2505cb5
+     - make signoff from a clean checkout, recorded
+     - +62.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 10,520
+     - signoff.rst
 
-The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).

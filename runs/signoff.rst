@@ -83,3 +83,70 @@ signoff-3 ran the whole sign-off with --record on route-2 (commit 32ec426) in 23
      - 51,597
 
 The figures are recorded in runs/signoff.csv. Notes that the run printed and that bound what it shows: paths through the SRAMs rest on their typical-only timing views (with a 10% derate), so they are estimates, and so are the SRAMs' power and the IR drop, which take the specification's 6 mW and 2 mW; the drop is static, fed over the 29 M7 pin shapes of each rail, with no bump plan of the retimer top; the rtl check rests on 20,000 random cycles for 741 of 43,929 compare points in the FFT's multipliers; ASAP7 has no LVS deck, so lvs traced metal and vias to the cells' pins and extracted no devices; drc ran on 135 of the die's 672 windows and does not judge the 67,159 markers in the 15 rules that stock blocks break too. The mutation check caught 26 of 30 and 16 of 20; the eight survivors change nothing a test at the ports can see, as far as the analysis in the testbench's record of them goes (a clock gate's tail after reset, an abort in the cycle a unit finishes, a stale rate bit in a one-edge window across a rate switch, a leading-one bit that needs a bin power of 2^40).
+
+signoff-4 is the first whole sign-off from a clean checkout: `make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 2505cb5 with an empty build folder rebuilt synthesis, the layout and the GDS, ran the whole sign-off and the project's own checks, and ended with the clock report on the sign-off's own extraction, in 27 minutes on eight cores. The clone lies outside the project's usual place, so the lock check had nothing to compare there (N/A); it passes in CI, which runs it in the project itself.
+
+.. code-block:: text
+
+   PASS  slack        81 of 81 items passed, 350 s
+   PASS  power        6 of 6 items passed, 667 s
+   PASS  routing      5 of 5 items passed, 928 s
+   PASS  gatesim      24 of 24 items passed, 987 s
+   PASS  clocks       33 of 33 items passed, 1057 s
+   PASS  drc          3 of 3 items passed, 1289 s
+   PASS  mutants      2 of 2 items passed, 1457 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_estimate_cycles=51597 synth_cells=58838 die_area_um2=64162 core_area_um2=63050 cell_area_um2=10520
+            wire_length_um=4.8858e+05 power_mw=119.55 period_ns=0.90353 setup_slack_ns=0.062138 hold_slack_ns=0.01131
+   SIGNOFF PASS gabbro_cle: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS SLVT 3.3% of 66547 instances, limit 25%
+   clock-mux-sim: PASS
+   four-state-sim: PASS
+   scan-shift-sim: PASS, 16 chains
+   PASS func_hi insertion 319.6 ps < 350 ps      (sign-off's SS extraction)
+   PASS func_lo insertion 321.8 ps < 350 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3
+     - signoff-4
+   * - setup slack, worst (func_hi, slow)
+     - +46.5 ps
+     - +62.1 ps
+   * - hold slack, worst (fast)
+     - +11.5 ps
+     - +11.3 ps
+   * - clock skew at the registers
+     - 30.8 ps
+     - 27.5 ps
+   * - clock latency, worst mode and corner
+     -
+     - 286.3 ps
+   * - static IR drop
+     - 0.75% (5.3 mV)
+     - 0.75% (5.2 mV)
+   * - power on the workload
+     - 120.0 mW
+     - 119.5 mW
+   * - cells after synthesis
+     - 58,639
+     - 58,838
+   * - cells placed
+     -
+     - 66,547
+   * - die area (goal at most 64,162 um2)
+     - 64,161.8 um2
+     - 64,161.8 um2
+   * - coverage, lines and branches
+     - 98.8%, 97.8%
+     - 99.2%, 98.5%
+   * - mutants caught
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+   * - estimate cycles
+     - 51,597
+     - 51,597
+
+The notes of signoff-3 on estimates still hold: paths through the SRAMs rest on their typical-only views with a 10% derate, the SRAMs' power and the IR drop take the specification's 6 mW and 2 mW, the drop is static over the M7 pin shapes, lvs traced metal and vias without device extraction, and drc judged sample windows. runs/signoff.csv was recorded by signoff-4.

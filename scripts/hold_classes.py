@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--power", help="instances.tsv of a power run on the same layout")
+    parser.add_argument("--block-power-mw", type=float,
+                        help="the block's power on the same run, macros included; shares are of it")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
@@ -161,6 +163,8 @@ def main():
         if not power:
             sys.exit("hold classes: FAIL, no rows in the power table")
     total_power = sum(power.values())
+    if args.block_power_mw:
+        total_power = args.block_power_mw / 1000
 
     counts = defaultdict(int)
     area = defaultdict(float)
@@ -207,7 +211,8 @@ def main():
     milliwatts = f"{1000 * all_watts:9.2f}" if args.power else "        -"
     print(f"{'all':<62} {sum(counts.values()):>8} {sum(area.values()):>10.1f} {milliwatts} {share}")
     if args.power:
-        print(f"block power {1000 * total_power:.2f} mW")
+        print(f"block power {1000 * total_power:.2f} mW"
+              f"{' (given)' if args.block_power_mw else ' (sum of the table, without macros)'}")
     cells = sum(1 for name, (cell, _) in instances.items()
                 if not cell.startswith(("FILLER", "DECAP", "TAPCELL", "FILL")))
     print(f"cells without fill and taps {cells}")
