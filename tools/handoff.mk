@@ -42,7 +42,7 @@ handoff_libs = $(foreach vt,RVT LVT SLVT, \
   $(abspath $(HANDOFF_WORK))/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
 
-$(HANDOFF_WORK)/lib/%.lib: $(LIB_DIR)/%.lib
+$(abspath $(HANDOFF_WORK))/lib/%.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
 
