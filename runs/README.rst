@@ -266,5 +266,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,520
      - signoff.rst
+   * - release-1
+     - 4c218fe, layout of signoff-4
+     - signoff run --release
+     - +62.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 10,520
+     - signoff.rst
+   * - views-1
+     - cc3107b, layout of signoff-4
+     - make handoff and make views-check from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).

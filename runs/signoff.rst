@@ -150,3 +150,16 @@ signoff-4 is the first whole sign-off from a clean checkout: `make signoff SIGNO
      - 51,597
 
 The notes of signoff-3 on estimates still hold: paths through the SRAMs rest on their typical-only views with a 10% derate, the SRAMs' power and the IR drop take the specification's 6 mW and 2 mW, the drop is static over the M7 pin shapes, lvs traced metal and vias without device extraction, and drc judged sample windows. runs/signoff.csv was recorded by signoff-4.
+
+release-1 ran `signoff run signoff/gabbro_cle.toml --release -j 8` on the layout of signoff-4, from a checkout of commit 4c218fe in the project's place, so that the lock was compared too, in 22 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1169 s
+   PASS  mutants      2 of 2 items passed, 1328 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gabbro_cle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff-4, and the record check found them within its bounds of runs/signoff.csv.

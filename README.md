@@ -4,56 +4,63 @@ gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout, made by `make doc/images/routed.png`. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
+The picture is the routed layout of release 1.0, made by `make doc/images/routed.png`. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
+
+This is release 1.0. Its layout was built and signed off by `make signoff` from a clean checkout of commit 2505cb5 (run signoff-4, SIGNOFF PASS, and every check of the project's own), and `signoff run signoff/gabbro_cle.toml --release` passed on that layout (run release-1). `make handoff` builds the views that the retimer top receives, and doc/integration.rst is the top's integration manual.
 
 ## Targets and results
 
-Figures come from the whole sign-off run signoff-3 (`signoff run signoff/gabbro_cle.toml --record`) on the routed layout of commit 32ec426, and from the project's own checks (`make own-checks`) on the same layout, unless a row names another run. The runs are recorded in `runs/`. The RTL is frozen at commit 4899a28.
+Figures come from signoff-4 (`make signoff`, commit 2505cb5), from the sign-off's figures and from the project's own checks that it runs on the same layout, unless a row names another run. The runs are recorded in `runs/`. The RTL was frozen at commit 4899a28, with two changes since, each with its reason (runs/README.rst).
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
-| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners, extracted, 5% OCV | +46.5 ps slow, +243.7 ps fast | signoff-3 | met |
-| Setup at 537.11 MHz (1,861.82 ps), func_lo | +297.6 ps slow, +363.5 ps fast | signoff-3 | met |
-| Setup at 100 MHz, scan_shift | +297.6 ps slow, +359.6 ps fast | signoff-3 | met |
-| Hold with 8 ps uncertainty, every mode, slow and fast corners | +11.5 ps worst (fast corner, every mode) | signoff-3 | met |
-| clk_core insertion under 350 ps from either word-clock pin | 344.7 ps from clk_hi, 346.1 ps from clk_lo (slow corner, flow's extraction) | own-checks | met, with 4 to 6 ps of margin |
-| clk_core skew under 80 ps, SRAM clock pins included | 32.5 ps in func_hi and in func_lo | own-checks | met |
-| Starting utilization 52% over the L | 52.2% at the floorplan, 52.8% placed | own-checks | met |
-| SLVT at most 25% of instances | 3.5% | own-checks | met |
-| Static IR drop within 3% per rail, 6 mW per 256x128 and 2 mW for the 64x64 | 0.75% (5.3 mV), fed over the M7 supply pins | signoff-3 | met |
-| Mux phases of at least 452 ps at any phase and direction | shortest created phase 22,342 ps over 12 runs of 20,000 random switches | own-checks | met in simulation |
-| Estimate within 52,000 cycles | 51,597 cycles (two lag engines) | signoff-3 | met, 403 cycles to spare |
-| About 50,000 cells | 58,639 cells after synthesis, two lag engines (67,186 with four) | signoff-3, synth-1 | 17% over at the nearest legal engine count; see runs/sizing.rst |
-| Scan chains through every chain | 16 chains (15 on clk_core, one on clk_ring) shift a 984-bit sequence correctly on the routed netlist | own-checks | met |
-| No control output unknown after reset | four-state simulation passes at both rates | own-checks | met |
-| DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage, mutants, gate-level simulation | all pass | signoff-3 | met |
+| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners, extracted, 5% OCV | +62.1 ps slow, +259.0 ps fast | signoff-4 | met |
+| Setup at 537.11 MHz (1,861.82 ps), func_lo | +296.9 ps slow, +363.3 ps fast | signoff-4 | met |
+| Setup at 100 MHz, scan_shift | +286.3 ps slow, +347.6 ps fast | signoff-4 | met |
+| Hold with 8 ps uncertainty, every mode, slow and fast corners | +11.3 ps worst (fast corner, every mode) | signoff-4 | met |
+| clk_core insertion under 350 ps from either word-clock pin | 315.5 ps from clk_hi, 317.2 ps from clk_lo (flow's extraction); 319.6 and 321.8 ps (sign-off's extraction), slow corner | signoff-4, own checks | met, 28 ps or more to spare |
+| clk_core skew under 80 ps, SRAM clock pins included | 26.6 ps (flow's), 27.2 ps (sign-off's extraction), both rate modes | signoff-4, own checks | met |
+| Die within the outline's bounding box, 64,162 um2 | 64,161.8 um2 (310.23 x 206.82 um) | signoff-4 | met |
+| Starting utilization 52% over the L | 52.9% placed (10,100 um2 of cells and 17,088 um2 of SRAMs over 51,408 um2 of core) | signoff-4, own checks | met |
+| SLVT at most 25% of instances | 3.3% of 66,547 | signoff-4, own checks | met |
+| Static IR drop within 3% per rail, 6 mW per 256x128 and 2 mW for the 64x64 | 0.75% (5.2 mV), fed over the M7 supply pins | signoff-4 | met |
+| Mux phases of at least 452 ps at any phase and direction | shortest created phase 22,342 ps over the switching simulation's runs | signoff-4, own checks | met in simulation |
+| Estimate within 52,000 cycles | 51,597 cycles (two lag engines) | signoff-4 | met, 403 cycles to spare |
+| About 50,000 cells | 58,838 cells after synthesis, 66,547 placed, two lag engines | signoff-4 | 18% over at the nearest legal engine count; see runs/sizing.rst |
+| Scan chains through every chain | 16 chains (15 on clk_core, one on clk_ring) shift a 984-bit sequence correctly on the routed netlist | signoff-4, own checks | met |
+| No control output unknown after reset | four-state simulation passes at both rates | signoff-4, own checks | met |
+| Reset tests from random start states | both_resets from seeds 9, 10 and 13, all ones and all zeros | signoff-4 | met |
+| Power on the workload, high rate | 119.5 mW (typical corner, SRAMs at their specified power) | signoff-4 | measured; low rate and idle after training not yet measured on this layout |
+| DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage (99.2% lines, 98.5% branches), mutants (26 of 30, 16 of 20), gate-level simulation | all pass | signoff-4 | met |
+| Hand-off views agree with the layout | 11,471 items pass, none fail | views-1 | met |
 
-signoff-3 ended in SIGNOFF PASS (28 checks passed, 5 not applicable), and the project's own checks pass on the same layout. That run was made on a layout built with `make gds` in a working checkout; a `make signoff` from a clean checkout, which rebuilds and checks everything in one command, has not been run yet. The hand-off views (LEF, Liberty for both rate modes, SPEF and the released SDC) are not built yet, so the block is not ready for hand-off.
+Hold padding fell from 6,007 to 3,785 buffers against signoff-3 (runs/hold.rst), and the clock trunk now runs through the left arm (runs/clock_tree.rst).
 
 ## Known weaknesses
 
-- The clk_core insertion has 4 to 6 ps of margin to 350 ps, because the trunk follows the notch's left face as the plan asks; placements have moved it by up to 4 ps.
 - The estimate has 403 cycles of margin to 52,000 with two lag engines, and a lock at a raw error rate of 10% uses about 100 of them.
-- The block is 17% over the planned 50,000 cells at the smallest legal engine count.
-- The immediate assertion in rtl/cle_fit_mac.sv fires at time 0 when a simulation starts from some random states (seeds 9, 10 and 13 of 30 with the both_resets run, and every run from all ones), before reset has acted; the listed runs use seeds that avoid it.
-- The spectrum unit has one clock gate, although its loss-in-dB part is placed in the band above the notch and the FFT in the left arm, where the plan asks for a gate per region.
+- The block is 18% over the planned 50,000 cells at the smallest legal engine count.
+- The sample bus still takes 1,982 hold buffers, the largest class, because its earliest arrival (250 ps after the word clock) is earlier than the capture registers' clock. Clocking the first capture stage early moved the padding to the second stage and raised the skew (runs/hold.rst).
+- Eight mutants survive the mutation check. Two (a preset withdrawn in the cycle the select unit finishes, and a status word fetched across a rate switch) change what the ports show only within what the interface specification allows; six are argued equivalent by hand from the RTL, with no formal proof (runs/mutants.rst).
 - The notch's routing obstructions stop 0.2 um short of its faces, and thin obstructions inside the faces keep wires a wide-metal space away, because the preset pins stand on the top face.
-- Eight mutants survive the mutation check (26 of 30 and 16 of 20 caught); each is analysed in runs/signoff.rst as unobservable at the ports.
+- The SPEF of the hand-off is the router's own extraction, not the sign-off's, and the views check compares each timing model with flat timing from the same session that wrote it.
+- Power at low rate and when idle after training is not measured on the release layout.
+- The delay chain of 5 ns that a 25 ps hold margin once produced was not seen again, and its cause was not found (runs/hold.rst).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | the block plan, the interface specification, the design review, the clock mux |
+| doc/ | the block plan, the interface specification, the design review, the clock mux, the integration notes |
 | rtl/ | the RTL, one module per file, and behavioural models of the two SRAM macros in rtl/models |
 | tb/ | the top-level testbench and stand-ins for kit cells used in lint |
 | model/ | the bit-exact reference model in Python and the generator of the test cases |
 | tests/ | test cases (tests/cases), the model's tests, the clock mux switching simulation and the four-state simulation |
 | constraints/ | the SDC of the three modes |
 | flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan and report scripts |
-| scripts/ | table generators and the floorplan check |
+| scripts/ | table generators, the floorplan and SLVT checks, the hold-buffer count by class, the views check and the released constraints' writer |
 | signoff/ | the sign-off configuration, the locked limits and the pending items |
-| runs/ | the table of runs and their records |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -66,7 +73,9 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | the routed layout from a clean checkout, the whole sign-off and the project's own checks |
+| `make signoff` | the routed layout from a clean checkout, the whole sign-off, the project's own checks and the clock report on the sign-off's extraction |
+| `make handoff` | the hand-off views into build/handoff: GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make views-check` | the views against the routed DEF and flat timing |
 | `make own-checks` | the floorplan check, clock insertion and skew, SLVT share, clock mux switching, four-state and scan shift simulations |
 
 `build/` holds every result and is rebuilt from the committed files.
