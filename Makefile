@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/clock_mux.mk
 include tools/scan_shift.mk
 include tools/handoff.mk
+include tools/power.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
