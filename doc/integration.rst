@@ -745,25 +745,50 @@ The block uses a quarter of the IR-drop limit. The figure is a static drop at th
 Power
 -----
 
-Power was computed on the routed netlist from the switching activity of a simulated run.
+Power was computed on the routed netlist from the switching activity of a simulated run, at the typical corner with extracted parasitics and every clock propagated on the routed tree. Each figure adds the specification's flat power of the SRAMs, 6 mW for each 256x128 and 2 mW for the 64x64 (74 mW of every total), whatever their activity, as the sign-off does; the column before it gives the power without that allowance, with the SRAMs at their Liberty power.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - State
+     - Without SRAM allowance
      - Power
-     - Corner
-     - Activity
      - Run
    * - func_hi
-     - testbench workload, whole run
-     - 119.5 mW
-     - typical
-     - workload run of the testbench on the routed netlist, with extracted parasitics
-     - signoff-4
+     - testbench workload, whole run (81.6 us)
+     - 45.3 mW
+     - 119.5 mW (sign-off); 119.3 mW (power-2)
+     - signoff-4, power-2
+   * - func_lo
+     - testbench workload at low rate, whole run (131.0 us)
+     - 28.1 mW
+     - 102.1 mW
+     - power-2
+   * - func_hi
+     - idle after training, sample bus streaming
+     - 7.4 mW
+     - 81.4 mW
+     - power-2
+   * - func_lo
+     - idle after training, sample bus streaming
+     - 4.5 mW
+     - 78.5 mW
+     - power-2
+   * - func_hi
+     - idle after training, sample bus held
+     - 3.9 mW
+     - 77.9 mW
+     - power-2
+   * - func_lo
+     - idle after training, sample bus held
+     - 2.8 mW
+     - 76.8 mW
+     - power-2
 
-The figure takes the SRAMs at their specified power of 6 mW for each 256x128 and 2 mW for the 64x64 (74 mW of the total), not from their views. Glitch power is not counted. Power at low rate and when idle after training has not been measured on this layout.
+Idle is a 20 us window that starts about 8 us after the estimate has ended, with the ring quiet and ``preset_ready`` at 1. Every one of the block's 12 clock gates is shut in it, so what remains is the clock tree up to the gates, the capture register of the sample bus, whose clock is not gated, the hold buffers on the sample inputs while the bus streams, and leakage (1.76 mW, of which the SRAMs take 1.68 mW). A lane whose ADC keeps streaming after training draws the streaming figure; the held figure is what the block draws when the bus holds still. Both word clocks run in every figure, as section Clocks requires.
+
+The SRAMs' power is their specified figure, not a measurement, and the SRAM allowance alone is 74 mW of each total. Glitch power is not counted. The activity is four-state, which misses about 0.5 mW of the sequential power on the workload at high rate, as the run record Power sets out. Rate switches, resets and scan shift were not measured.
 
 Estimates and open items
 ------------------------
@@ -771,6 +796,7 @@ Estimates and open items
 * Paths through the SRAMs rest on their typical-only timing views, and their slack is an estimate.
 * The SRAMs' power is their specified figure, and the power and IR-drop figures rest on it.
 * The IR drop is static and fed at the block's M7 pins without the top's bump plan.
+* The sign-off judges power on the high-rate workload only. The figures at low rate and when idle are the project's own measurement (power-2), made on the release layout as the sign-off measures power, and no limit applies to them.
 * The sign-off's own checks do not judge insertion against 350 ps or skew against 80 ps. The project's clock report does, on the flow's and on the sign-off's extraction.
 * The switching simulation of the clock mux uses zero-delay cells and no model of a metastable output, so glitch freedom in the layout rests on the gating checks at the mux's AND gates and on the timing into its falling-edge registers.
 * ASAP7 has no LVS deck, and the LVS of signoff-4 traced metal and vias to the cells' pins and extracted no devices. The DRC of signoff-4 judged sample windows of the die and does not judge the 66,613 markers in the rules that stock blocks of the kit also break.

@@ -286,5 +286,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - handoff.rst
+   * - power-1
+     - the power target before its commit, layout of signoff-3 (32ec426)
+     - make power-report: both rate modes on the workload and idle, typical corner
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst
+   * - power-2
+     - 86cd8df, layout of signoff-4
+     - make power-report: both rate modes on the workload and idle, typical corner
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).

@@ -1,0 +1,262 @@
+Power
+=====
+
+power-2 measured the routed layout of release 1.0 in both rate modes, on the workload and idle after training. The layout was rebuilt with `make gds` in an empty build folder (6 minutes 37 seconds on the flow's pinned threads) from a checkout whose layout inputs are those of commit 2505cb5: no file that feeds the layout has changed since, and the routed DEF's SHA-256, 8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d, is that of the DEF of signoff-4's clean build. The run was `make -j3 power-report POWER_DIR=build/power-2`: three simulations of four threads side by side, 25 minutes 50 seconds of wall time in all.
+
+power-1 was the first run of the same target, before it was committed, on the routed layout of signoff-3 (route-2, commit 32ec426), with `make power-report POWER_LAYOUT=build/dev_final` in 18 minutes 24 seconds on four threads, one run at a time. Its figures stand at the end of this record for comparison. That layout had one clock gate for the FFT and the loss in dB together, where the release has one each, so it had 11 clock gates against the release's 12.
+
+A rerun after a change to the power script alone repeats only the six power sessions. Left at its default, the target reads the flow's own results, so it measures the layout that the checkout builds.
+
+Method
+------
+
+The power is taken as the sign-off's power check takes it. The corner is typical (TT Liberty of the RVT, LVT and SLVT cells and the kit's macro views), the loads and drivers at the ports are those of the mode's SDC, the parasitics are extracted, and every clock is propagated on the routed tree. The clocks run at the signed-off periods: clk_hi at 903.53 ps, clk_lo at 1,861.82 ps, and clk_ring and clk_scan at 10 ns. Both word clocks run in every run, as the interface specification requires (section Resets), and the core clock follows the rate select. Glitches are not counted.
+
+The activity comes from a simulation of the routed netlist (6_final.v) with the kit's cell models, without delays, in four states, with every flop started at random (seed 1). The harness in tests/power/power_tb.sv powers the block up at the run's rate, writes the settings over the register ring and reads them back, and runs one estimate of the workload case (256 averaged periods) with ``preset_ready`` at 1. It then either fetches every result word over the ring, which is the testbench's workload run and the sign-off's workload, or leaves the ring quiet and runs idle. The harness compares the preset word and every fetched word with the case file, so each run also checks the routed netlist. At low rate the case's own preset word is adjusted to the low-rate CTLE thresholds, because only the CTLE code and the rate bit depend on the rate.
+
+The simulator writes the toggle count and the high time of each net in the window. flow/power_report.tcl gives each net's count to every pin on it and to the input ports, and then runs report_power. The window of a workload run is the whole run from time 0, as in the sign-off. An idle window is 20 us long and starts at 55 us (high rate) or 105 us (low rate), 7.9 us and 8.4 us after the estimate has ended. The script checks that the window matches the harness's, that at least 95% of the pins have activity (every run of power-2 reached 100%, 274,139 pins; power-1 reached 100% of 279,214), and, for an idle run, that no clock gate output toggles in the window.
+
+The sign-off adds a flat allowance to each macro instance ([power.macro_mw] in the locked limits: 6 mW for each of the 12 fakeram_256x128 and 2 mW for the fakeregfile_64x64, 74 mW in all), whatever their activity. The tables give the power that report_power finds and, in the last column, that power with the allowance, which is the figure that the sign-off records.
+
+Results
+-------
+
+Powers are in mW, copied from build/power-2/figures.tsv and rounded to 0.01 mW. Internal, switching and leakage add up to the total, and so do the clock tree, sequential, combinational and macro groups. Macros hold the Liberty power of the 13 SRAMs, without the allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (power-2)
+     - Window (ns)
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock tree
+     - Sequential
+     - Combinational
+     - Macros
+     - With allowance
+   * - func_hi_workload
+     - 81,550
+     - 45.27
+     - 34.38
+     - 9.16
+     - 1.73
+     - 4.39
+     - 11.46
+     - 8.08
+     - 21.34
+     - 119.27
+   * - func_lo_workload
+     - 131,010
+     - 28.07
+     - 20.92
+     - 5.42
+     - 1.73
+     - 2.63
+     - 6.84
+     - 4.68
+     - 13.91
+     - 102.07
+   * - func_hi_idle
+     - 20,000
+     - 7.39
+     - 3.53
+     - 2.10
+     - 1.75
+     - 0.90
+     - 2.19
+     - 2.62
+     - 1.68
+     - 81.39
+   * - func_lo_idle
+     - 20,000
+     - 4.52
+     - 1.74
+     - 1.03
+     - 1.75
+     - 0.47
+     - 1.09
+     - 1.29
+     - 1.68
+     - 78.52
+   * - func_hi_idle_held
+     - 20,000
+     - 3.93
+     - 1.65
+     - 0.53
+     - 1.76
+     - 0.90
+     - 1.31
+     - 0.04
+     - 1.68
+     - 77.93
+   * - func_lo_idle_held
+     - 20,000
+     - 2.85
+     - 0.82
+     - 0.26
+     - 1.76
+     - 0.47
+     - 0.67
+     - 0.04
+     - 1.68
+     - 76.84
+
+The idle runs keep the sample bus streaming the case's pattern, as the lane's ADC does after training. The held runs are the same, except that the sample bus holds its last word from the end of the estimate. The estimate took 51,597 cycles in every run, as in the testbench, and the harness passed in all six. All 12 clock gates of the layout were shut through every idle window, and all 12 toggled in each workload run.
+
+At high rate on the workload the averager dominates (u_front, 32.22 mW, of which 21.18 mW is in its 12 SRAMs), and the cells outside the units (clock tree, hold and repair buffers) take 12.43 mW. Idle at high rate, the streaming sample bus costs 3.46 mW against the held bus. The capture register, whose clock is not gated, takes 1.68 mW of the streaming idle figure and the 3,785 hold buffers 0.79 mW. With the bus held, the hold buffers draw almost nothing (under 0.001 mW), and what is left is mainly the clock tree up to the gates (0.90 mW), the capture register's clock pins (0.91 mW) and the SRAMs' leakage (1.68 mW). The per-unit figures are in each run's units.tsv, and the per-instance figures in instances.rpt.
+
+Comparison with the sign-off
+----------------------------
+
+func_hi_workload gives 119.27 mW against signoff-4's 119.55 mW on the same layout (runs/signoff.csv), 0.28 mW (0.23%) lower. power-1 found 0.29 mW less than signoff-3 on that layout, and traced the difference as recorded below: about 0.28 mW more switching power from the flow's extraction than from the sign-off's, and about 0.4 mW less internal power from the four-state activity. power-2 did not repeat that breakdown, since signoff-4 recorded only the total.
+
+Runs on the layout of signoff-3 (power-1)
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (power-1, signoff-3 layout)
+     - Window (ns)
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock tree
+     - Sequential
+     - Combinational
+     - Macros
+     - With allowance
+   * - func_hi_workload
+     - 81,550
+     - 45.75
+     - 34.79
+     - 9.23
+     - 1.73
+     - 4.38
+     - 11.40
+     - 8.64
+     - 21.34
+     - 119.75
+   * - func_lo_workload
+     - 131,010
+     - 28.33
+     - 21.15
+     - 5.45
+     - 1.73
+     - 2.61
+     - 6.80
+     - 5.00
+     - 13.91
+     - 102.33
+   * - func_hi_idle
+     - 20,000
+     - 7.72
+     - 3.78
+     - 2.18
+     - 1.76
+     - 0.99
+     - 2.19
+     - 2.86
+     - 1.68
+     - 81.72
+   * - func_lo_idle
+     - 20,000
+     - 4.69
+     - 1.86
+     - 1.07
+     - 1.76
+     - 0.51
+     - 1.09
+     - 1.41
+     - 1.68
+     - 78.69
+   * - func_hi_idle_held
+     - 20,000
+     - 4.02
+     - 1.70
+     - 0.56
+     - 1.76
+     - 0.99
+     - 1.31
+     - 0.04
+     - 1.68
+     - 78.02
+   * - func_lo_idle_held
+     - 20,000
+     - 2.89
+     - 0.86
+     - 0.28
+     - 1.76
+     - 0.51
+     - 0.66
+     - 0.04
+     - 1.68
+     - 76.89
+
+On that layout, the averager took 32.16 mW on the workload at high rate, the cells outside the units 12.99 mW, and the streaming sample bus 3.70 mW of the idle figure at high rate, of which the capture register took 1.68 mW and the hold buffers on the sample inputs 1.03 mW.
+
+power-1's func_hi_workload gives 119.75 mW against signoff-3's 120.04 mW, 0.29 mW (0.24%) lower. The same activity with the sign-off's own parasitics of that layout (func_hi_workload_signoff_parasitics, one power session on power-1's activity) gives 119.48 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - signoff-3
+     - func_hi_workload
+     - with the sign-off's parasitics
+   * - total, with the allowance
+     - 120.04
+     - 119.75
+     - 119.48
+   * - internal
+     - 35.20
+     - 34.79
+     - 34.80
+   * - switching
+     - 9.10
+     - 9.23
+     - 8.95
+   * - leakage
+     - 1.74
+     - 1.73
+     - 1.73
+   * - clock tree
+     - 4.30
+     - 4.38
+     - 4.30
+   * - sequential
+     - 11.81
+     - 11.40
+     - 11.34
+   * - combinational
+     - 8.52
+     - 8.64
+     - 8.51
+   * - macros, with the allowance
+     - 95.41
+     - 95.34
+     - 95.34
+   * - workload length (ns)
+     - 81,515
+     - 81,550
+     - 81,550
+
+Two causes account for the difference. The flow's extraction gives 0.28 mW more switching power than the sign-off's, and with the sign-off's parasitics the clock tree agrees to 0.01 mW. The rest is activity. A comparison of pin by pin densities with the sign-off's activity of the same layout gives the same toggle rate on every flop clock pin (962.3 against 962.6 million per second on average), 0.2% fewer on combinational outputs, and 9% to 10% fewer on flop data pins. The averager slices' pipeline registers hold an unknown value 21% to 26% of the time in this simulation, because the SRAM model drives unknown read data after a write or while disabled, and a change through an unknown state is not counted as a toggle. The sign-off simulates in two states, where those bits take values that toggle. That is the 0.40 mW of internal power (0.47 mW in the sequential group) that the sign-off finds in excess of this run. Across the whole workload run, nets are unknown 8.0% of the time (9.1% at low rate, 4.2% idle); in power-2, 8.3%, 9.4% and 4.3%.
+
+Weaknesses and what was not measured
+------------------------------------
+
+* power-2 was run once on the release layout. Its comparison with the sign-off rests on signoff-4's recorded total only, and the breakdown of the difference was made on the layout of signoff-3 (power-1).
+* Only the typical corner was measured, as in the sign-off, with the kit's typical-only SRAM views. The macros' power is what their Liberty states, and the allowance is a flat figure, not a measurement.
+* The four-state activity misses the toggles of bits that are unknown, which lowers the sequential power by about 0.5 mW on the workload at high rate. A two-state run of the harness was tried and dropped, because the simulator runs two states at a far slower pace.
+* One random start state (seed 1) was used, and the effect of the seed was not measured.
+* Glitch power, rate switches, resets, scan shift, lock at a raw error rate, gaps in ``adc_valid`` and ring traffic during idle were not measured. The idle ring is quiet with its data held at 0, while the workload's idle ring bytes are random, as in the testbench.
+* The low-rate workload is the workload case run at low rate, not the lowrate case (4 periods), and its expected preset word is derived by the harness.
+* The idle check finds the clock gates by their cell name (ICG*), so a layout without such cells would pass it with nothing to judge.
+* The idle window starts at a fixed time. A slower estimate makes the harness fail rather than move the window.
+
+The checks were each seen to fail on a bad input, in the runs on the layout of signoff-3. The power script stopped on a scope that names no nets, on a window of 80,000 ns against the run's 81,550 ns, on a required share of 100.01%, on an empty macro allowance, on a SAIF line cut in half, and on the workload's activity judged as idle (all 11 gates toggle). The harness stopped on a missing case, on an idle window that starts before the estimate ends, on a preset word that differs from the case file, and once on a wrong edge convention of its own T0 check, which was then corrected.

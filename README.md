@@ -30,7 +30,8 @@ Figures come from signoff-4 (`make signoff`, commit 2505cb5), from the sign-off'
 | Scan chains through every chain | 16 chains (15 on clk_core, one on clk_ring) shift a 984-bit sequence correctly on the routed netlist | signoff-4, own checks | met |
 | No control output unknown after reset | four-state simulation passes at both rates | signoff-4, own checks | met |
 | Reset tests from random start states | both_resets from seeds 9, 10 and 13, all ones and all zeros | signoff-4 | met |
-| Power on the workload, high rate | 119.5 mW (typical corner, SRAMs at their specified power) | signoff-4 | measured; low rate and idle after training not yet measured on this layout |
+| Power on the workload, high rate | 119.5 mW (typical corner, SRAMs at their specified power) | signoff-4 | measured |
+| Power at low rate and idle after training | 102.1 mW on the workload at low rate; idle after training 81.4 mW (high rate) and 78.5 mW (low rate) with the sample bus streaming, 77.9 and 76.8 mW with it held; each with 74 mW of specified SRAM power (typical corner) | power-2 | measured on the release layout; no limit in the specification |
 | DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage (99.2% lines, 98.5% branches), mutants (26 of 30, 16 of 20), gate-level simulation | all pass | signoff-4 | met |
 | Hand-off views agree with the layout | 11,471 items pass, none fail | views-1 | met |
 
@@ -44,7 +45,7 @@ Hold padding fell from 6,007 to 3,785 buffers against signoff-3 (runs/hold.rst),
 - Eight mutants survive the mutation check. Two (a preset withdrawn in the cycle the select unit finishes, and a status word fetched across a rate switch) change what the ports show only within what the interface specification allows; six are argued equivalent by hand from the RTL, with no formal proof (runs/mutants.rst).
 - The notch's routing obstructions stop 0.2 um short of its faces, and thin obstructions inside the faces keep wires a wide-metal space away, because the preset pins stand on the top face.
 - The SPEF of the hand-off is the router's own extraction, not the sign-off's, and the views check compares each timing model with flat timing from the same session that wrote it.
-- Power at low rate and when idle after training is not measured on the release layout.
+- Power at low rate and when idle is the project's own measurement (power-2), from four-state activity that misses about 0.5 mW of sequential power on the high-rate workload, and from one random start state (runs/power.rst).
 - The delay chain of 5 ns that a 25 ps hold margin once produced was not seen again, and its cause was not found (runs/hold.rst).
 
 ## Layout of the repository
@@ -60,7 +61,7 @@ Hold padding fell from 6,007 to 3,785 buffers against signoff-3 (runs/hold.rst),
 | flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan and report scripts |
 | scripts/ | table generators, the floorplan and SLVT checks, the hold-buffer count by class, the views check and the released constraints' writer |
 | signoff/ | the sign-off configuration, the locked limits and the pending items |
-| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views) |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -76,6 +77,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make signoff` | the routed layout from a clean checkout, the whole sign-off, the project's own checks and the clock report on the sign-off's extraction |
 | `make handoff` | the hand-off views into build/handoff: GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
 | `make views-check` | the views against the routed DEF and flat timing |
+| `make power-report` | power of the routed layout in each rate mode, on the workload and idle after training, into build/power |
 | `make own-checks` | the floorplan check, clock insertion and skew, SLVT share, clock mux switching, four-state and scan shift simulations |
 
 `build/` holds every result and is rebuilt from the committed files.
