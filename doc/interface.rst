@@ -143,11 +143,13 @@ Presets
    * - 21:6
      - nyquist_loss, fitted loss at Nyquist without its constant, 1/256 dB, two's complement
    * - 35:22
-     - dfe1, first post-cursor over the main cursor, 1/4,096, two's complement
+     - dfe1, first post-cursor over the main cursor, 1/4,096, two's complement, -4,096 to 4,095
    * - 49:36
-     - dfe2
+     - dfe2, second post-cursor, as dfe1
    * - 63:50
-     - dfe3
+     - dfe3, third post-cursor, as dfe1
+
+The DFE seeds are clamped to one main cursor from release 1.1 on, because the lane's equalizer takes the low 13 bits of each field. Release 1.0 clamped them to -8,192 to 8,191.
 
 A new estimate cannot start while a preset waits, since ``train_busy`` stays 1 until the preset is taken.
 

@@ -165,9 +165,11 @@ The fitted loss at Nyquist without its constant is nyq = clamp(a1 + a2, -32768, 
 
    T_hi(t) = 768 + 256 t (3 dB in steps of 1 dB), T_lo(t) = 512 + 192 t (2 dB in steps of 0.75 dB)
 
-A main cursor h[0] of zero or less ends the estimate with error code 4 (no main cursor). Otherwise the DFE seeds are the first three post-cursors over the main cursor, in units of 1/4,096:
+A main cursor h[0] of zero or less ends the estimate with error code 4 (no main cursor). Otherwise the DFE seeds are the first three post-cursors over the main cursor, in units of 1/4,096, clamped to one main cursor:
 
-   dfe_j = clamp(trunc(4096 h[j] / h[0]), -8192, 8191), j = 1 to 3
+   dfe_j = clamp(trunc(4096 h[j] / h[0]), -4096, 4095), j = 1 to 3
+
+The clamp is the range of the equalizer's 13-bit tap register, which takes the low 13 bits of each seed. It was narrowed in release 1.1. Release 1.0 clamped a seed to -8,192 to 8,191, and a seed beyond one main cursor then wrapped to the wrong sign in the equalizer.
 
 The preset word is given in the interface specification.
 

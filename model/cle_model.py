@@ -388,8 +388,20 @@ def ctle_code(nyquist, rate_hi):
     return sum(1 for t in range(31) if nyquist >= ctle_threshold(t, rate_hi))
 
 
-def dfe_seeds(taps):
-    return [clamp(trunc_div(4096 * taps[j], taps[0]), -8192, 8191) for j in (1, 2, 3)]
+# seed range by release, from 1.1 that of the equalizer's 13-bit tap register
+SEED_RANGES = {"1.0": (-8192, 8191), "1.1": (-4096, 4095)}
+RELEASE = "1.0"
+
+
+def seed_range(release):
+    if release not in SEED_RANGES:
+        raise ValueError(f"unknown release {release}, known: {', '.join(SEED_RANGES)}")
+    return SEED_RANGES[release]
+
+
+def dfe_seeds(taps, release=RELEASE):
+    low, high = seed_range(release)
+    return [clamp(trunc_div(4096 * taps[j], taps[0]), low, high) for j in (1, 2, 3)]
 
 
 def preset_word(code, rate_hi, nyquist, dfe):
@@ -410,12 +422,12 @@ class Selection:
     preset: int
 
 
-def select(coeffs, taps, rate_hi):
+def select(coeffs, taps, rate_hi, release=RELEASE):
     nyquist = clamp(coeffs[1] + coeffs[2], -32768, 32767)
     code = ctle_code(nyquist, rate_hi)
     if taps[0] <= 0:
         return Selection(nyquist, code, None, None)
-    dfe = dfe_seeds(taps)
+    dfe = dfe_seeds(taps, release)
     return Selection(nyquist, code, dfe, preset_word(code, rate_hi, nyquist, dfe))
 
 
@@ -439,7 +451,7 @@ class Estimate:
     selection: Selection = None
 
 
-def run_estimate(stream, settings):
+def run_estimate(stream, settings, release=RELEASE):
     estimate = Estimate()
     estimate.lock = lock_search(stream, settings)
     if not estimate.lock.locked:
@@ -463,7 +475,8 @@ def run_estimate(stream, settings):
     estimate.loss = loss_table(estimate.powers)
 
     estimate.fit_steps = fit(estimate.loss)
-    estimate.selection = select(estimate.fit_steps[-1].coeffs, estimate.taps, settings.rate_hi)
+    estimate.selection = select(estimate.fit_steps[-1].coeffs, estimate.taps, settings.rate_hi,
+                                release)
     if estimate.selection.dfe is None:
         estimate.error = ERR_NO_CURSOR
     return estimate
@@ -537,10 +550,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.cle_model")
     parser.add_argument("case", help="case name in tests/cases, or a path without the suffix")
     parser.add_argument("--bins", help="write the 8,191 averaged bins to this file")
+    parser.add_argument("--release", choices=sorted(SEED_RANGES), default=RELEASE,
+                        help="release whose DFE seed range applies")
     args = parser.parse_args(argv)
 
     stream, settings = case_files.load_case(args.case)
-    estimate = run_estimate(stream, settings)
+    estimate = run_estimate(stream, settings, args.release)
     describe(args.case, stream, estimate, settings)
     if args.bins and estimate.bins is not None:
         with open(args.bins, "w") as handle:

@@ -6,7 +6,7 @@ import sys
 
 from model import case_files
 from model.channel import build_period
-from model.cle_model import Settings, run_estimate
+from model.cle_model import RELEASE, SEED_RANGES, Settings, run_estimate, seed_range
 
 README_HEAD = """\
 Test cases
@@ -133,8 +133,15 @@ def case_settings(description):
                     rate_hi=values.get("rate_hi", 1))
 
 
-def generate(description):
-    """The three files' lines, and the estimate that gave the expected results."""
+def case_release(description, default=RELEASE):
+    release = description.get("release", default)
+    seed_range(release)
+    return release
+
+
+def generate(description, release=RELEASE):
+    """The three files' lines, and the estimate that gave the expected results.
+    A release named in the description takes the place of the given one."""
     settings = case_settings(description)
     gaps = description.get("gaps", {})
     period_lines = case_files.period_lines(build_period(description["signal"]))
@@ -145,7 +152,7 @@ def generate(description):
     # the model reads the stimulus back from its text, as the testbench does
     stream, model_settings = case_files.stream_from_files(
         [int(line, 16) for line in period_lines], setup)
-    estimate = run_estimate(stream, model_settings)
+    estimate = run_estimate(stream, model_settings, case_release(description, release))
     expected = description.get("error", 0)
     if estimate.error != expected:
         raise RuntimeError(f"error code {estimate.error}, description says {expected}")
@@ -171,6 +178,8 @@ def main(argv=None):
                         help="compare with the files on disk instead of writing them")
     parser.add_argument("--dir", default=case_files.CASE_DIR)
     parser.add_argument("--only", action="append", help="case name, may repeat")
+    parser.add_argument("--release", choices=sorted(SEED_RANGES), default=RELEASE,
+                        help="release whose DFE seed range applies to a case that names none")
     args = parser.parse_args(argv)
 
     paths = sorted(glob.glob(os.path.join(args.dir, "*.json")))
@@ -183,7 +192,7 @@ def main(argv=None):
     for name, description in descriptions:
         if args.only and name not in args.only:
             continue
-        files, estimate = generate(description)
+        files, estimate = generate(description, args.release)
         for suffix, lines in files.items():
             outputs[os.path.join(args.dir, f"{name}.{suffix}.hex")] = file_text(lines)
         print(f"{name}: error {estimate.error}")

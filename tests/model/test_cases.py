@@ -5,7 +5,7 @@ import pytest
 
 from model import case_files, gen_cases
 from model.averager import RowAverager, averaging_input
-from model.cle_model import prbs_period, run_estimate
+from model.cle_model import dfe_seeds, prbs_period, run_estimate
 from model.correlator import engine_correlate
 
 DESCRIPTIONS = sorted(glob.glob(os.path.join(case_files.CASE_DIR, "*.json")))
@@ -34,6 +34,10 @@ def test_regenerates_exactly(name):
     assert len(files["period"]) == 8191 and len(files["setup"]) == 16
     assert len(files["expect"]) == 112
     assert estimate.error == ERRORS.get(name, 0)
+
+    # a release 1.0 case must also hold on release 1.1, with every seed inside -4,096 to 4,095
+    if estimate.error == 0 and gen_cases.case_release(description) == "1.0":
+        assert dfe_seeds(estimate.taps, "1.1") == estimate.selection.dfe
 
 
 def test_readme_regenerates():
