@@ -59,15 +59,16 @@ synth: $(NETLIST)
 
 LAYPNR      ?= /usr/local/bin/laypnr
 ORFS_WORK   := $(abspath $(FLOW_DIR))/orfs
-RESULTS     := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
-LOGS        := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+FLOW_VARIANT ?= base
+RESULTS     := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+LOGS        := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 CHAIN_FILE  := $(abspath $(FLOW_DIR))/scan_chains.txt
 PLACED_DEF  := $(PLACE_DIR)/$(DESIGN).placed.def
 
 # the flow would redo synthesis on every call unless its netlist and SDC count as old (-o)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) DESIGN_CONFIG=$(abspath flow/config.mk) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC_FUNC)) \
   DONT_USE_CELLS="$(DONT_USE)" SCAN_CHAIN_FILE=$(CHAIN_FILE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc

@@ -1,17 +1,23 @@
 # hand-off views of the routed block, each from the final database
 
-HANDOFF_DIR      := build/handoff
-HANDOFF_WORK     := build/handoff_work
+# release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's
+HANDOFF_RELEASE  ?= 1.1
+HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
+HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
 HANDOFF_THREADS  := 4
 HANDOFF_MODES    := func_hi func_lo scan_shift
 HANDOFF_CORNERS  := SS FF
 
 # the live layout, or a folder that holds 6_final.odb, 6_final.def and the GDS of an earlier one
 HANDOFF_SNAPSHOT ?=
-ifeq ($(HANDOFF_SNAPSHOT),)
-HANDOFF_DB  := $(RESULTS)/6_final.odb
+ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
+HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
 HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def
 HANDOFF_GDS := $(FINAL_DIR)/$(DESIGN).gds
+else ifeq ($(HANDOFF_SNAPSHOT),)
+HANDOFF_DB  := $(ECO_RESULTS)/6_final.odb
+HANDOFF_DEF := $(ECO_FINAL_DEF)
+HANDOFF_GDS := $(ECO_FINAL_DIR)/$(DESIGN).gds
 else
 HANDOFF_DB  := $(abspath $(HANDOFF_SNAPSHOT))/6_final.odb
 HANDOFF_DEF := $(HANDOFF_SNAPSHOT)/6_final.def
@@ -119,7 +125,7 @@ $(HANDOFF_DIR)/clock_mux_sim.rpt: $(RTL_FILES) $(wildcard tests/clock_mux/*)
 	cp $(HANDOFF_WORK)/clock_mux_sim.rpt $@
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	( echo "gabbro_cle hand-off views, from $(HANDOFF_DB_NAME) (written $$(date -r $(HANDOFF_DB) '+%Y-%m-%d %H:%M'))"; \
+	( echo "gabbro_cle release $(HANDOFF_RELEASE) hand-off views, from $(HANDOFF_DB_NAME) (written $$(date -r $(HANDOFF_DB) '+%Y-%m-%d %H:%M'))"; \
 	  echo "and its GDS $(HANDOFF_GDS). Corners: SS slow, FF fast; one extraction serves both, since the kit has one set of rules."; \
 	  echo; \
 	  printf '%-34s %s\n' $(DESIGN).gds "merged and filled GDS, as signed off (a copy of $(HANDOFF_GDS))"; \
