@@ -8,7 +8,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(DESIGN).def
 
 # the patched RTL through the release's synthesis script and settings
-.PHONY: eco-synth eco-edits eco-gds eco-own-checks
+.PHONY: eco-synth eco-edits eco-gds eco-own-checks eco-report
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 
@@ -40,10 +40,20 @@ eco-gds: eco-edits
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN).gds; \
 	echo $$digest > $(ECO_DIR)/layout.inputs
 
-# the project's own checks on the ECO's layout; the chains are release 1.0's, which the ECO keeps
+# The project's own checks on the ECO's layout. The floorplan check reads a placed DEF, and the ECO keeps
+# release 1.0's placement, which the sign-off's frozen check holds; the chains are release 1.0's too.
 eco-own-checks:
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO) FINAL_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) \
-	  FOUR_STATE_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv $(abspath rtl/models)/* | sort | tr '\n' ' ')" \
-	  SCAN_SHIFT_DIR=build/scan_shift/$(ECO) CHAINS=$(CHAIN_FILE)
+	$(MAKE) --no-print-directory clock-report vt-share clock-mux-sim four-state-sim FLOW_VARIANT=$(ECO) CLOCK_TAG=_$(ECO) FINAL_DEF=$(ECO_FINAL_DEF) \
+	  FOUR_STATE_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv $(abspath rtl/models)/* | sort | tr '\n' ' ')"
+	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(ECO_RESULTS)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/final-$(ECO)
 	$(MAKE) --no-print-directory clock-report FLOW_VARIANT=$(ECO) \
-	  CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(ECO)/parasitics/SS.spef) CLOCK_TAG=_signoff
+	  CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(ECO)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(ECO)
+
+# setup and hold at the changed end points on release 1.0's layout and on the ECO's, a mode and a corner a session
+eco-report:
+	@for variant in base $(ECO); do for mode in func_hi func_lo scan_shift; do for corner in slow fast; do \
+	  CLE_MODE=$$mode ECO_EDITS=$(abspath $(ECO_DIR))/edits.tcl $(ORFS) FLOW_VARIANT=$$variant CORNERS=$$corner \
+	    run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=7_eco_report_$${mode}_$$corner \
+	    > $(ECO_DIR)/report_$${variant}_$${mode}_$$corner.log 2>&1 || { tail -5 $(ECO_DIR)/report_$${variant}_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^eco end points' $(ECO_DIR)/report_$${variant}_$${mode}_$$corner.log || exit 1; \
+	done; done; done
