@@ -4,7 +4,14 @@ SDC_FUNC := constraints/$(DESIGN).sdc
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 PYTHON   ?= python3
 
+# release 1.1, a functional ECO of release 1.0
+ECO        := seed_clamp
+ECO_DIR    := build/eco/$(ECO)
+ECO_SRC    := $(ECO_DIR)/src
+ECO_PATCH  := eco/$(ECO)/$(ECO).patch
+
 include tools/flow.mk
+include tools/eco.mk
 include tools/clock_mux.mk
 include tools/scan_shift.mk
 include tools/handoff.mk
@@ -39,18 +46,34 @@ floorplan-check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --config flow/config.mk
 
 # SLVT share of the routed layout
-FINAL_DEF := build/final/$(DESIGN).def
+FINAL_DEF ?= build/final/$(DESIGN).def
 .PHONY: vt-share
 vt-share:
 	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF)
 
-# the whole sign-off from a clean checkout, then the project's own checks on the same layout
+# The whole sign-off from a clean checkout: release 1.0's layout, its sign-off and the project's own
+# checks on it, the check that it is release 1.0's, then the same for the ECO of release 1.1.
 SIGNOFF_FLAGS ?=
+ECO_CONFIG    := signoff/$(DESIGN)_$(ECO).toml
 FINAL_NETLIST := $(RESULTS)/6_final.v
 signoff: gds
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) own-checks
 	$(MAKE) clock-report-signoff
+	$(MAKE) release-def-check
+	$(MAKE) eco-gds
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(ECO)
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-report
+
+# the rebuilt routed DEF against release 1.0's, whose SHA-256 runs/ records
+RELEASE_DEF ?= build/final/$(DESIGN).def
+.PHONY: release-def-check
+release-def-check:
+	@expected=$$(awk '{ print $$1 }' runs/release-1.0.def.sha256); \
+	actual=$$(sha256sum $(RELEASE_DEF) | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "release-def-check: PASS, $(RELEASE_DEF) is release 1.0's ($$actual)"; \
+	else echo "release-def-check: FAIL, $(RELEASE_DEF) has $$actual, release 1.0 has $$expected"; exit 1; fi
 
 # clock insertion and skew again on the sign-off's own extraction at the slow corner
 .PHONY: clock-report-signoff
@@ -59,10 +82,18 @@ clock-report-signoff:
 
 .PHONY: own-checks
 own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
-	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final
+	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final-$(FLOW_VARIANT)
 
-ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim
-	@echo "ci: 9 passed, 0 failed"
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function
+	@echo "ci: 11 passed, 0 failed"
+
+# release 1.1's cases, and the lock, design and bench checks of its configuration on the patched copy
+.PHONY: eco-cases-check eco-function
+eco-cases-check: eco-src
+	$(PYTHON) -m model.gen_cases --check --release 1.1 --dir $(ECO_SRC)/tests/cases
+
+eco-function: eco-src
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/eco_function
 
 clean:
 	rm -rf build/*
@@ -88,3 +119,18 @@ doc/images/routed.png: $(FINAL_DEF) flow/placed_image.tcl
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > build/routed_image.log 2>&1
+
+# release 1.1: the seed clamp, as a patch on a copy of release 1.0's RTL, testbench and cases;
+# the copy is rewritten only where its content changes
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new/tests
+	cp -r rtl tb $(ECO_DIR)/src.new/ && cp -r tests/cases $(ECO_DIR)/src.new/tests/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $(ECO_PATCH)
+	mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_DIR)/src.new
+
+# the ECO's corner of its routed layout, with only the wires of nets that reach a new cell
+doc/images/eco-$(ECO).png: $(ECO_FINAL_DEF) flow/eco_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(ECO_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) ECO_PATTERN='eco_*' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/image.log 2>&1

@@ -13,3 +13,17 @@ gabbro_cle,setup_slack_ns,0.062138
 gabbro_cle,synth_cells,58838
 gabbro_cle,timed_endpoints,89398
 gabbro_cle,wire_length_um,488579
+gabbro_cle_seed_clamp,bench_estimate_cycles,51597
+gabbro_cle_seed_clamp,cell_area_um2,10519.8
+gabbro_cle_seed_clamp,core_area_um2,63049.6
+gabbro_cle_seed_clamp,die_area_um2,64161.8
+gabbro_cle_seed_clamp,excepted_endpoints,862
+gabbro_cle_seed_clamp,exceptions,22
+gabbro_cle_seed_clamp,hold_slack_ns,0.01131
+gabbro_cle_seed_clamp,max_delays_ns,14.5998
+gabbro_cle_seed_clamp,period_ns,0.90353
+gabbro_cle_seed_clamp,power_mw,119.547
+gabbro_cle_seed_clamp,setup_slack_ns,0.062142
+gabbro_cle_seed_clamp,synth_cells,59004
+gabbro_cle_seed_clamp,timed_endpoints,89398
+gabbro_cle_seed_clamp,wire_length_um,489151
