@@ -134,3 +134,9 @@ doc/images/eco-$(ECO).png: $(ECO_FINAL_DEF) flow/eco_image.tcl
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(ECO_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) ECO_PATTERN='eco_*' \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/image.log 2>&1
+
+# release 1.1's timing views against release 1.0's, table by table
+.PHONY: views-compare
+views-compare:
+	$(PYTHON) scripts/compare_views.py --old build/handoff-1.0 --new build/handoff-1.1 \
+	  func_hi.SS func_hi.FF func_lo.SS func_lo.FF scan_shift.SS scan_shift.FF

@@ -5,6 +5,33 @@ gabbro_cle is the channel-loss estimator and equalizer preset selector of one re
 
 Measured figures name the run that made them. Run names such as signoff-4 are those of the project's record of runs (Runs). signoff-4 is the ``make signoff`` of release 1.0, from a clean checkout of commit 2505cb5, and its own checks are the project's checks that ``make signoff`` runs after the sign-off on the same layout. Pin positions, chain lengths and supply shapes are read from that layout's DEF.
 
+Release 1.1
+-----------
+
+Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095 in units of 1/4,096, because the lane's DSP equalizer loads the low 13 bits of each 14-bit field into its tap register. Release 1.0 sent seeds up to -8,192 and 8,191, and a seed beyond one main cursor then reached the tap register with the wrong sign. The preset word keeps its layout. The change is a functional ECO on release 1.0's routed database (run record Release 1.1: the seed clamp ECO): 90 cells were added in the select unit and 72 removed, and no other cell was moved or resized.
+
+Nothing else changes for the retimer top. The outline, the pins and their order, the supplies and their pins, the clocks, modes and constraints, the register map and the scan chains are those of release 1.0, and the frozen check of the ECO's sign-off (eco-1) found no change to ports, pins, pin order, outline, clock tree or placement. The figures in this manual come from release 1.0's runs and hold for release 1.1 too, unless a row names an ECO run. ``make handoff`` builds release 1.1's views into build/handoff-1.1, and ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's into build/handoff-1.0.
+
+The two releases' timing views differ only where the router moved wires. ``make views-compare`` compared every table of the six views of views-2 (2,228 to 2,234 tables each) with release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Largest difference
+     - Tables over 0.5 ps
+     - Pin capacitance
+   * - func_hi, func_lo, scan_shift at SS
+     - 4.4 ps, clock-to-output of preset_data[4]
+     - 14 or 15, clock-to-output of preset_data[4], [6], [17] and [19]
+     - within 0.083 fF
+   * - func_hi, func_lo, scan_shift at FF
+     - 1.8 ps, clock-to-output of preset_data[4]
+     - 8, clock-to-output of preset_data[4] and [6]
+     - within 0.083 fF
+
+The setup and hold arcs of the inputs moved by 0.07 ps at most. The views check passed on release 1.1's views (views-2, 11,471 items).
+
 Outline
 -------
 
@@ -569,7 +596,7 @@ With these budgets signoff-4 measured the slack below, with parasitics from the 
      - +11.3 ps
      - signoff-4
 
-The top times the block with its hand-off views, which ``make handoff`` builds into build/handoff/. They hold a Liberty model for each mode and corner, and beside them the released SDC of each mode.
+The top times the block with its hand-off views, which ``make handoff`` builds into build/handoff-1.1/ (release 1.0's with ``HANDOFF_RELEASE=1.0``). They hold a Liberty model for each mode and corner, and beside them the released SDC of each mode.
 
 Register ring
 -------------

@@ -306,5 +306,27 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - power.rst
+   * - eco-1
+     - 9154f47 before its commit, ECO layout on release 1.0's database
+     - make eco-gds, signoff run of the ECO's configuration with --record, ECO own checks and eco-report
+     - +62.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 10,520
+     - eco.rst
+   * - views-2
+     - 9154f47 and the views' comparison, layouts of eco-1 and signoff-4
+     - make handoff views-check for release 1.1 and for 1.0, make views-compare
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
+
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst).

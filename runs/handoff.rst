@@ -13,3 +13,18 @@ views-1 ran `make handoff` and then `make views-check` in the clean checkout of 
 The check compares the LEF's size, notch, 468 pins (name, direction, layer and position within 0.005 um) and obstructions with the routed DEF, and each Liberty model's setup, hold and clock-to-output arcs with flat timing of the same mode and corner in the same session, within 1 ps or 1%. It was seen to fail on a copy of the LEF with the train_start pin moved by 1 um, on a copy of the func_hi fast view with one hold arc lowered by 5 ps, on a missing flat report and on an unknown LEF statement. An earlier form of the views carried setup arcs for the asynchronous resets, which the constraints bound by set_max_delay, and the check failed on those 22 arcs; the views now carry no arc for rst_n and ring_rst_n, and the released constraints keep the bound.
 
 Not checked: the physical netlist (no LVS was run on it), and the released constraints against the sign-off's own reading of them. The SPEF is the router's extraction with the platform's rules, 73,969 nets against the sign-off's 74,285, and serves both corners, since the kit has one set of rules. The models' leakage and internal energy rest on the SRAMs' typical-only views.
+
+Release 1.1
+-----------
+
+views-2 ran ``make handoff views-check`` for release 1.1 on the ECO's database of eco-1 (routed DEF SHA-256 a517e615...), in 5 minutes 30 seconds on four threads, and ``make handoff views-check HANDOFF_RELEASE=1.0`` on release 1.0's database in 5 minutes 40 seconds. Both views checks passed with 11,471 items and none failed. ``make views-compare`` then compared every table of the six views, the early and late groups apart:
+
+.. code-block:: text
+
+   view func_hi.SS: 2228 tables, largest difference 4.370 ps, 15 over 0.5 ps; pin capacitance differs by 0.0829 fF at most
+     4.370 ps  pin preset_data[4] from clk_hi rising_edge cell_rise
+     3.300 ps  pin preset_data[6] from clk_hi rising_edge (1'b1) cell_rise
+     1.530 ps  pin preset_data[17] from clk_hi rising_edge (1'b1) cell_fall
+   view func_hi.FF: 2228 tables, largest difference 1.800 ps, 8 over 0.5 ps; pin capacitance differs by 0.0829 fF at most
+
+The func_lo and scan_shift views differ by the same amounts, and the setup and hold tables of the inputs by 0.07 ps at most. No port's own cells changed, so the differences come from the five neighbour nets whose wires the detailed router moved during the ECO and from the coupling of the rerouted nets. The comparison was seen to fail on a folder without the views. A first form of it read only the first row of each table and took the timing_type line for the start of a new group, so it named no related pin; it was mended before these figures.

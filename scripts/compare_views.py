@@ -20,8 +20,9 @@ def read_view(path):
     arcs = {}
     capacitance = {}
     figures = {}
-    pin = related = kind = None
+    pin = related = kind = condition = None
     table = None
+    reading = False
     with open(path) as handle:
         text = handle.read()
     for line in text.splitlines():
@@ -31,8 +32,12 @@ def read_view(path):
             pin = found.group(1)
             related = kind = None
             continue
-        if line.startswith("timing"):
-            related = kind = None
+        if re.match(r"timing\s*\(", line):
+            related = kind = condition = None
+            continue
+        found = re.match(r'sdf_cond\s*:\s*"([^"]*)"', line)
+        if found:
+            condition = found.group(1)
             continue
         found = re.match(r'related_pin\s*:\s*"?([^";]+)"?', line)
         if found:
@@ -54,10 +59,12 @@ def read_view(path):
         if found and found.group(1) in TABLES:
             table = found.group(1)
             continue
-        if line.startswith("values") and table and pin:
-            numbers = [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", line[len("values"):])]
-            key = (pin, related, kind, table)
+        if (line.startswith("values") or reading) and table and pin:
+            body = line[len("values"):] if line.startswith("values") else line
+            numbers = [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", body)]
+            key = (pin, related, kind if condition is None else f"{kind} ({condition})", table)
             arcs.setdefault(key, []).extend(numbers)
+            reading = not line.endswith(");")
             continue
         if line.startswith("}") and table:
             table = None
@@ -84,15 +91,15 @@ def main(argv=None):
             status = 1
             continue
         if set(old_arcs) != set(new_arcs):
-            lost = sorted(set(old_arcs) - set(new_arcs))
-            added = sorted(set(new_arcs) - set(old_arcs))
+            lost = sorted(set(old_arcs) - set(new_arcs), key=str)
+            added = sorted(set(new_arcs) - set(old_arcs), key=str)
             print(f"FAIL {view}: arcs differ, {len(lost)} only in the old view, {len(added)} only in the new, "
                   f"such as {(lost + added)[:3]}")
             status = 1
             continue
         worst = 0.0
         moved = []
-        for key in sorted(old_arcs):
+        for key in sorted(old_arcs, key=str):
             old_values = old_arcs[key]
             new_values = new_arcs[key]
             if len(old_values) != len(new_values):
@@ -107,7 +114,7 @@ def main(argv=None):
         figures = " ".join(f"{name} {old_figures.get(name)} -> {new_figures.get(name)}" for name in sorted(old_figures))
         print(f"view {view}: {len(old_arcs)} tables, largest difference {worst:.3f} ps, "
               f"{len(moved)} over {args.report_ps} ps; pin capacitance differs by {cap_worst:.4f} fF at most; {figures}")
-        for difference, key in sorted(moved, reverse=True)[:10]:
+        for difference, key in sorted(moved, key=str, reverse=True)[:10]:
             print(f"  {difference:.3f} ps  pin {key[0]} from {key[1]} {key[2]} {key[3]}")
     return status
 

@@ -4,40 +4,49 @@ gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of release 1.0, made by `make doc/images/routed.png`. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
+The picture is the routed layout of release 1.0, made by `make doc/images/routed.png`; release 1.1 changes only a corner of the select unit. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
-This is release 1.0. Its layout was built and signed off by `make signoff` from a clean checkout of commit 2505cb5 (run signoff-4, SIGNOFF PASS, and every check of the project's own), and `signoff run signoff/gabbro_cle.toml --release` passed on that layout (run release-1). `make handoff` builds the views that the retimer top receives, and doc/integration.rst is the top's integration manual.
+This is release 1.1. It clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). `make signoff` from a clean checkout of commit 1c3ce7e rebuilt release 1.0, signed it off again (signoff-5), showed its routed DEF equal to release 1.0's, and then built and signed off the ECO (eco-2), both SIGNOFF PASS with every check of the project's own. `signoff run signoff/gabbro_cle_seed_clamp.toml --release` passed on the ECO's layout (release-2, commit RELEASE_COMMIT). `make handoff` builds release 1.1's views for the retimer top, and doc/integration.rst is the top's integration manual, with what changed in release 1.1.
+
+Release 1.0 stays as it was: rtl/ and tb/ are its sources, `make gds` rebuilds its layout, and signoff/gabbro_cle.toml is its configuration.
+
+![ECO corner](doc/images/eco-seed_clamp.png)
+
+The second picture is the ECO's corner of release 1.1's layout with only the wires of the nets that reach a new cell, made by `make doc/images/eco-seed_clamp.png`.
 
 ## Targets and results
 
-Figures come from signoff-4 (`make signoff`, commit 2505cb5), from the sign-off's figures and from the project's own checks that it runs on the same layout, unless a row names another run. The runs are recorded in `runs/`. The RTL was frozen at commit 4899a28, with two changes since, each with its reason (runs/README.rst).
+Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --release`, commit RELEASE_COMMIT) on the layout of eco-2 (`make signoff`, commit 1c3ce7e), and from the project's own checks that `make signoff` ran on the same layout, unless a row names another run. Release 1.0's figures (signoff-4 and signoff-5) are the same except where the table says. The runs are recorded in `runs/`.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
-| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners, extracted, 5% OCV | +62.1 ps slow, +259.0 ps fast | signoff-4 | met |
-| Setup at 537.11 MHz (1,861.82 ps), func_lo | +296.9 ps slow, +363.3 ps fast | signoff-4 | met |
-| Setup at 100 MHz, scan_shift | +286.3 ps slow, +347.6 ps fast | signoff-4 | met |
-| Hold with 8 ps uncertainty, every mode, slow and fast corners | +11.3 ps worst (fast corner, every mode) | signoff-4 | met |
-| clk_core insertion under 350 ps from either word-clock pin | 315.5 ps from clk_hi, 317.2 ps from clk_lo (flow's extraction); 319.6 and 321.8 ps (sign-off's extraction), slow corner | signoff-4, own checks | met, 28 ps or more to spare |
-| clk_core skew under 80 ps, SRAM clock pins included | 26.6 ps (flow's), 27.2 ps (sign-off's extraction), both rate modes | signoff-4, own checks | met |
-| Die within the outline's bounding box, 64,162 um2 | 64,161.8 um2 (310.23 x 206.82 um) | signoff-4 | met |
-| Starting utilization 52% over the L | 52.9% placed (10,100 um2 of cells and 17,088 um2 of SRAMs over 51,408 um2 of core) | signoff-4, own checks | met |
-| SLVT at most 25% of instances | 3.3% of 66,547 | signoff-4, own checks | met |
-| Static IR drop within 3% per rail, 6 mW per 256x128 and 2 mW for the 64x64 | 0.75% (5.2 mV), fed over the M7 supply pins | signoff-4 | met |
-| Mux phases of at least 452 ps at any phase and direction | shortest created phase 22,342 ps over the switching simulation's runs | signoff-4, own checks | met in simulation |
-| Estimate within 52,000 cycles | 51,597 cycles (two lag engines) | signoff-4 | met, 403 cycles to spare |
-| About 50,000 cells | 58,838 cells after synthesis, 66,547 placed, two lag engines | signoff-4 | 18% over at the nearest legal engine count; see runs/sizing.rst |
-| Scan chains through every chain | 16 chains (15 on clk_core, one on clk_ring) shift a 984-bit sequence correctly on the routed netlist | signoff-4, own checks | met |
-| No control output unknown after reset | four-state simulation passes at both rates | signoff-4, own checks | met |
-| Reset tests from random start states | both_resets from seeds 9, 10 and 13, all ones and all zeros | signoff-4 | met |
-| Power on the workload, high rate | 119.5 mW (typical corner, SRAMs at their specified power) | signoff-4 | measured |
-| Power at low rate and idle after training | 102.1 mW on the workload at low rate; idle after training 81.4 mW (high rate) and 78.5 mW (low rate) with the sample bus streaming, 77.9 and 76.8 mW with it held; each with 74 mW of specified SRAM power (typical corner) | power-2 | measured on the release layout; no limit in the specification |
-| DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage (99.2% lines, 98.5% branches), mutants (26 of 30, 16 of 20), gate-level simulation | all pass | signoff-4 | met |
-| Hand-off views agree with the layout | 11,471 items pass, none fail | views-1 | met |
-
-Hold padding fell from 6,007 to 3,785 buffers against signoff-3 (runs/hold.rst), and the clock trunk now runs through the left arm (runs/clock_tree.rst).
+| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners, extracted, 5% OCV | +62.1 ps slow, +259.4 ps fast (release 1.0: +259.0) | release-2 | met |
+| Setup at 537.11 MHz (1,861.82 ps), func_lo | +296.9 ps slow, +363.3 ps fast | release-2 | met |
+| Setup at 100 MHz, scan_shift | +286.3 ps slow, +347.6 ps fast | release-2 | met |
+| Hold with 8 ps uncertainty, every mode, slow and fast corners | +11.3 ps worst (fast corner, every mode) | release-2 | met |
+| Setup and hold at the ECO's 39 changed end points | +173.3 ps setup (slow, func_hi; release 1.0 +191.3), +40.1 ps hold (fast; release 1.0 +35.7), no hold buffer | eco-2, eco-report | met |
+| clk_core insertion under 350 ps from either word-clock pin | 315.5 ps from clk_hi, 317.2 ps from clk_lo (flow's extraction); 319.6 and 321.8 ps (sign-off's extraction), slow corner | eco-2, own checks | met, 28 ps or more to spare |
+| clk_core skew under 80 ps, SRAM clock pins included | 26.6 ps (flow's), 27.2 ps (sign-off's extraction), both rate modes | eco-2, own checks | met |
+| Die within the outline's bounding box, 64,162 um2 | 64,161.8 um2 (310.23 x 206.82 um) | release-2 | met |
+| Starting utilization 52% over the L | 52.9% placed, release 1.0's placement kept | signoff-4, own checks | met |
+| SLVT at most 25% of instances | 3.2% of 66,565 | eco-2, own checks | met |
+| Static IR drop within 3% per rail, 6 mW per 256x128 and 2 mW for the 64x64 | 0.75% (5.2 mV), fed over the M7 supply pins | release-2 | met |
+| Mux phases of at least 452 ps at any phase and direction | shortest created phase 22,342 ps over the switching simulation's runs | signoff-4, own checks | met in simulation; the clock mux is not changed |
+| Estimate within 52,000 cycles | 51,597 cycles (two lag engines) | release-2 | met, 403 cycles to spare |
+| About 50,000 cells | 58,838 cells after synthesis (release 1.0), 66,565 placed | signoff-4, eco-2 | 18% over at the nearest legal engine count; see runs/sizing.rst |
+| Scan chains through every chain | 16 chains shift a 984-bit sequence correctly on the ECO's routed netlist | eco-2, own checks | met |
+| No control output unknown after reset | four-state simulation passes at both rates on the patched RTL | eco-2, own checks | met |
+| Reset tests from random start states | both_resets from seeds 9, 10 and 13, all ones and all zeros | release-2 | met |
+| Power on the workload, high rate | 119.5 mW (typical corner, SRAMs at their specified power) | release-2 | measured |
+| Power at low rate and idle after training | 102.1 mW on the workload at low rate; idle after training 81.4 and 78.5 mW with the sample bus streaming, 77.9 and 76.8 mW with it held | power-2 (release 1.0's layout) | measured on release 1.0; not measured again on 1.1 |
+| ECO: ports, pins, pin order, outline, clock tree and placement frozen | no change but the 72 removed cells listed with their reason | release-2 | met |
+| ECO: cells added, removed, resized, moved, nets rerouted | 90 (at most 100), 72 (72), 0 (0), 0 (0), 277 (285) | release-2 | met |
+| DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage (99.2% lines, 98.5% branches), mutants (26 of 30, 16 of 20), gate-level simulation, the fault of release 1.0's clamp | all pass | release-2 | met |
+| Hand-off views agree with the layout | 11,471 items pass, none fail; 4.4 ps at most against release 1.0's views | views-2 | met |
 
 ## Known weaknesses
+
+Release 1.1 leaves these weaknesses of release 1.0 as they were, and adds the last two.
 
 - The estimate has 403 cycles of margin to 52,000 with two lag engines, and a lock at a raw error rate of 10% uses about 100 of them.
 - The block is 18% over the planned 50,000 cells at the smallest legal engine count.
@@ -47,6 +56,8 @@ Hold padding fell from 6,007 to 3,785 buffers against signoff-3 (runs/hold.rst),
 - The SPEF of the hand-off is the router's own extraction, not the sign-off's, and the views check compares each timing model with flat timing from the same session that wrote it.
 - Power at low rate and when idle is the project's own measurement (power-2), from four-state activity that misses about 0.5 mW of sequential power on the high-rate workload, and from one random start state (runs/power.rst).
 - The delay chain of 5 ns that a 25 ps hold margin once produced was not seen again, and its cause was not found (runs/hold.rst).
+- The ECO's detailed route moved the wires of five nets outside the change, which moves clock-to-output arcs of four preset pins by up to 4.4 ps in the views. Holding them was not tried (runs/eco.rst).
+- The changed logic was found by simulation signatures of the two netlists, not by a proof; the sign-off's equivalence and RTL checks on the ECO's netlist are the proof. Power at low rate and idle was not measured again on release 1.1.
 
 ## Layout of the repository
 
@@ -59,9 +70,10 @@ Hold padding fell from 6,007 to 3,785 buffers against signoff-3 (runs/hold.rst),
 | tests/ | test cases (tests/cases), the model's tests, the clock mux switching simulation and the four-state simulation |
 | constraints/ | the SDC of the three modes |
 | flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan and report scripts |
-| scripts/ | table generators, the floorplan and SLVT checks, the hold-buffer count by class, the views check and the released constraints' writer |
-| signoff/ | the sign-off configuration, the locked limits and the pending items |
-| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power) |
+| scripts/ | table generators, the floorplan and SLVT checks, the hold-buffer count by class, the views check and comparison, the released constraints' writer and the ECO's netlist patch |
+| signoff/ | the sign-off configurations of release 1.0 and of the ECO (gabbro_cle_seed_clamp.toml) and the locked limits |
+| eco/ | the ECO of release 1.1: its patch of the RTL, testbench and cases, its design description and its fault |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -70,12 +82,15 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check and the scan shift simulation |
+| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, and release 1.1's cases and its configuration's lock, design and bench checks |
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | the routed layout from a clean checkout, the whole sign-off, the project's own checks and the clock report on the sign-off's extraction |
-| `make handoff` | the hand-off views into build/handoff: GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make signoff` | from a clean checkout: release 1.0's layout, its sign-off, own checks and DEF check, then the ECO of release 1.1, its sign-off, own checks and end-point report |
+| `make eco-gds` | the ECO's layout on release 1.0's routed database (after `make gds`) |
+| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
+| `make release-def-check` | the routed DEF against release 1.0's SHA-256 in runs/ |
 | `make views-check` | the views against the routed DEF and flat timing |
 | `make power-report` | power of the routed layout in each rate mode, on the workload and idle after training, into build/power |
 | `make own-checks` | the floorplan check, clock insertion and skew, SLVT share, clock mux switching, four-state and scan shift simulations |
