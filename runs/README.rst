@@ -326,6 +326,36 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - handoff.rst
+   * - signoff-5
+     - 1c3ce7e, clean checkout
+     - make signoff, release 1.0's part, and release-def-check
+     - +62.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 10,520
+     - signoff.rst
+   * - eco-2
+     - 1c3ce7e, clean checkout
+     - make signoff, the ECO's part: eco-gds, sign-off, own checks, eco-report
+     - +62.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 10,520
+     - signoff.rst, eco.rst
+   * - release-2
+     - 41c3e3e, layout of eco-2
+     - signoff run signoff/gabbro_cle_seed_clamp.toml --release
+     - +62.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 10,520
+     - signoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

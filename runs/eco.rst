@@ -158,7 +158,9 @@ eco-1 ran the whole sign-off on the ECO's layout in the working checkout of comm
      - 51,597
      - 51,597
 
-The ECO's own checks (``make eco-own-checks``, eco-1) gave clk_core insertion of 315.5 ps from clk_hi and 317.2 ps from clk_lo with 26.6 ps of skew on the flow's extraction, 319.6 and 321.8 ps with 27.2 ps on the sign-off's, SLVT 3.2% of 66,565 instances, and a pass of the clock mux switching simulation, the four-state simulation on the patched RTL and the scan shift through all 16 chains of the ECO's routed netlist.
+eco-2, the ECO's part of a ``make signoff`` from a clean checkout of commit 1c3ce7e, rebuilt the same layout (routed DEF SHA-256 a517e615..., equal to eco-1's) and passed the whole sign-off with the same figures (runs/signoff.rst). release-2 passed ``signoff run --release`` on it.
+
+The ECO's own checks (``make eco-own-checks``, eco-1, and the same in eco-2) gave clk_core insertion of 315.5 ps from clk_hi and 317.2 ps from clk_lo with 26.6 ps of skew on the flow's extraction, 319.6 and 321.8 ps with 27.2 ps on the sign-off's, SLVT 3.2% of 66,565 instances, and a pass of the clock mux switching simulation, the four-state simulation on the patched RTL and the scan shift through all 16 chains of the ECO's routed netlist.
 
 The placed-DEF floorplan check was not run on the ECO. It reads a placed DEF, it fails on any routed DEF (release 1.0's too, since hold cells stand in the routed scan paths), and the ECO keeps release 1.0's placement, which the frozen check holds.
 

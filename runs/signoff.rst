@@ -163,3 +163,42 @@ release-1 ran `signoff run signoff/gabbro_cle.toml --release -j 8` on the layout
    SIGNOFF PASS gabbro_cle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures equal those of signoff-4, and the record check found them within its bounds of runs/signoff.csv.
+
+Release 1.1
+-----------
+
+signoff-5 and eco-2 are one ``make signoff`` in a fresh clone of commit 1c3ce7e with an empty build folder, in 83 minutes on the shared machine (CI ran beside it for its first 20 minutes). It rebuilt release 1.0's layout, signed it off (signoff-5), ran the project's own checks, and showed with ``make release-def-check`` that the rebuilt routed DEF is release 1.0's:
+
+.. code-block:: text
+
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d)
+
+The check was seen to fail on a copy of that DEF with one space added (``make release-def-check RELEASE_DEF=...``). The same ``make signoff`` then built the ECO's layout, whose routed DEF (SHA-256 a517e615...) equals eco-1's, signed it off (eco-2), and ran the ECO's own checks and end-point report:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 548 s
+           note: placement: frozen.except allows 72 changes
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 88 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gabbro_cle_seed_clamp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS func_hi insertion 319.6 ps < 350 ps
+   PASS func_hi skew 27.2 ps < 80 ps
+   PASS SLVT 3.2% of 66565 instances, limit 25%
+
+The clone lies outside the project's usual place, so the lock check had nothing to compare in either run. Every figure of eco-2 equals eco-1's (runs/eco.rst).
+
+release-2 ran ``signoff run signoff/gabbro_cle_seed_clamp.toml --release -j 8`` on the layout of eco-2, from a checkout of commit 41c3e3e in the project's place, so that the lock was compared too, in 54 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 3143 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 86 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gabbro_cle_seed_clamp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures equal those of eco-1 and eco-2, and the record check found them within its bounds of runs/signoff.csv.

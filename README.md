@@ -6,7 +6,9 @@ gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC
 
 The picture is the routed layout of release 1.0, made by `make doc/images/routed.png`; release 1.1 changes only a corner of the select unit. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
-This is release 1.1. It clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). `make signoff` from a clean checkout of commit 1c3ce7e rebuilt release 1.0, signed it off again (signoff-5), showed its routed DEF equal to release 1.0's, and then built and signed off the ECO (eco-2), both SIGNOFF PASS with every check of the project's own. `signoff run signoff/gabbro_cle_seed_clamp.toml --release` passed on the ECO's layout (release-2, commit RELEASE_COMMIT). `make handoff` builds release 1.1's views for the retimer top, and doc/integration.rst is the top's integration manual, with what changed in release 1.1.
+This is release 1.1. It clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). `make signoff` from a clean checkout of commit 1c3ce7e rebuilt release 1.0, signed it off again (signoff-5), showed its routed DEF equal to release 1.0's, and then built and signed off the ECO (eco-2), both SIGNOFF PASS, with the project's own checks passing on each layout (the placed-DEF floorplan check on release 1.0's only). `signoff run signoff/gabbro_cle_seed_clamp.toml --release` passed on the ECO's layout (release-2, commit 41c3e3e). `make handoff` builds release 1.1's views for the retimer top, and doc/integration.rst is the top's integration manual, with what changed in release 1.1.
+
+No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
 Release 1.0 stays as it was: rtl/ and tb/ are its sources, `make gds` rebuilds its layout, and signoff/gabbro_cle.toml is its configuration.
 
@@ -16,7 +18,7 @@ The second picture is the ECO's corner of release 1.1's layout with only the wir
 
 ## Targets and results
 
-Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --release`, commit RELEASE_COMMIT) on the layout of eco-2 (`make signoff`, commit 1c3ce7e), and from the project's own checks that `make signoff` ran on the same layout, unless a row names another run. Release 1.0's figures (signoff-4 and signoff-5) are the same except where the table says. The runs are recorded in `runs/`.
+Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --release`, commit 41c3e3e) on the layout of eco-2 (`make signoff`, commit 1c3ce7e), and from the project's own checks that `make signoff` ran on the same layout, unless a row names another run. Release 1.0's figures (signoff-4 and signoff-5) are the same except where the table says. The runs are recorded in `runs/`.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
