@@ -22,6 +22,9 @@ POPPY_CELL_OPTIONS := $(KIT_CELL_LIBRARIES) -nospecify --timescale 1ps/1fs
 CLOCK_MUX_SEEDS ?= 1 2 3 4
 CLOCK_MUX_ITERATIONS ?= 20000
 CLOCK_MUX_LISTS ?= files files_metastable
+# plusargs added to every run, for example a speed grade's clk_hi and created-phase bound:
+# CLOCK_MUX_PLUSARGS="+hi_half_fs=428571 +min_phase_fs=428600"
+CLOCK_MUX_PLUSARGS ?=
 
 .PHONY: clock-mux-sim
 clock-mux-sim:
@@ -30,14 +33,14 @@ clock-mux-sim:
 	  for seed in $(CLOCK_MUX_SEEDS); do \
 	    echo "clock mux switching, $$list.f, seed $$seed"; \
 	    poppy sim -F $(CLOCK_MUX_ROOT)/tests/clock_mux/$$list.f $(POPPY_CELL_OPTIONS) \
-	      --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) || status=1; \
+	      --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) $(CLOCK_MUX_PLUSARGS) || status=1; \
 	  done; \
 	done; \
 	for seed in $(CLOCK_MUX_SEEDS); do \
 	  echo "clock mux switching, random start state, seed $$seed"; \
 	  poppy sim -F $(CLOCK_MUX_ROOT)/tests/clock_mux/files.f $(POPPY_CELL_OPTIONS) \
 	    --two-state=random:$$seed --two-state-module cle_clock_mux \
-	    --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) || status=1; \
+	    --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) $(CLOCK_MUX_PLUSARGS) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock-mux-sim: FAIL"; else echo "clock-mux-sim: PASS"; fi; \
 	exit $$status
@@ -48,13 +51,15 @@ FOUR_STATE_RTL ?= \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(CLOCK_MUX_ROOT)/rtl/*.sv))) \
   $(sort $(wildcard $(CLOCK_MUX_ROOT)/rtl/models/*.sv $(CLOCK_MUX_ROOT)/rtl/models/*.v))
 FOUR_STATE_SEED ?= 1
+# plusargs added to both runs, for example a speed grade's clk_hi: FOUR_STATE_PLUSARGS=+hi_half_fs=428571
+FOUR_STATE_PLUSARGS ?=
 
 .PHONY: four-state-sim
 four-state-sim:
 	@status=0; \
 	for rate in 0 1; do \
 	  poppy sim $(FOUR_STATE_RTL) -F $(CLOCK_MUX_ROOT)/tests/four_state/files.f $(POPPY_CELL_OPTIONS) \
-	    --top tb --seed $(FOUR_STATE_SEED) +rate_hi=$$rate || status=1; \
+	    --top tb --seed $(FOUR_STATE_SEED) +rate_hi=$$rate $(FOUR_STATE_PLUSARGS) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "four-state-sim: FAIL"; else echo "four-state-sim: PASS"; fi; \
 	exit $$status

@@ -60,6 +60,8 @@ synth: $(NETLIST)
 LAYPNR      ?= /usr/local/bin/laypnr
 ORFS_WORK   := $(abspath $(FLOW_DIR))/orfs
 FLOW_VARIANT ?= base
+# the flow's design settings; a speed grade names its own file, which includes flow/config.mk
+DESIGN_CONFIG_FILE ?= flow/config.mk
 RESULTS     := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 LOGS        := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 CHAIN_FILE  := $(abspath $(FLOW_DIR))/scan_chains.txt
@@ -67,7 +69,7 @@ PLACED_DEF  := $(PLACE_DIR)/$(DESIGN).placed.def
 
 # the flow would redo synthesis on every call unless its netlist and SDC count as old (-o)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG_FILE)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC_FUNC)) \
   DONT_USE_CELLS="$(DONT_USE)" SCAN_CHAIN_FILE=$(CHAIN_FILE) \
@@ -97,6 +99,9 @@ STAGE_INPUTS_2_4_floorplan_pdn     := flow/pdn.tcl flow/scan_swap.tcl flow/scan_
 STAGE_INPUTS_3_3_place_gp          := flow/global_place_post.tcl flow/scan_stitch.tcl flow/checks.tcl
 STAGE_INPUTS_4_1_cts               := flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl
 STAGE_INPUTS_5_1_grt               := flow/grt_pre.tcl flow/grt_post.tcl flow/modes.tcl
+# a variant's own settings file and hook scripts count towards the stage that reads them
+STAGE_INPUTS_2_1_floorplan         += $(filter-out flow/config.mk,$(DESIGN_CONFIG_FILE)) $(EXTRA_INPUTS_2_1_floorplan)
+$(foreach stage,$(filter-out 2_1_floorplan,$(STAGES)),$(eval STAGE_INPUTS_$(stage) += $(EXTRA_INPUTS_$(stage))))
 
 .PHONY: stale-stages
 stale-stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc

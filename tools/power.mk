@@ -20,9 +20,14 @@ POWER_LIBS := $(foreach vt,RVT LVT SLVT, \
                 $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
               $(POWER_KIT)/lib/NLDM/fakeram_256x128.lib $(POWER_KIT)/lib/NLDM/fakeregfile_64x64.lib
 
+# plusargs added to every bench run, for example a speed grade's clk_hi: POWER_PLUSARGS=+period_hi_ns=0.857142
+POWER_PLUSARGS ?=
+
 # flat allowance per macro instance, read from [power.macro_mw] of the locked limits
+# (a speed grade names its own: POWER_LIMITS=signoff/gabbro_cle_112g.limits.toml)
+POWER_LIMITS ?= $(POWER_ROOT)/signoff/gabbro_cle.limits.toml
 POWER_MACRO_MW := $(shell sed -n '/^\[power\.macro_mw\]/,/^\[/{s/ //g;/^[A-Za-z0-9_]*=[0-9.]*$$/p}' \
-                    $(POWER_ROOT)/signoff/gabbro_cle.limits.toml)
+                    $(POWER_LIMITS))
 
 # kit models of the regular cells, and renamed copies of them for the low and super-low thresholds
 POWER_MODELS := $(addprefix $(POWER_KIT)/verilog/stdcell/asap7sc7p5t_, \
@@ -82,7 +87,7 @@ $(POWER_DIR)/%/activity.saif: $(POWER_LAYOUT)/6_final.v $(POWER_ROOT)/tests/powe
 	@cd $(POWER_ROOT) && poppy sim $(abspath $<) rtl/models/*.sv tests/power/power_tb.sv \
 	  $(addprefix -v ,$(POWER_MODELS) $(abspath $(POWER_VT_MODELS))) \
 	  -nospecify --timescale 1ns/1ps -initreg random:$(POWER_SEED) --threads $(POWER_THREADS) \
-	  --top power_tb +case=$(POWER_CASE) $(POWER_BENCH_$*) \
+	  --top power_tb +case=$(POWER_CASE) $(POWER_BENCH_$*) $(POWER_PLUSARGS) \
 	  --activity $(abspath $@).tmp --activity-scope power_tb.dut --activity-from $(POWER_FROM_$*) \
 	  > $(abspath $(@D))/sim.log 2>&1; status=$$?; \
 	grep '^power bench' $(abspath $(@D))/sim.log; \
