@@ -16,6 +16,7 @@ include tools/clock_mux.mk
 include tools/scan_shift.mk
 include tools/handoff.mk
 include tools/power.mk
+include tools/grade.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -42,8 +43,9 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # floorplan and scan targets on the placed design
+FLOORPLAN_FLAGS ?=
 floorplan-check: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --config flow/config.mk $(FLOORPLAN_FLAGS)
 
 # SLVT share of the routed layout
 FINAL_DEF ?= build/final/$(DESIGN).def
@@ -66,14 +68,18 @@ signoff: gds
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-report
 
-# the rebuilt routed DEF against release 1.0's, whose SHA-256 runs/ records
-RELEASE_DEF ?= build/final/$(DESIGN).def
+# the rebuilt routed DEFs of releases 1.0 and 1.1 against the SHA-256 that runs/ records for each
+RELEASE_DEF     ?= build/final/$(DESIGN).def
+RELEASE_ECO_DEF ?= $(ECO_FINAL_DEF)
 .PHONY: release-def-check
 release-def-check:
-	@expected=$$(awk '{ print $$1 }' runs/release-1.0.def.sha256); \
-	actual=$$(sha256sum $(RELEASE_DEF) | cut -d' ' -f1); \
-	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "release-def-check: PASS, $(RELEASE_DEF) is release 1.0's ($$actual)"; \
-	else echo "release-def-check: FAIL, $(RELEASE_DEF) has $$actual, release 1.0 has $$expected"; exit 1; fi
+	@status=0; for pair in 1.0:$(RELEASE_DEF) 1.1:$(RELEASE_ECO_DEF); do \
+	  release=$${pair%%:*}; def=$${pair#*:}; \
+	  expected=$$(awk '{ print $$1 }' runs/release-$$release.def.sha256); \
+	  actual=$$(sha256sum $$def 2>/dev/null | cut -d' ' -f1); \
+	  if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "release-def-check: PASS, $$def is release $$release's ($$actual)"; \
+	  else echo "release-def-check: FAIL, $$def has $${actual:-no file}, release $$release has $$expected"; status=1; fi; \
+	done; exit $$status
 
 # clock insertion and skew again on the sign-off's own extraction at the slow corner
 .PHONY: clock-report-signoff

@@ -384,6 +384,21 @@ class Checker:
                     driver[net] = ("cell", inst, pin)
         return driver
 
+    def check_macros_as(self, path):
+        other = Def(path)
+        ours = {name: entry for name, entry in self.layout.components.items() if entry[0].startswith("fake")}
+        theirs = {name: entry for name, entry in other.components.items() if entry[0].startswith("fake")}
+        if not theirs:
+            self.fail("macros: %s holds no macro" % path)
+        for name in sorted(set(ours) | set(theirs)):
+            if name not in ours or name not in theirs:
+                self.fail("macros: %s is in only one of the layouts" % name)
+                continue
+            (master, location), (other_master, other_location) = ours[name], theirs[name]
+            if master != other_master or location[:3] != other_location[:3]:
+                self.fail("macros: %s stands at %s, and at %s in %s" % (name, location[:3], other_location[:3], path))
+        self.notes.append("macros: %d placed as in %s" % (len(theirs), path))
+
     def check_chains(self, path):
         chains = []
         with open(path) as stream:
@@ -488,6 +503,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
     parser.add_argument("--utilization", type=float, default=52.0, help="target utilization in percent")
     parser.add_argument("--tolerance", type=float, default=2.0, help="allowed distance from the target, in points")
+    parser.add_argument("--macros-as", help="a DEF whose macros must stand where this layout's do")
     options = parser.parse_args()
 
     layout = Def(options.def_file)
@@ -498,6 +514,8 @@ def main():
     row_left = checker.check_macros()
     checker.check_pins(row_left)
     checker.check_chains(options.chains)
+    if options.macros_as:
+        checker.check_macros_as(options.macros_as)
 
     for note in checker.notes:
         print(note)

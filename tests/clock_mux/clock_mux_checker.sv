@@ -16,10 +16,8 @@ module clock_mux_checker (
 );
 
   // times in fs
-  localparam longint HI_HALF = 451765;
   localparam longint LO_HALF = 930910;
   localparam longint LO_PERIOD = 2 * LO_HALF;
-  localparam longint MIN_PHASE = 452000;
   localparam longint STOP_MIN = 10 * LO_PERIOD;
   localparam longint STOP_MAX = 40 * LO_PERIOD;
   localparam longint RELEASE_MAX = 24 * LO_PERIOD;
@@ -27,6 +25,10 @@ module clock_mux_checker (
 
   // which word clocks have an edge at a time, bit 1 clk_hi and bit 0 clk_lo
   typedef logic [1:0] source_t;
+
+  // clk_hi half period and the shortest phase that the mux may create, by speed grade
+  longint  hi_half = 451765;
+  longint  min_phase = 452000;
 
   int      errors = 0;
 
@@ -56,6 +58,11 @@ module clock_mux_checker (
   bit      fall_open = 1'b0;
   bit      stopped_reported = 1'b0;
 
+  initial begin
+    void'($value$plusargs("hi_half_fs=%d", hi_half));
+    void'($value$plusargs("min_phase_fs=%d", min_phase));
+  end
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) begin
@@ -63,12 +70,12 @@ module clock_mux_checker (
     end
   endfunction
 
-  // the edges of the two clocks coincide now and then, since both periods
-  // are multiples of 5 fs
+  // the edges of the two clocks coincide now and then, since both half
+  // periods are whole numbers of fs
   function automatic source_t edge_source(longint now);
     source_t source;
 
-    source[1] = now >= hi_start && (now - hi_start) % HI_HALF == 0;
+    source[1] = now >= hi_start && (now - hi_start) % hi_half == 0;
     source[0] = now >= lo_start && (now - lo_start) % LO_HALF == 0;
     return source;
   endfunction
@@ -79,7 +86,7 @@ module clock_mux_checker (
 
   // phase classification
   function automatic void classify(longint length, logic level, source_t first, source_t last);
-    if (first[1] && last[1] && length == HI_HALF) begin
+    if (first[1] && last[1] && length == hi_half) begin
       own_hi++;
       return;
     end
@@ -92,7 +99,7 @@ module clock_mux_checker (
     if (length < created_min) begin
       created_min = length;
     end
-    if (length < MIN_PHASE) begin
+    if (length < min_phase) begin
       fail($sformatf("created %s phase of %0.3f ps", level ? "high" : "low", length / 1000.0));
     end
     if (level) begin
@@ -215,11 +222,25 @@ module clock_mux_checker (
     end
   end
 
+  // fs as ps, without trailing zeros
+  function automatic string ps_text(longint fs);
+    string text;
+
+    text = $sformatf("%0d.%03d", fs / 1000, fs % 1000);
+    while (text[text.len() - 1] == "0") begin
+      text = text.substr(0, text.len() - 2);
+    end
+    if (text[text.len() - 1] == ".") begin
+      text = text.substr(0, text.len() - 2);
+    end
+    return text;
+  endfunction
+
   function automatic int report();
-    $display("own clk_hi phases          %0d, each 451.765 ps", own_hi);
+    $display("own clk_hi phases          %0d, each %0.3f ps", own_hi, hi_half / 1000.0);
     $display("own clk_lo phases          %0d, each 930.910 ps", own_lo);
-    $display("created phases             %0d (%0d high), minimum %0.3f ps, limit 452 ps", created, created_high,
-             created > 0 ? created_min / 1000.0 : 0.0);
+    $display("created phases             %0d (%0d high), minimum %0.3f ps, limit %s ps", created, created_high,
+             created > 0 ? created_min / 1000.0 : 0.0, ps_text(min_phase));
     $display("switch stops               %0d, %0.2f to %0.2f clk_lo periods, limit 10 to 40", switch_stops,
              switch_stops > 0 ? in_lo_periods(stop_min) : 0.0, in_lo_periods(stop_max));
     $display("reset stops                %0d", reset_stops);

@@ -2,9 +2,7 @@
 
 module tb;
 
-  localparam realtime HI_HALF = 451.765;
   localparam realtime LO_HALF = 930.91;
-  localparam realtime HI_PERIOD = 2 * HI_HALF;
   localparam realtime LO_PERIOD = 2 * LO_HALF;
   localparam realtime SCAN_HALF = 5000.0;
 
@@ -26,6 +24,13 @@ module tb;
   wire    core_quiet;
 
   int     iterations = 300;
+
+  // clk_hi half period by speed grade, in whole fs, so that the checker finds every edge of clk_hi
+  // a whole number of half periods after hi_start
+  longint  hi_half_fs = 451765;
+  realtime hi_half;
+  realtime hi_period;
+
   int     errors = 0;
   int     kind_count [6];
   int     caught [6];
@@ -77,7 +82,10 @@ module tb;
 
   // clocks at random start phases
   initial begin
-    hi_start = longint'($urandom_range(1, 903530));
+    void'($value$plusargs("hi_half_fs=%d", hi_half_fs));
+    hi_half = hi_half_fs * 1fs;
+    hi_period = 2 * hi_half;
+    hi_start = longint'($urandom_range(1, 32'(2 * hi_half_fs)));
     lo_start = longint'($urandom_range(1, 1861820));
     rate_hi_async = 1'($urandom_range(0, 1));
     fork
@@ -85,7 +93,7 @@ module tb;
         #(hi_start * 1fs);
         forever begin
           clk_hi = ~clk_hi;
-          #(HI_HALF);
+          #(hi_half);
         end
       end
       begin
@@ -230,7 +238,7 @@ module tb;
       end
     join_any
     disable fork;
-    expected = rate_hi ? HI_PERIOD : LO_PERIOD;
+    expected = rate_hi ? hi_period : LO_PERIOD;
     if (!running) begin
       fail($sformatf("%s: clk_core not running after the switch", what));
     end else if (period < expected - 0.001 || period > expected + 0.001) begin

@@ -2,7 +2,6 @@
 
 module tb;
 
-  localparam realtime HI_HALF = 451.765;
   localparam realtime LO_HALF = 930.91;
   localparam realtime LO_PERIOD = 2 * LO_HALF;
   localparam realtime SCAN_HALF = 5000.0;
@@ -35,6 +34,8 @@ module tb;
   wire          ring_out_valid;
   wire  [15:0]  scan_out;
 
+  // clk_hi half period by speed grade, in fs
+  longint       hi_half_fs = 451765;
   realtime      lo_start;
   realtime      ring_start;
   bit           core_checked = 1'b0;
@@ -79,10 +80,13 @@ module tb;
 
   // clocks at random start phases
   initial begin
+    realtime hi_half;
     realtime hi_start;
     realtime scan_start;
 
-    hi_start = $urandom_range(1, 903530) * 1fs;
+    void'($value$plusargs("hi_half_fs=%d", hi_half_fs));
+    hi_half = hi_half_fs * 1fs;
+    hi_start = $urandom_range(1, 32'(2 * hi_half_fs)) * 1fs;
     lo_start = $urandom_range(1, 1861820) * 1fs;
     scan_start = $urandom_range(1, 10000000) * 1fs;
     ring_start = $urandom_range(1, 10000000) * 1fs;
@@ -91,7 +95,7 @@ module tb;
         #(hi_start);
         forever begin
           clk_hi = ~clk_hi;
-          #(HI_HALF);
+          #(hi_half);
         end
       end
       begin

@@ -3,7 +3,6 @@
 module power_tb;
 
   localparam int UI_PERIOD = 8191;
-  localparam real PERIOD_HI = 0.90353;
   localparam real PERIOD_LO = 1.86182;
   localparam real PERIOD_RING = 10.0;
   localparam real PERIOD_SCAN = 10.0;
@@ -20,13 +19,17 @@ module power_tb;
   real idle_to_ns = 0.0;
   real watchdog_ns = 400000.0;
 
-  // clocks
+  // clocks, clk_hi's period by speed grade
+  real period_hi = 0.90353;
   logic clk_hi = 1'b0;
   logic clk_lo = 1'b0;
   logic clk_ring = 1'b0;
   logic clk_scan = 1'b0;
 
-  initial forever #(PERIOD_HI / 2.0) clk_hi = ~clk_hi;
+  initial begin
+    void'($value$plusargs("period_hi_ns=%f", period_hi));
+    forever #(period_hi / 2.0) clk_hi = ~clk_hi;
+  end
   initial forever #(PERIOD_LO / 2.0) clk_lo = ~clk_lo;
   initial forever #(PERIOD_RING / 2.0) clk_ring = ~clk_ring;
   initial forever #(PERIOD_SCAN / 2.0) clk_scan = ~clk_scan;
