@@ -43,3 +43,23 @@ grade-clock-mux-fault:
 	  echo "grade-clock-mux-fault: FAIL, a bound of $(GRADE_FAULT_PHASE_FS) fs passed"; exit 1; fi
 	@grep -m1 'created low phase' $(GRADE_DIR)/clock_mux_fault.log || { echo "grade-clock-mux-fault: FAIL, no phase failed the bound"; exit 1; }
 	@echo "grade-clock-mux-fault: PASS, the simulation failed on a bound of $(GRADE_FAULT_PHASE_FS) fs"
+
+# power of the grade's routed layout at the grade's clock and macro power, and of release 1.1's at its own
+.PHONY: grade-power eco-power
+grade-power:
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(GRADE_RESULTS) POWER_DIR=build/power-$(GRADE) \
+	  POWER_SDC=$(abspath $(GRADE_SDC)) POWER_LIMITS=$(abspath signoff/$(DESIGN)_$(GRADE).limits.toml) \
+	  POWER_PLUSARGS=+period_hi_ns=0.857142
+
+eco-power:
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(ECO_RESULTS) POWER_DIR=build/power-1.1
+
+# CI: the grade's configuration on the patched copy (lock, design, bench), and the grade's flow through
+# placement with the early sign-off on the placed DEF
+.PHONY: grade-function grade-early
+grade-function: eco-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/function_$(GRADE)
+
+grade-early: eco-src
+	$(GRADE_MAKE) ci-place placed-def
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/$(DESIGN).placed.def --out build/signoff/early_$(GRADE)

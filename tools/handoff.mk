@@ -1,6 +1,7 @@
 # hand-off views of the routed block, each from the final database
 
 # release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's
+# or HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
 HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
@@ -10,7 +11,15 @@ HANDOFF_CORNERS  := SS FF
 
 # the live layout, or a folder that holds 6_final.odb, 6_final.def and the GDS of an earlier one
 HANDOFF_SNAPSHOT ?=
-ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
+HANDOFF_SDC      := $(SDC_FUNC)
+HANDOFF_CLOCK_MUX_PLUSARGS :=
+ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.2)
+HANDOFF_DB  := $(GRADE_RESULTS)/6_final.odb
+HANDOFF_DEF := $(GRADE_FINAL_DEF)
+HANDOFF_GDS := $(GRADE_DIR)/final/$(DESIGN).gds
+HANDOFF_SDC := $(GRADE_SDC)
+HANDOFF_CLOCK_MUX_PLUSARGS := $(GRADE_CLOCK_PLUSARGS) +min_phase_fs=$(GRADE_MIN_PHASE_FS)
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
 HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
 HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def
 HANDOFF_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -85,7 +94,7 @@ $(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_SPEF)
 
 # timing views, one mode and one corner a session, from the constraints less their drivers
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/views/$(DESIGN).undriven.sdc
-$(HANDOFF_VIEW_SDC): $(SDC_FUNC)
+$(HANDOFF_VIEW_SDC): $(HANDOFF_SDC)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 	grep -q '^ *set_driving_cell' $<
@@ -101,10 +110,10 @@ $(HANDOFF_DIR)/$(DESIGN).$(1).$(2).lib $(HANDOFF_WORK)/views/$(1).$(2)/flat.rpt 
 	grep '^view ' $(HANDOFF_WORK)/views/$(1).$(2)/views.log
 
 # the constraints as the timer holds them at one corner, with the arrivals behind their port budgets
-$(HANDOFF_WORK)/released/$(1).$(2)/constraints.sdc $(HANDOFF_WORK)/released/$(1).$(2)/arrivals.tsv &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(SDC_FUNC) flow/handoff/released.tcl $(call handoff_libs,$(2))
+$(HANDOFF_WORK)/released/$(1).$(2)/constraints.sdc $(HANDOFF_WORK)/released/$(1).$(2)/arrivals.tsv &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_SDC) flow/handoff/released.tcl $(call handoff_libs,$(2))
 	mkdir -p $(HANDOFF_WORK)/released/$(1).$(2)
 	CLE_MODE=$(1) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WORK=$(HANDOFF_WORK)/released/$(1).$(2) \
+	  HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_WORK=$(HANDOFF_WORK)/released/$(1).$(2) \
 	  $(HANDOFF_LAYPNR) flow/handoff/released.tcl > $(HANDOFF_WORK)/released/$(1).$(2)/released.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/released/$(1).$(2)/released.log; exit 1)
 endef
@@ -120,7 +129,7 @@ $(HANDOFF_DIR)/$(DESIGN).%.sdc: scripts/release_sdc.py \
 # clock mux switching simulation, by its own target
 $(HANDOFF_DIR)/clock_mux_sim.rpt: $(RTL_FILES) $(wildcard tests/clock_mux/*)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	$(MAKE) --no-print-directory clock-mux-sim > $(HANDOFF_WORK)/clock_mux_sim.rpt 2>&1 \
+	$(MAKE) --no-print-directory clock-mux-sim CLOCK_MUX_PLUSARGS="$(HANDOFF_CLOCK_MUX_PLUSARGS)" > $(HANDOFF_WORK)/clock_mux_sim.rpt 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/clock_mux_sim.rpt; exit 1)
 	cp $(HANDOFF_WORK)/clock_mux_sim.rpt $@
 
@@ -141,6 +150,6 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
 # the views against the routed DEF and against flat timing of each mode and corner
 views-check:
-	$(PYTHON) scripts/check_views.py --sdc $(SDC_FUNC) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_DEF) \
+	$(PYTHON) scripts/check_views.py --sdc $(HANDOFF_SDC) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_DEF) \
 	  $(foreach view,$(HANDOFF_VIEWS),--view $(HANDOFF_DIR)/$(DESIGN).$(view).lib $(HANDOFF_WORK)/views/$(view)/flat.rpt) \
 	  > $(HANDOFF_WORK)/views_check.rpt; status=$$?; cat $(HANDOFF_WORK)/views_check.rpt; exit $$status
