@@ -14,9 +14,9 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/clock_mux.mk
 include tools/scan_shift.mk
+include tools/grade.mk
 include tools/handoff.mk
 include tools/power.mk
-include tools/grade.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -54,19 +54,26 @@ vt-share:
 	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF)
 
 # The whole sign-off from a clean checkout: release 1.0's layout, its sign-off and the project's own
-# checks on it, the check that it is release 1.0's, then the same for the ECO of release 1.1.
+# checks on it; the ECO of release 1.1 on it, the check that both are the released layouts, and the
+# same sign-off and checks; then the 112 Gb/s grade's own layout, with its sign-off and checks.
 SIGNOFF_FLAGS ?=
 ECO_CONFIG    := signoff/$(DESIGN)_$(ECO).toml
 FINAL_NETLIST := $(RESULTS)/6_final.v
-signoff: gds
+signoff:
+	@mkdir -p build && date +%s > build/signoff.start
+	$(MAKE) gds
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) own-checks
 	$(MAKE) clock-report-signoff
-	$(MAKE) release-def-check
 	$(MAKE) eco-gds
+	$(MAKE) release-def-check
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(ECO)
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-report
+	$(MAKE) grade-gds
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(GRADE)
+	$(MAKE) grade-own-checks
+	@echo "make signoff: releases 1.0, 1.1 and 1.2 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
 
 # the rebuilt routed DEFs of releases 1.0 and 1.1 against the SHA-256 that runs/ records for each
 RELEASE_DEF     ?= build/final/$(DESIGN).def
@@ -90,8 +97,8 @@ clock-report-signoff:
 own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
 	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final-$(FLOW_VARIANT)
 
-ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function
-	@echo "ci: 11 passed, 0 failed"
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early
+	@echo "ci: 13 passed, 0 failed"
 
 # release 1.1's cases, and the lock, design and bench checks of its configuration on the patched copy
 .PHONY: eco-cases-check eco-function

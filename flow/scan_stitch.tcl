@@ -43,8 +43,10 @@ proc add_buffer { master name input output location } {
   return $inst
 }
 
-# first stage of a synchronizer: D straight from another domain or from an asynchronous input
+# first stage of a synchronizer: D straight from another domain or from an asynchronous input, through
+# the cells that SCAN_SYNC_PASS_CELLS names (buffers by default)
 proc first_stage { inst domains } {
+  set pass "^([join [expr { [info exists ::env(SCAN_SYNC_PASS_CELLS)] ? $::env(SCAN_SYNC_PASS_CELLS) : {BUF HB} }] |])"
   set net [[$inst findITerm D] getNet]
   for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
     set driver [net_driver $net]
@@ -56,7 +58,7 @@ proc first_stage { inst domains } {
       return [expr { $object in $::env(SCAN_ASYNC_INPUTS) }]
     }
     set source [$object getInst]
-    if { [regexp {^(BUF|HB)} [[$source getMaster] getName]] } {
+    if { [regexp $pass [[$source getMaster] getName]] } {
       set net [[$source findITerm A] getNet]
       continue
     }
