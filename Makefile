@@ -133,6 +133,12 @@ doc/images/routed.png: $(FINAL_DEF) flow/placed_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > build/routed_image.log 2>&1
 
+# picture of the 112 Gb/s grade's routed layout
+doc/images/routed-112g.png: $(GRADE_FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(GRADE_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(GRADE_DIR)/routed_image.log 2>&1
+
 # release 1.1: the seed clamp, as a patch on a copy of release 1.0's RTL, testbench and cases;
 # the copy is rewritten only where its content changes
 .PHONY: eco-src

@@ -254,6 +254,8 @@ Each seed runs three times. The first run starts from the unknown state with the
 
 The checks were shown to fail on broken copies of the mux. A copy that enables the new chain in the same cycle as it disables the old one fails with both chains enabled and created phases down to 0.09 ps. A copy without the hold fails with switch stops of 4.00 to 5.00 T_lo. A copy that takes the clk_lo chain's start decision from a second synchronizer of the select fails in the runs with the synchronizer model, with both chains enabled at the release of reset and created phases down to 2.2 ps.
 
+The 112 Gb/s grade runs the same simulation with clk_hi at 857.142 ps (``+hi_half_fs=428571``) and a bound of 428.6 ps on created phases (``+min_phase_fs=428600``), as ``make grade-own-checks`` does. All 12 runs passed. clk_hi's own phases, about 2.46 million a run at 428.571 ps, passed unchanged, the shortest created phase was a switch stop of 22,341.85 ps, no created phase was high, and switch stops lasted 12.00 to 13.05 T_lo. Every created phase is a stop of a dozen T_lo or more, so the bound binds only above 22.3 ns. ``make grade-clock-mux-fault`` shows that it is applied: with a bound of 22.4 ns the run fails with a created low phase of 22,371.68 ps.
+
 The simulation has zero-delay cells and no model of a metastable output, so glitch freedom in the layout rests on the gating check at the AND gates and on the timing of the paths into the falling-edge registers.
 
 Four-state simulation

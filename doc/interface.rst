@@ -156,7 +156,36 @@ A new estimate cannot start while a preset waits, since ``train_busy`` stays 1 u
 Sample bus
 ----------
 
-The sample bus is registered at every core clock edge, valid or not. The word sampled at edge T0 + d is word d of the estimate. An invalid word advances the pattern phase by 48 UI like any other, counts as 48 zero samples in the average and is left out of the lock's mismatch counts. The averager never stalls. The sample bus is referred to the word clock at the pin: input delay 45% of the period at most (407 ps at high rate, 838 ps at low rate), and the hold-side arrival at least 250 ps after the edge.
+The sample bus is registered at every core clock edge, valid or not. The word sampled at edge T0 + d is word d of the estimate. An invalid word advances the pattern phase by 48 UI like any other, counts as 48 zero samples in the average and is left out of the lock's mismatch counts. The averager never stalls. The sample bus is referred to the word clock at the pin: input delay 45% of the period at most (407 ps at high rate in the 106.25 Gb/s grade, 386 ps in the 112 Gb/s grade, 838 ps at low rate), and the hold-side arrival at least 250 ps after the edge.
+
+Speed grades
+------------
+
+The block is built in two speed grades with the same ports, pins, register map and function, those of release 1.1. Only the high-rate word clock differs: the 112 Gb/s part of the retimer runs each lane at 56 GBd, so its clk_hi is 56 GBd / 48 = 1,166.67 MHz. At low rate, in scan shift and on the register ring both grades are alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Release
+     - clk_hi period
+     - Sample bus at high rate, max / min
+     - Preset budget at high rate
+     - Training budget at high rate
+   * - 106.25 Gb/s
+     - 1.1
+     - 903.53 ps
+     - 407 / 250 ps
+     - 361.4 ps
+     - 451.8 ps
+   * - 112 Gb/s
+     - 1.2
+     - 857.142 ps
+     - 386 / 250 ps
+     - 342.9 ps
+     - 428.6 ps
+
+The estimate takes the same number of core cycles in both grades, so at high rate it ends 5.1% sooner in the 112 Gb/s grade.
 
 Register ring
 -------------

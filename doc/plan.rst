@@ -447,3 +447,5 @@ Timing budgets
 --------------
 
 At func_hi, slow corner, a register-to-register stage has about 700 ps after setup uncertainty, setup, clock-to-output and 5% derates, and up to 80 ps less between a late and an early sink. RTL stages are designed to about 550 ps at the slow corner. The SRAM's read data is registered in its slice with no logic before the register, and SRAM inputs come straight from slice registers. The input bus has 496 ps after its 407 ps budget plus the capture registers' clock latency. The presets have 60% of the period after the register, less the register's own offset from the mean arrival. Synthesis maps to RVT and LVT cells, and SLVT cells are used only in timing repair, within the specification's 25% of instances.
+
+The 112 Gb/s grade runs clk_hi, and clk_core at high rate, at 857.142 ps with the same uncertainties, so a stage has about 46 ps less, some 655 ps. The input bus has 471 ps after its 386 ps budget, and the presets keep 60% of the shorter period. The grade is its own layout of the same RTL at that clock, synthesized for it, on the same outline, notch, pins, macro places and power grid. The SRAMs' power scales with the clock, 6.4 mW per 256x128 macro and 2.2 mW for the 64x64 one, for the static drop. The clock mux must create no clk_core phase under 428.6 ps, half the grade's period.

@@ -13,6 +13,20 @@ gabbro_cle,setup_slack_ns,0.062138
 gabbro_cle,synth_cells,58838
 gabbro_cle,timed_endpoints,89398
 gabbro_cle,wire_length_um,488579
+gabbro_cle_112g,bench_estimate_cycles,51597
+gabbro_cle_112g,cell_area_um2,10564.4
+gabbro_cle_112g,core_area_um2,63049.6
+gabbro_cle_112g,die_area_um2,64161.8
+gabbro_cle_112g,excepted_endpoints,862
+gabbro_cle_112g,exceptions,22
+gabbro_cle_112g,hold_slack_ns,0.012228
+gabbro_cle_112g,max_delays_ns,14.507
+gabbro_cle_112g,period_ns,0.857142
+gabbro_cle_112g,power_mw,125.996
+gabbro_cle_112g,setup_slack_ns,0.036904
+gabbro_cle_112g,synth_cells,59345
+gabbro_cle_112g,timed_endpoints,89398
+gabbro_cle_112g,wire_length_um,498370
 gabbro_cle_seed_clamp,bench_estimate_cycles,51597
 gabbro_cle_seed_clamp,cell_area_um2,10519.8
 gabbro_cle_seed_clamp,core_area_um2,63049.6
