@@ -154,6 +154,12 @@ doc/images/eco-$(ECO).png: $(ECO_FINAL_DEF) flow/eco_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(ECO_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) ECO_PATTERN='eco_*' \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/image.log 2>&1
 
+# the 112 Gb/s grade's port slack against release 1.1's, from the flat timing of each view's session
+.PHONY: grades-port-slack
+grades-port-slack:
+	$(PYTHON) scripts/compare_port_slack.py --old build/handoff_work-1.1/views --new build/handoff_work-1.2/views \
+	  func_hi.SS func_hi.FF func_lo.SS func_lo.FF scan_shift.SS scan_shift.FF
+
 # release 1.1's timing views against release 1.0's, table by table
 .PHONY: views-compare
 views-compare:

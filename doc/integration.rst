@@ -32,6 +32,52 @@ The two releases' timing views differ only where the router moved wires. ``make 
 
 The setup and hold arcs of the inputs moved by 0.07 ps at most. The views check passed on release 1.1's views (views-2, 11,471 items).
 
+Release 1.2, the 112 Gb/s grade
+-------------------------------
+
+Release 1.2 is the block for the retimer's 112 Gb/s part, whose lanes run at 56 GBd with a word clock of 1,166.67 MHz (857.142 ps). It has release 1.1's function and register map and is its own layout, made at that clock (run record Release 1.2: the 112 Gb/s grade). The 106.25 Gb/s part keeps release 1.1. The top picks a grade by the views that it reads: ``make handoff`` builds release 1.1's views into build/handoff-1.1, and ``make handoff HANDOFF_RELEASE=1.2`` builds the grade's into build/handoff-1.2, with the same list of files.
+
+The grade fits the same place on the retimer top. Its outline, notch, pins, pin order and pin shapes, obstructions and supply pins are release 1.1's: the sign-off's frozen check found ports, pins, pin order and outline unchanged from release 1.1's routed DEF (grade-signoff-2), and the two LEF abstracts are equal in size, pins, pin shapes and obstructions (views-3). The scan chains keep their ports and lengths but not their order of flops.
+
+For the top, the grade changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - clk_hi, and clk_core in func_hi
+     - 903.53 ps
+     - 857.142 ps, uncertainties 27 ps setup and 8 ps hold as before
+   * - Sample bus input delay in func_hi, max / min
+     - 407 / 250 ps
+     - 386 / 250 ps, against clk_hi at the pin
+   * - Preset budget in func_hi (40%)
+     - 361.4 ps
+     - 342.9 ps
+   * - Training handshake budget in func_hi (50%)
+     - 451.8 ps
+     - 428.6 ps
+   * - Timing views and released constraints
+     - build/handoff-1.1
+     - build/handoff-1.2, at the grade's clocks
+   * - clk_core insertion from clk_hi / clk_lo, slow corner, sign-off's extraction
+     - 319.6 / 321.8 ps
+     - 325.2 / 326.1 ps
+   * - clk_core skew, sign-off's extraction
+     - 27.2 ps
+     - 31.8 ps
+   * - SRAM power for the static drop, per 256x128 / 64x64
+     - 6 / 2 mW
+     - 6.4 / 2.2 mW
+   * - Power on the high-rate workload, typical corner, with the SRAMs' power
+     - 119.5 mW (release-2)
+     - 126.0 mW (grade-signoff-2)
+
+func_lo, scan_shift, clk_ring and the ring's 5 ns budgets are the same in both grades. The top's clock tree must be balanced to the grade's insertion, which is about 5 ps later than release 1.1's, and its hold at the sample bus must be checked with the grade's views, since the bus's worst hold slack in flat timing is 35.2 ps against 142.2 ps in release 1.1 (views-3). The grade's clock mux must create no clk_core phase under 428.6 ps, and its switching simulation shows none under 22 ns (clock_mux_sim.rpt of the grade's views).
+
+
 Outline
 -------
 

@@ -356,6 +356,56 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,520
      - signoff.rst
+   * - grade-1
+     - 6cfb890 (layout inputs), 112 Gb/s grade at 857.142 ps
+     - make grade-gds; placed at -42.8 ps with ideal clocks, routed with the flow's extraction
+     - +26.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     -
+     - grade.rst
+   * - grade-signoff-1
+     - 6cfb890 (layout inputs), layout of grade-1
+     - signoff run signoff/gabbro_cle_112g.toml: FAIL, crossings (a chain ended on a synchronizer's first stage) and record
+     - +30.8
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 10,536
+     - grade.rst
+   * - grade-2
+     - 4a2da17, chains end on no first stage behind an inverter
+     - make grade-gds, route-report, grade-own-checks
+     - +30.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,564
+     - grade.rst
+   * - grade-signoff-2
+     - 4a2da17, layout of grade-2
+     - signoff run signoff/gabbro_cle_112g.toml --record: SIGNOFF PASS
+     - +36.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,564
+     - grade.rst
+   * - power-3, power-4
+     - 372f1d1 (the targets), layouts of eco-2 and grade-2
+     - make eco-power, make grade-power
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

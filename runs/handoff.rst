@@ -28,3 +28,20 @@ views-2 ran ``make handoff views-check`` for release 1.1 on the ECO's database o
    view func_hi.FF: 2228 tables, largest difference 1.800 ps, 8 over 0.5 ps; pin capacitance differs by 0.0829 fF at most
 
 The func_lo and scan_shift views differ by the same amounts, and the setup and hold tables of the inputs by 0.07 ps at most. No port's own cells changed, so the differences come from the five neighbour nets whose wires the detailed router moved during the ECO and from the coupling of the rerouted nets. The comparison was seen to fail on a folder without the views. A first form of it read only the first row of each table and took the timing_type line for the start of a new group, so it named no related pin; it was mended before these figures.
+
+Release 1.2, the 112 Gb/s grade
+-------------------------------
+
+views-3 ran ``make handoff views-check HANDOFF_RELEASE=1.2`` on the grade's routed database of grade-2 (commit f2f2c20), in 2 minutes on four threads, and ``make handoff views-check`` for release 1.1 on eco-2's layout again beside it. The grade's views are made from constraints/gabbro_cle_112g.sdc, one mode and one corner a session as before, and its clock mux report runs the switching simulation at the grade's clock with the 428.6 ps bound. Both views checks passed:
+
+.. code-block:: text
+
+   view func_hi SS: leakage 2.162 mW, internal energy 27.321 pJ a cycle of clk_hi, 0 arcs through macros
+   build/handoff-1.2/gabbro_cle.func_hi.sdc: 506 constraints and 15 port delay groups
+   views-check: 11471 passed, 0 failed
+
+``python3 scripts/compare_abstracts.py build/handoff-1.1/gabbro_cle.lef build/handoff-1.2/gabbro_cle.lef`` found the two abstracts equal in size, in all 468 pins with their 524 shapes, directions and uses, and in all 1,073 obstruction rectangles. The comparison was seen to fail on a copy of release 1.1's LEF with one pin shape moved by 0.054 um.
+
+The timing views of two layouts cannot be compared table by table, since their index values differ. ``make grades-port-slack`` compares instead the worst slack of each bus, by check, in the flat timing that each view's session reports at the constraints' own drivers and loads. At the slow corner in func_hi the grade gives up what its shorter period takes: 44.8 ps of setup slack on preset_data (183.2 to 138.4 ps), 53.3 ps on train_start and 33.3 ps on adc_data. The sample bus's worst hold slack falls from 142.2 to 35.2 ps (adc_data, both rate modes at SS), with 1,948 hold buffers on the bus against 1,982; which bit sets it and why was not traced. Every worst slack of the grade is positive except on the scan inputs. A scan input's hold slack reads -0.5 ps in func_lo at FF and -0.1 ps in func_hi at FF in the grade, and release 1.1 reads -0.2 ps in func_hi at SS, in sessions that read the router's extraction. The sign-off's hold check, on its own extraction, passed every port in every mode on both layouts, and this difference was not investigated further.
+
+The open items of views-1 and views-2 hold for the grade too: the SPEF is the router's extraction, and the views check compares each timing model with flat timing from the same session that wrote it.

@@ -260,3 +260,60 @@ Weaknesses and what was not measured
 * The idle window starts at a fixed time. A slower estimate makes the harness fail rather than move the window.
 
 The checks were each seen to fail on a bad input, in the runs on the layout of signoff-3. The power script stopped on a scope that names no nets, on a window of 80,000 ns against the run's 81,550 ns, on a required share of 100.01%, on an empty macro allowance, on a SAIF line cut in half, and on the workload's activity judged as idle (all 11 gates toggle). The harness stopped on a missing case, on an idle window that starts before the estimate ends, on a preset word that differs from the case file, and once on a wrong edge convention of its own T0 check, which was then corrected.
+
+Releases 1.1 and 1.2
+--------------------
+
+power-3 measured release 1.1's routed layout (eco-2's, DEF SHA-256 a517e615...) with ``make eco-power``, the same six runs into build/power-1.1, in 30 minutes on four threads, one run at a time. Release 1.1's figures equal release 1.0's (power-2) to the 0.01 mW of the tables, since the ECO's 90 cells toggle only when a seed is loaded.
+
+power-4 measured the 112 Gb/s grade's routed layout (grade-2) with ``make grade-power``, into build/power-112g, in 47 minutes on four threads beside a sign-off. The bench runs clk_hi at 857.142 ps (``+period_hi_ns=0.857142``), the power script reads the grade's constraints, and the macro allowance is the grade's, 6.4 mW for each 256x128 SRAM and 2.2 mW for the 64x64 one (79.0 mW in all). At low rate both grades run the same clocks, and only the allowance differs. Every run annotated 100% of the pins and passed its bench checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1, power-3 (mW)
+     - With allowance
+     - 112 Gb/s grade, power-4 (mW)
+     - With allowance
+     - Window, 1.1 / grade (ns)
+   * - func_hi_workload
+     - 45.27
+     - 119.27
+     - 46.70
+     - 125.70
+     - 81,550 / 79,150
+   * - func_lo_workload
+     - 28.07
+     - 102.07
+     - 28.08
+     - 107.08
+     - 131,010 / 131,010
+   * - func_hi_idle
+     - 7.39
+     - 81.39
+     - 7.60
+     - 86.60
+     - 20,000 / 20,000
+   * - func_lo_idle
+     - 4.52
+     - 78.52
+     - 4.49
+     - 83.49
+     - 20,000 / 20,000
+   * - func_hi_idle_held
+     - 3.93
+     - 77.93
+     - 4.05
+     - 83.05
+     - 20,000 / 20,000
+   * - func_lo_idle_held
+     - 2.85
+     - 76.84
+     - 2.86
+     - 81.86
+     - 20,000 / 20,000
+
+The grade's workload at high rate takes 3.2% more power without the allowance (46.70 against 45.27 mW), from 5.1% more clock edges a second over a run that ends sooner, so the window's fetches weigh more. The sign-off's power check measured 126.0 mW on the same layout (grade-signoff-2), against 119.5 mW for release 1.1 (release-2). The idle figures rise by 0.1 to 0.2 mW at high rate, and the low-rate figures are equal within 0.04 mW.
+
+The four-state undercount of power-2 applies to both releases alike. Not measured: the grade at the fast or slow corner, and any start state but seed 1.
