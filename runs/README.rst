@@ -406,7 +406,37 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - power.rst
+   * - views-3
+     - f2f2c20, layouts of grade-2 and eco-2
+     - make handoff views-check for releases 1.2 and 1.1, abstract comparison, make grades-port-slack
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
+   * - signoff-6, eco-3, grade-3
+     - f2f2c20, clean checkout
+     - make signoff: all three layouts, their sign-offs, own checks, DEF check of releases 1.0 and 1.1
+     - +62.1, +62.1, +36.9
+     - 0
+     - +11.3, +11.3, +12.2
+     - 0
+     - 0
+     - 10,520, 10,520, 10,564
+     - signoff.rst
+   * - release-3
+     - 649eecf, layout of grade-2
+     - signoff run signoff/gabbro_cle_112g.toml --release
+     - +36.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,564
+     - signoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst).

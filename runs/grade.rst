@@ -136,3 +136,10 @@ Own checks
 ``make grade-own-checks`` passed on grade-2: the floorplan check on the placed DEF with the macros compared with release 1.1's, the clock report on both extractions, the SLVT share, the scan shift simulation through all 16 chains of the routed netlist (984 bits each, none wrong), the four-state simulation of the patched RTL at both rates with clk_hi at the grade's period, and the clock mux switching simulation at the grade's clock with the 428.6 ps bound (doc/clock_mux.rst). The macro comparison was seen to fail on a copy of release 1.1's DEF with one SRAM moved by a row, and ``make grade-clock-mux-fault`` shows the switching simulation failing on a bound of 22.4 ns, above its shortest created phase.
 
 Not run on the grade: a trial of the final adders' placement, sizing or Vt changes, since none was needed, and the eco-report of release 1.1, which belongs to the ECO.
+
+Open items of release 1.1 that the grade touches
+------------------------------------------------
+
+- The views check compares each timing model with flat timing from the same session that wrote it. The grade's views are checked the same way (views-3), so a fault shared by the model and its session would pass there too.
+- The hand-off SPEF is the router's extraction. The grade's is too. Its flat timing shows a scan input's hold at -0.5 ps where the sign-off's extraction passes (runs/handoff.rst).
+- The five neighbour wires that the ECO's detailed route moved belong to release 1.1's layout only. The grade was routed from scratch, and its views were not compared table by table with release 1.1's but bus by bus (``make grades-port-slack``).

@@ -202,3 +202,39 @@ release-2 ran ``signoff run signoff/gabbro_cle_seed_clamp.toml --release -j 8`` 
    SIGNOFF PASS gabbro_cle_seed_clamp: 31 passed; not applicable: antenna, rebuilt, levels
 
 Its figures equal those of eco-1 and eco-2, and the record check found them within its bounds of runs/signoff.csv.
+
+Release 1.2
+-----------
+
+signoff-6, eco-3 and grade-3 are one ``make signoff SIGNOFF_FLAGS="-j 8"`` in a fresh clone of commit f2f2c20 with an empty build folder, in 113 minutes on the shared machine (CI and the release run of the grade ran beside it for about 50 minutes). It rebuilt release 1.0's layout and signed it off (signoff-6), ran release 1.0's own checks, built release 1.1's ECO, showed both routed DEFs to be the released ones, signed off the ECO (eco-3) with its own checks and end-point report, and then built the 112 Gb/s grade and signed it off (grade-3) with its own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d)
+   release-def-check: PASS, build/eco/seed_clamp/final/gabbro_cle.def is release 1.1's (a517e6159533f5796b0d58f23c6e184c3cf0f4bfaee0fc1383cb6dd1d7be8892)
+   SIGNOFF PASS gabbro_cle_seed_clamp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS gabbro_cle_112g: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS func_hi insertion 325.2 ps < 350 ps
+   PASS SLVT 4.3% of 67105 instances, limit 25%
+   grade-clock-mux-fault: PASS, the simulation failed on a bound of 22400000 fs
+   make signoff: releases 1.0, 1.1 and 1.2 signed off in 113 minutes
+
+The grade's routed DEF of grade-3 (SHA-256 a550f96c...) equals grade-2's, and its figures equal grade-signoff-2's. signoff-6 and eco-3 give release 1.0's and release 1.1's figures again, setup +62.1 ps and hold +11.3 ps. The clone lies outside the project's usual place, so the lock check had nothing to compare there.
+
+release-3 ran ``signoff run signoff/gabbro_cle_112g.toml --release -j 8`` on the layout of grade-2, from a checkout of commit 649eecf in the project's place, so that the lock was compared too, in 36 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 270 s
+   PASS  drc          3 of 3 items passed, 1860 s
+   PASS  mutants      2 of 2 items passed, 2058 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 100 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gabbro_cle_112g: 31 passed; not applicable: antenna, rebuilt, levels
+
+Mutants caught 26 of 30 and 16 of 20 control mutants, and coverage was 99.2% of lines and 98.5% of branches, as in release 1.1, since the sources are the same. The record check found every figure within its bounds of runs/signoff.csv.
+
+CI (``.ci/run`` in a clean clone of commit f2f2c20, empty build folder and HOME) passed in 16 minutes, with the grade's lock, design and bench checks and its flow through placement with the early sign-off added ("ci: 13 passed, 0 failed"), beside the start of the make signoff above.
