@@ -17,6 +17,7 @@ include tools/scan_shift.mk
 include tools/grade.mk
 include tools/handoff.mk
 include tools/power.mk
+include tools/spares.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -75,12 +76,13 @@ signoff:
 	$(MAKE) grade-own-checks
 	@echo "make signoff: releases 1.0, 1.1 and 1.2 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
 
-# the rebuilt routed DEFs of releases 1.0 and 1.1 against the SHA-256 that runs/ records for each
-RELEASE_DEF     ?= build/final/$(DESIGN).def
-RELEASE_ECO_DEF ?= $(ECO_FINAL_DEF)
+# the rebuilt routed DEFs of releases 1.0, 1.1 and 1.2 against the SHA-256 that runs/ records for each
+RELEASE_DEF       ?= build/final/$(DESIGN).def
+RELEASE_ECO_DEF   ?= $(ECO_FINAL_DEF)
+RELEASE_GRADE_DEF ?= $(GRADE_FINAL_DEF)
 .PHONY: release-def-check
 release-def-check:
-	@status=0; for pair in 1.0:$(RELEASE_DEF) 1.1:$(RELEASE_ECO_DEF); do \
+	@status=0; for pair in 1.0:$(RELEASE_DEF) 1.1:$(RELEASE_ECO_DEF) 1.2:$(RELEASE_GRADE_DEF); do \
 	  release=$${pair%%:*}; def=$${pair#*:}; \
 	  expected=$$(awk '{ print $$1 }' runs/release-$$release.def.sha256); \
 	  actual=$$(sha256sum $$def 2>/dev/null | cut -d' ' -f1); \
@@ -165,3 +167,8 @@ grades-port-slack:
 views-compare:
 	$(PYTHON) scripts/compare_views.py --old build/handoff-1.0 --new build/handoff-1.1 \
 	  func_hi.SS func_hi.FF func_lo.SS func_lo.FF scan_shift.SS scan_shift.FF
+
+# the spare clusters over release 1.3's placed layout
+doc/images/spares-placed.png: $(SPARES_DIR)/place/$(DESIGN).placed.def $(SPARES_PLAN) scripts/spare_image.py
+	mkdir -p doc/images
+	$(PYTHON) scripts/spare_image.py --def $< --plan $(SPARES_PLAN) --out $@
