@@ -1,7 +1,7 @@
 # hand-off views of the routed block, each from the final database
 
-# release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's
-# or HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's
+# release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's,
+# HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's or HANDOFF_RELEASE=1.3 for the layout with spares
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
 HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
@@ -19,6 +19,10 @@ HANDOFF_DEF := $(GRADE_FINAL_DEF)
 HANDOFF_GDS := $(GRADE_DIR)/final/$(DESIGN).gds
 HANDOFF_SDC := $(GRADE_SDC)
 HANDOFF_CLOCK_MUX_PLUSARGS := $(GRADE_CLOCK_PLUSARGS) +min_phase_fs=$(GRADE_MIN_PHASE_FS)
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.3)
+HANDOFF_DB  := $(SPARES_RESULTS)/6_final.odb
+HANDOFF_DEF := $(SPARES_FINAL_DEF)
+HANDOFF_GDS := $(SPARES_DIR)/final/$(DESIGN).gds
 else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
 HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
 HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def

@@ -18,13 +18,14 @@ SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_VARS) RTL_FILES="$$(ls $(ECO
 spares-%: eco-src
 	$(SPARES_MAKE) $*
 
-# the plan made again from release 1.1's routed DEF (its rows and clock trunk) against the committed one
+# the plan made again from release 1.1's routed DEF (its rows) and the clock trunks of releases 1.1 and 1.2,
+# against the committed one
 .PHONY: spare-plan spare-plan-check
 spare-plan:
-	$(PYTHON) scripts/spare_plan.py --def $(ECO_FINAL_DEF) --out $(SPARES_PLAN)
+	$(PYTHON) scripts/spare_plan.py --def $(ECO_FINAL_DEF) --trunk-def $(GRADE_FINAL_DEF) --out $(SPARES_PLAN)
 
 spare-plan-check:
-	$(PYTHON) scripts/spare_plan.py --def $(ECO_FINAL_DEF) --out $(SPARES_PLAN) --check
+	$(PYTHON) scripts/spare_plan.py --def $(ECO_FINAL_DEF) --trunk-def $(GRADE_FINAL_DEF) --out $(SPARES_PLAN) --check
 
 # dont_touch of every spare, tie cell and tie net, read from the routed database
 SPARES_DONT_TOUCH := $(SPARES_DIR)/final/spare_dont_touch.txt
@@ -47,3 +48,44 @@ spare-check-placed:
 spare-check-faults: spare-report
 	$(PYTHON) scripts/spare_faults.py --def $(SPARES_FINAL_DEF) --netlist $(SPARES_RESULTS)/6_final.v \
 	  --plan $(SPARES_PLAN) --chains $(SPARES_CHAINS) --dont-touch $(SPARES_DONT_TOUCH) --out $(SPARES_DIR)/faults --check
+
+# the project's own checks on release 1.3's layout, as on release 1.1's, and the spare checks
+.PHONY: spares-own-checks
+spares-own-checks: eco-src
+	$(SPARES_MAKE) floorplan-check FLOORPLAN_FLAGS="--macros-as $(ECO_FINAL_DEF)"
+	$(SPARES_MAKE) clock-report CLOCK_TAG=_$(SPARES)
+	$(SPARES_MAKE) clock-report CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(SPARES)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(SPARES)
+	$(SPARES_MAKE) vt-share
+	$(SPARES_MAKE) scan-shift-sim NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/final-$(SPARES)
+	$(MAKE) --no-print-directory four-state-sim \
+	  FOUR_STATE_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv $(abspath rtl/models)/* | sort | tr '\n' ' ')"
+	$(MAKE) --no-print-directory clock-mux-sim
+	$(MAKE) --no-print-directory spare-plan-check spare-check spare-check-faults
+
+# The routed database that a metal-only ECO starts from, with its netlist, constraints, parasitics,
+# the plan and the spares' dont_touch report
+SPARES_ECO_START := $(SPARES_DIR)/eco_start
+.PHONY: spares-eco-start
+spares-eco-start: spare-report
+	rm -rf $(SPARES_ECO_START) && mkdir -p $(SPARES_ECO_START)
+	cp $(SPARES_RESULTS)/6_final.odb $(SPARES_RESULTS)/6_final.v $(SPARES_RESULTS)/6_final.spef \
+	  $(SPARES_RESULTS)/6_1_fill.sdc $(SPARES_FINAL_DEF) $(SPARES_DIR)/final/$(DESIGN).gds \
+	  $(SPARES_PLAN) $(SPARES_DONT_TOUCH) $(SPARES_CHAINS) $(SPARES_ECO_START)/
+	( cd $(SPARES_ECO_START) && sha256sum * > SHA256SUMS )
+	@echo "spares-eco-start: $(SPARES_ECO_START) holds $$(ls $(SPARES_ECO_START) | wc -l) files"
+
+# power of release 1.3's routed layout, on the workload and idle after training, as power-3 on release 1.1's
+.PHONY: spares-power
+spares-power:
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(SPARES_RESULTS) POWER_DIR=build/power-$(SPARES)
+
+# CI: the configuration on the patched copy (lock, design, bench), and the flow through placement with
+# the spare check and the early sign-off on the placed DEF
+.PHONY: spares-function spares-early
+spares-function: eco-src
+	signoff run $(SPARES_CONFIG) --only lock,design,bench --out build/signoff/function_$(SPARES)
+
+spares-early: eco-src
+	$(SPARES_MAKE) ci-place placed-def
+	$(MAKE) --no-print-directory spare-check-placed
+	signoff run $(SPARES_CONFIG) --early $(SPARES_DIR)/place/$(DESIGN).placed.def --out build/signoff/early_$(SPARES)
