@@ -15,9 +15,9 @@ include tools/eco.mk
 include tools/clock_mux.mk
 include tools/scan_shift.mk
 include tools/grade.mk
+include tools/spares.mk
 include tools/handoff.mk
 include tools/power.mk
-include tools/spares.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 

@@ -449,3 +449,108 @@ Timing budgets
 At func_hi, slow corner, a register-to-register stage has about 700 ps after setup uncertainty, setup, clock-to-output and 5% derates, and up to 80 ps less between a late and an early sink. RTL stages are designed to about 550 ps at the slow corner. The SRAM's read data is registered in its slice with no logic before the register, and SRAM inputs come straight from slice registers. The input bus has 496 ps after its 407 ps budget plus the capture registers' clock latency. The presets have 60% of the period after the register, less the register's own offset from the mean arrival. Synthesis maps to RVT and LVT cells, and SLVT cells are used only in timing repair, within the specification's 25% of instances.
 
 The 112 Gb/s grade runs clk_hi, and clk_core at high rate, at 857.142 ps with the same uncertainties, so a stage has about 46 ps less, some 655 ps. The input bus has 471 ps after its 386 ps budget, and the presets keep 60% of the shorter period. The grade is its own layout of the same RTL at that clock, synthesized for it, on the same outline, notch, pins, macro places and power grid. The SRAMs' power scales with the clock, 6.4 mW per 256x128 macro and 2.2 mW for the 64x64 one, for the static drop. The clock mux must create no clk_core phase under 428.6 ps, half the grade's period.
+
+Spare cells
+-----------
+
+From release 1.3 on, the 106.25 Gb/s layout carries spare cells, so that a logic change after tape-out costs metal masks only. The spares stand in 59 clusters spread over the whole standard-cell area. Each cluster holds 18 spare cells and two tie cells, in 3.3 um2 and about 12 um of row. No spare is connected to the logic, and the base layers of a cluster never change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (name)
+     - Cell
+     - Per cluster
+     - Builds
+   * - inv
+     - INVx3_ASAP7_75t_L
+     - 2
+     - polarity fixes, the mux select, buffering
+   * - buf
+     - BUFx3_ASAP7_75t_L
+     - 1
+     - a delay or a drive on a long wire
+   * - nand2, nor2
+     - NAND2x2_ASAP7_75t_L, NOR2x2_ASAP7_75t_L
+     - 2 each
+     - an added qualifier on an enable, a decode term
+   * - aoi21, aoi22, oai21, oai22
+     - AOI21x1, AOI22x1, OAI21x1, OAI22x1 (LVT)
+     - 1 each
+     - and-or and or-and terms in one stage
+   * - xor2, xnor2
+     - XOR2x2_ASAP7_75t_L, XNOR2x1_ASAP7_75t_L
+     - 1 each
+     - a compare bit, parity, a sum bit
+   * - mux2
+     - AO22x2_ASAP7_75t_L
+     - 1
+     - a 2:1 multiplexer with one inv for the select (the kit has no mux cell)
+   * - sdff
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a rising-edge register, scan or plain, as most of the design's registers
+   * - dffr
+     - DFFASRHQNx1_ASAP7_75t_L
+     - 1
+     - a register with an asynchronous reset, as the reset synchronizers
+   * - dffn
+     - DFFLQNx1_ASAP7_75t_L
+     - 1
+     - a falling-edge register, as in the clock mux
+   * - tielo, tiehi
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - the cluster's tie-offs
+
+A small change after tape-out is typically a missing qualifier on an enable or a flag, a wrong polarity, a compare bit, a select between two sources, or a register added to delay or synchronize a signal. Each takes one to four gates and at most two registers. The cluster therefore carries two of the kinds that such changes use most and one of the others, so that one cluster serves a change of up to about eight gates and two registers. A larger change draws on the neighbouring clusters, which stand about 50 um apart.
+
+The spare gates are LVT. An inserted LVT gate is 20 to 25% faster than the same cell in RVT, and a metal-only change cannot swap the threshold later. The drive strengths are the fastest of each function at the distance bound below, among cells that the flow may use (the x1p5 and xp sizes are barred). The spare flip-flops are LVT too, so that a register added late does not limit its path. Their leakage is the price of this choice and is measured in runs/power.rst.
+
+Tie-offs, clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of every spare is tied through its own cluster's tie cells: SETN and RESETN of the dffr to tiehi (inactive), every other input, the clock pins among them, to tielo. Outputs are open. The spare flip-flops are therefore unclocked. They draw no clock power, the tree builder does not see them, and they add no skew or hold padding. An ECO that uses one connects its clock pin to the nearest leaf net of the clk_core tree, and its SETN or RESETN to the unit's reset where the new register needs one. The spare scan flip-flops have SE and SI tied low, and the spares are placed after the scan chains are stitched, so no chain holds one. A register added by an ECO therefore stays outside the chains, unless the ECO also links it into one (SI from a neighbouring chain flop, SE to scan_en), which is a metal change too and which the scan shift simulation then checks.
+
+Spares, tie cells and tie nets are dont_touch from their insertion on, so that repair, the clock tree, hold padding, routing, filler and metal fill leave them as they are.
+
+Placement
+~~~~~~~~~
+
+Every point of the standard-cell area, the channels beside the macros and the band around the notch included, must lie within 30 um (Manhattan) of a spare of each kind. A gate taken from a spare at that distance costs, at the slow corner, its own stage and up to 60 um of new wire over the connection it is inserted into (the spare 30 um from the load, and the driver beside the load). flow/spare_cost.tcl measures it with the platform's signal wire resistance and capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inserted at 30 um from its load
+     - Worst case (60 um of new wire)
+   * - inv (INVx3, LVT)
+     - 27.8 ps, 3.1% of 903.53 ps
+     - 49.7 ps, 5.5%
+   * - nand2 (NAND2x2, LVT)
+     - 35.7 ps, 4.0%
+     - 57.6 ps, 6.4%
+   * - aoi21 (AOI21x1, LVT)
+     - 44.9 ps, 5.0%
+     - 66.8 ps, 7.4%
+   * - xor2 (XOR2x2, LVT)
+     - 55.8 ps, 6.2%
+     - 77.8 ps, 8.6%
+   * - mux2 (AO22x2, LVT)
+     - 49.5 ps, 5.5%
+     - 71.5 ps, 7.9%
+   * - nand2 in RVT (NAND2x1), for comparison
+     - 59.1 ps, 6.5%
+     - 81.1 ps, 9.0%
+
+The cost grows by about 1.2 ps per um of distance at the bound, so a change of one or two gates at 30 um fits within the slack of every path that has more than about 60 to 80 ps. A path with less needs the nearest cluster, or a change placed in the cycle before or after.
+
+The clusters are placed on a centred square lattice, which covers the plane with diamonds of radius R at a pitch of 2R. The design radius is 25 um: the cluster's cells stand within 3 um of its centre after legalization, which leaves about 2 um of the bound unused. The pitch is therefore 50 um, and a lattice point covers 1,250 um2. Over the 31,928 um2 of rows that would take 26 clusters in open area. The SRAM row cuts the area into 12 um channels 84 um tall, each of which needs clusters of its own, so scripts/spare_plan.py moves each lattice point to the nearest place where a whole cluster fits on rows, adds clusters by a greedy cover where points are left, and drops each cluster that others cover, over every offset of the lattice in 5 um steps. It keeps the fewest, 59. Each channel holds three clusters, at its mouth and at two heights. The plan is flow/spare_plan.txt, which the script writes from release 1.1's routed DEF, and ``make spare-plan-check`` makes it again and compares.
+
+No cluster stands in the notch, which has no rows, or on the clock trunk's path. The trunk runs from the root buffer at the word-clock pins up the left arm to its first branch point, which the tree builder placed 70 to 100 um up the arm in releases 1.1 and 1.2. The keepout covers each trunk wire of those layouts widened by 4 um, the whole leg up the arm and the whole band between their branch points, and a cluster's anchor stands at least 5.5 um outside it.
+
+Names and use in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are named spare_cNN_KIND_I (cluster, kind and index, such as spare_c07_nand2_1), the tie cells spare_cNN_tielo and spare_cNN_tiehi, and their nets spare_cNN_lo and spare_cNN_hi. A metal-only ECO starts from the routed database that release 1.3 saves (``make spares-eco-start``). It picks for each new gate the nearest unused spare of the kind needed, by name and location, takes the spare's inputs off its tie net and connects them and its output to the logic, destroys the wires of the nets it touched, and routes them again incrementally, with the placement and every base layer unchanged. A spare that stays unused keeps its tie-offs. The ECO's own sign-off configuration holds placement and the clock tree frozen against release 1.3 and allows no added cell.

@@ -254,7 +254,7 @@ class Checker:
 
     def check_utilization(self):
         core, _ = self.core_area()
-        cells = macros = 0.0
+        cells = macros = spares = 0.0
         for name, (master, location) in self.layout.components.items():
             if master not in self.sizes or PHYSICAL.match(master):
                 continue
@@ -263,10 +263,15 @@ class Checker:
                 macros += width * height
             else:
                 cells += width * height
+                if name.startswith("spare_"):
+                    spares += width * height
         core_um2 = core / self.units ** 2
         utilization = 100 * (cells + macros) / core_um2
         self.notes.append("core %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" % (
             core_um2, cells, macros, utilization))
+        if spares:
+            self.notes.append("spare and tie cells %.1f um2, utilization without them %.1f%%" % (
+                spares, 100 * (cells - spares + macros) / core_um2))
         target, tolerance = self.options.utilization, self.options.tolerance
         if abs(utilization - target) > tolerance:
             self.fail("utilization: %.1f%% over the L-shaped core, outside %.0f%% +- %.0f" % (utilization, target, tolerance))
