@@ -23,6 +23,7 @@ else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.3)
 HANDOFF_DB  := $(SPARES_RESULTS)/6_final.odb
 HANDOFF_DEF := $(SPARES_FINAL_DEF)
 HANDOFF_GDS := $(SPARES_DIR)/final/$(DESIGN).gds
+HANDOFF_PARASITICS := build/signoff/$(DESIGN)_$(SPARES)/parasitics
 else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
 HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
 HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def
@@ -85,16 +86,32 @@ $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).physical.v &: $(HANDOFF_SOUR
 	  $(HANDOFF_LAYPNR) flow/handoff/netlists.tcl > $(HANDOFF_WORK)/netlists/netlists.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/netlists/netlists.log; exit 1)
 
-# parasitics, one extraction for both corners
+# Parasitics: the router's extraction, one for both corners, or from release 1.3 on the sign-off's own
+# of each corner, so that the views are timed on what was signed off (run the sign-off first)
+HANDOFF_PARASITICS ?=
+ifeq ($(HANDOFF_PARASITICS),)
 HANDOFF_SPEF := $(HANDOFF_WORK)/extract/$(DESIGN).spef
+HANDOFF_SPEF_SS := $(HANDOFF_SPEF)
+HANDOFF_SPEF_FF := $(HANDOFF_SPEF)
 $(HANDOFF_SPEF): $(HANDOFF_SOURCE) flow/handoff/extract.tcl
 	mkdir -p $(@D)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(HANDOFF_LAYPNR) flow/handoff/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
-
-$(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_SPEF)
+else
+HANDOFF_SPEF_SS := $(HANDOFF_WORK)/parasitics/SS.spef
+HANDOFF_SPEF_FF := $(HANDOFF_WORK)/parasitics/FF.spef
+$(HANDOFF_WORK)/parasitics/%.spef: $(HANDOFF_SOURCE) FORCE
+	@test -f $(HANDOFF_PARASITICS)/$*.spef || { echo "handoff: no $(HANDOFF_PARASITICS)/$*.spef, run the release's sign-off first"; exit 1; }
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $(HANDOFF_PARASITICS)/$*.spef $@ || cp $(HANDOFF_PARASITICS)/$*.spef $@
+endif
+
+define handoff_spef
+$(HANDOFF_DIR)/$(DESIGN).$(1).spef: $(HANDOFF_SPEF_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # timing views, one mode and one corner a session, from the constraints less their drivers
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/views/$(DESIGN).undriven.sdc
@@ -103,20 +120,27 @@ $(HANDOFF_VIEW_SDC): $(HANDOFF_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 	grep -q '^ *set_driving_cell' $<
 
+# the drivers alone, for a second flat report that compares with the sign-off's
+HANDOFF_DRIVERS_SDC := $(HANDOFF_WORK)/views/$(DESIGN).drivers.sdc
+$(HANDOFF_DRIVERS_SDC): $(HANDOFF_SDC)
+	mkdir -p $(@D)
+	grep '^ *set_driving_cell' $< > $@
+
 define handoff_view
-$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).lib $(HANDOFF_WORK)/views/$(1).$(2)/flat.rpt &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) flow/handoff/views.tcl $(call handoff_libs,$(2))
+$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).lib $(HANDOFF_WORK)/views/$(1).$(2)/flat.rpt &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF_$(2)) $(HANDOFF_VIEW_SDC) $(HANDOFF_DRIVERS_SDC) flow/handoff/views.tcl $(call handoff_libs,$(2))
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/views/$(1).$(2)
 	CLE_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_WORK=$(HANDOFF_WORK)/views/$(1).$(2) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_WORK=$(HANDOFF_WORK)/views/$(1).$(2) \
+	  HANDOFF_DRIVERS_SDC=$(HANDOFF_DRIVERS_SDC) \
 	  HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).lib \
 	  $(HANDOFF_LAYPNR) flow/handoff/views.tcl > $(HANDOFF_WORK)/views/$(1).$(2)/views.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/views/$(1).$(2)/views.log; exit 1)
 	grep '^view ' $(HANDOFF_WORK)/views/$(1).$(2)/views.log
 
 # the constraints as the timer holds them at one corner, with the arrivals behind their port budgets
-$(HANDOFF_WORK)/released/$(1).$(2)/constraints.sdc $(HANDOFF_WORK)/released/$(1).$(2)/arrivals.tsv &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_SDC) flow/handoff/released.tcl $(call handoff_libs,$(2))
+$(HANDOFF_WORK)/released/$(1).$(2)/constraints.sdc $(HANDOFF_WORK)/released/$(1).$(2)/arrivals.tsv &: $(HANDOFF_SOURCE) $(HANDOFF_SPEF_$(2)) $(HANDOFF_SDC) flow/handoff/released.tcl $(call handoff_libs,$(2))
 	mkdir -p $(HANDOFF_WORK)/released/$(1).$(2)
-	CLE_MODE=$(1) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	CLE_MODE=$(1) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
 	  HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_WORK=$(HANDOFF_WORK)/released/$(1).$(2) \
 	  $(HANDOFF_LAYPNR) flow/handoff/released.tcl > $(HANDOFF_WORK)/released/$(1).$(2)/released.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/released/$(1).$(2)/released.log; exit 1)
@@ -139,13 +163,13 @@ $(HANDOFF_DIR)/clock_mux_sim.rpt: $(RTL_FILES) $(wildcard tests/clock_mux/*)
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	( echo "gabbro_cle release $(HANDOFF_RELEASE) hand-off views, from $(HANDOFF_DB_NAME) (written $$(date -r $(HANDOFF_DB) '+%Y-%m-%d %H:%M'))"; \
-	  echo "and its GDS $(HANDOFF_GDS). Corners: SS slow, FF fast; one extraction serves both, since the kit has one set of rules."; \
+	  echo "and its GDS $(HANDOFF_GDS). Corners: SS slow, FF fast; $(if $(HANDOFF_PARASITICS),each with the sign-off's own extraction ($(HANDOFF_PARASITICS)),one extraction serves both, since the kit has one set of rules)."; \
 	  echo; \
 	  printf '%-34s %s\n' $(DESIGN).gds "merged and filled GDS, as signed off (a copy of $(HANDOFF_GDS))"; \
 	  printf '%-34s %s\n' $(DESIGN).lef "abstract: L-shaped die as its bounding box, obstructions on M1 to M7 over the L only, pins as routed"; \
 	  printf '%-34s %s\n' $(DESIGN).v "netlist without taps, fill and decap cells"; \
 	  printf '%-34s %s\n' $(DESIGN).physical.v "netlist with every cell and the supply connections"; \
-	  $(foreach corner,$(HANDOFF_CORNERS),printf '%-34s %s\n' $(DESIGN).$(corner).spef "parasitics extracted from the database, $(corner) corner";) \
+	  $(foreach corner,$(HANDOFF_CORNERS),printf '%-34s %s\n' $(DESIGN).$(corner).spef "parasitics $(if $(HANDOFF_PARASITICS),of the sign-off's extraction,extracted from the database), $(corner) corner";) \
 	  $(foreach view,$(HANDOFF_VIEWS),printf '%-34s %s\n' $(DESIGN).$(view).lib "timing model, $(subst ., mode at ,$(view)) with its SPEF; delay arcs underated, setup and hold derated";) \
 	  $(foreach mode,$(HANDOFF_MODES),printf '%-34s %s\n' $(DESIGN).$(mode).sdc "released constraints of $(mode), port budgets as numbers at SS or FF (CLE_CORNER)";) \
 	  printf '%-34s %s\n' clock_mux_sim.rpt "clock mux switching simulation on the RTL (make clock-mux-sim)"; \
@@ -157,3 +181,14 @@ views-check:
 	$(PYTHON) scripts/check_views.py --sdc $(HANDOFF_SDC) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_DEF) \
 	  $(foreach view,$(HANDOFF_VIEWS),--view $(HANDOFF_DIR)/$(DESIGN).$(view).lib $(HANDOFF_WORK)/views/$(view)/flat.rpt) \
 	  > $(HANDOFF_WORK)/views_check.rpt; status=$$?; cat $(HANDOFF_WORK)/views_check.rpt; exit $$status
+
+# each view's port slack, with the constraints' drivers, against the sign-off's own on the same layout
+# (SIGNOFF_RUN, the sign-off's output folder)
+SIGNOFF_RUN            ?=
+SIGNOFF_PORT_TOLERANCE ?= 2
+.PHONY: views-signoff-ports
+views-signoff-ports:
+	@test -n "$(SIGNOFF_RUN)" || { echo "views-signoff-ports: FAIL, SIGNOFF_RUN names no sign-off output folder"; exit 1; }
+	$(PYTHON) scripts/compare_signoff_ports.py --views $(HANDOFF_WORK)/views --report flat_driven.rpt --signoff $(SIGNOFF_RUN) \
+	  --tolerance $(SIGNOFF_PORT_TOLERANCE) $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/signoff_ports.rpt; status=$$?; \
+	  cat $(HANDOFF_WORK)/signoff_ports.rpt; exit $$status
