@@ -54,35 +54,60 @@ FINAL_DEF ?= build/final/$(DESIGN).def
 vt-share:
 	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF)
 
-# The whole sign-off from a clean checkout: release 1.0's layout, its sign-off and the project's own
-# checks on it; the ECO of release 1.1 on it, the check that both are the released layouts, and the
-# same sign-off and checks; then the 112 Gb/s grade's own layout, with its sign-off and checks.
+# The whole sign-off from a clean checkout: each released layout rebuilt, signed off, held to the routed
+# DEF that runs/ records for it, and given the project's own checks. Each release has its own target
+# (signoff-1.0 to signoff-1.3); release 1.1 is an ECO on release 1.0's database, and releases 1.2 and
+# 1.3 compare their macros with release 1.1's, so those targets build what they start from.
 SIGNOFF_FLAGS ?=
 ECO_CONFIG    := signoff/$(DESIGN)_$(ECO).toml
 FINAL_NETLIST := $(RESULTS)/6_final.v
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
 	@mkdir -p build && date +%s > build/signoff.start
+	$(MAKE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+	@echo "make signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
+
+signoff-1.0:
 	$(MAKE) gds
+	$(MAKE) release-def-check RELEASES=1.0
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) own-checks
 	$(MAKE) clock-report-signoff
+
+signoff-1.1:
+	$(MAKE) gds
 	$(MAKE) eco-gds
-	$(MAKE) release-def-check
+	$(MAKE) release-def-check RELEASES=1.1
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(ECO)
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-report
+
+signoff-1.2:
+	$(MAKE) gds
+	$(MAKE) eco-gds
 	$(MAKE) grade-gds
+	$(MAKE) release-def-check RELEASES=1.2
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(GRADE)
 	$(MAKE) grade-own-checks
-	@echo "make signoff: releases 1.0, 1.1 and 1.2 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
 
-# the rebuilt routed DEFs of releases 1.0, 1.1 and 1.2 against the SHA-256 that runs/ records for each
-RELEASE_DEF       ?= build/final/$(DESIGN).def
-RELEASE_ECO_DEF   ?= $(ECO_FINAL_DEF)
-RELEASE_GRADE_DEF ?= $(GRADE_FINAL_DEF)
+signoff-1.3:
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) grade-gds
+	$(MAKE) spares-gds
+	$(MAKE) release-def-check RELEASES=1.3
+	signoff run $(SPARES_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(SPARES)
+	$(MAKE) spares-own-checks
+
+# the rebuilt routed DEFs of the releases against the SHA-256 that runs/ records for each
+RELEASES        ?= 1.0 1.1 1.2 1.3
+RELEASE_DEF_1.0 ?= build/final/$(DESIGN).def
+RELEASE_DEF_1.1 ?= $(ECO_FINAL_DEF)
+RELEASE_DEF_1.2 ?= $(GRADE_FINAL_DEF)
+RELEASE_DEF_1.3 ?= $(SPARES_FINAL_DEF)
 .PHONY: release-def-check
 release-def-check:
-	@status=0; for pair in 1.0:$(RELEASE_DEF) 1.1:$(RELEASE_ECO_DEF) 1.2:$(RELEASE_GRADE_DEF); do \
+	@status=0; for pair in $(foreach release,$(RELEASES),$(release):$(RELEASE_DEF_$(release))); do \
 	  release=$${pair%%:*}; def=$${pair#*:}; \
 	  expected=$$(awk '{ print $$1 }' runs/release-$$release.def.sha256); \
 	  actual=$$(sha256sum $$def 2>/dev/null | cut -d' ' -f1); \
@@ -99,8 +124,8 @@ clock-report-signoff:
 own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
 	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final-$(FLOW_VARIANT)
 
-ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early
-	@echo "ci: 13 passed, 0 failed"
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early spares-function spares-early
+	@echo "ci: 15 passed, 0 failed"
 
 # release 1.1's cases, and the lock, design and bench checks of its configuration on the patched copy
 .PHONY: eco-cases-check eco-function

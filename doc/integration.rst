@@ -78,6 +78,40 @@ For the top, the grade changes the following:
 func_lo, scan_shift, clk_ring and the ring's 5 ns budgets are the same in both grades. The top's clock tree must be balanced to the grade's insertion, which is about 5 ps later than release 1.1's, and its hold at the sample bus must be checked with the grade's views, since the bus's worst hold slack in flat timing is 35.2 ps against 142.2 ps in release 1.1 (views-3). The grade's clock mux must create no clk_core phase under 428.6 ps, and its switching simulation shows none under 22 ns (clock_mux_sim.rpt of the grade's views).
 
 
+Release 1.3, spare cells
+------------------------
+
+Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.1's function, register map, clocks, modes and constraints, and is a new layout of release 1.1's sources that carries 59 clusters of spare cells for metal-only ECOs (block plan, section Spare cells; run record Release 1.3: spare cells for metal-only ECOs). The top takes release 1.3's views and GDS in place of release 1.1's: ``make handoff HANDOFF_RELEASE=1.3`` builds them into build/handoff-1.3, with the same list of files.
+
+The block fits the same place on the retimer top. Its outline, notch, pins, pin order, pin shapes, obstructions and supply pins are release 1.1's: the sign-off's frozen check found ports, pins, pin order and outline unchanged from release 1.1's routed DEF, and the LEF abstract equals release 1.1's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (views-4). The scan chains keep their ports and lengths but not their order of flops, since the layout is new.
+
+For the top, release 1.3 changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - Timing views, netlists, SPEF, released constraints and GDS
+     - build/handoff-1.1
+     - build/handoff-1.3, from the layout with spares
+   * - clk_core insertion from clk_hi / clk_lo, slow corner, flow's extraction
+     - 315.5 / 317.2 ps
+     - 319.2 / 320.3 ps
+   * - clk_core skew, flow's extraction
+     - 26.6 ps
+     - 35.3 ps
+   * - Sample bus worst hold slack at the pins, func_hi, SS, views' flat timing
+     - 142.2 ps
+     - 30.0 ps
+   * - Power on the high-rate workload, typical corner, own measurement with the SRAMs' allowance
+     - 119.3 mW (power-3)
+     - 119.1 mW (power-5)
+
+Everything else is the same: the clocks, their uncertainties and port budgets, the outline, the macro places and the power grid. The top's clock tree must be balanced to release 1.3's insertion, which is about 4 ps later than release 1.1's, and its hold at the sample bus must be checked with release 1.3's views. A later metal-only ECO of release 1.3 changes only M1 to M7 inside the block and keeps its pins, so the top keeps its own masks and takes the new GDS and views.
+
+
 Outline
 -------
 

@@ -21,35 +21,40 @@ set_false_path -from [get_ports {rst_n ring_rst_n}]
 set model $::env(HANDOFF_WORK)/model.lib
 write_timing_model -library_name [string map { . _ } [file rootname [file tail $::env(HANDOFF_LIB)]]] $model
 
-# flat timing of every port, worst path a clock, for the views check
-set flat $::env(HANDOFF_WORK)/flat.rpt
-close [open $flat w]
-set macro_arcs {}
-foreach direction { input output } {
-  set ports [expr { $direction eq "input" ? [all_inputs -no_clocks] : [all_outputs] }]
-  foreach port $ports {
-    set name [get_full_name $port]
-    foreach edge { rise fall } {
-      foreach delay { max min } {
-        set where [expr { $direction eq "input" ? "-${edge}_from" : "-${edge}_to" }]
-        set file [open $flat a]
-        puts $file "query $direction $name $edge $delay"
-        close $file
-        report_checks $where $port -path_delay $delay -group_path_count 8 -endpoint_path_count 1 \
-          -format full_clock_expanded -digits 4 >> $flat
-        foreach end [find_timing_paths $where $port -path_delay $delay -group_path_count 8 -endpoint_path_count 1] {
-          foreach point [get_property $end points] {
-            set pin [get_property $point pin]
-            if { ![$pin is_top_level_port] && [get_property [$pin instance] is_macro] } {
-              dict set macro_arcs "$name $delay" 1
-              break
+# flat timing of every port, worst path a clock
+proc report_ports { flat } {
+  set macro_arcs {}
+  close [open $flat w]
+  foreach direction { input output } {
+    set ports [expr { $direction eq "input" ? [all_inputs -no_clocks] : [all_outputs] }]
+    foreach port $ports {
+      set name [get_full_name $port]
+      foreach edge { rise fall } {
+        foreach delay { max min } {
+          set where [expr { $direction eq "input" ? "-${edge}_from" : "-${edge}_to" }]
+          set file [open $flat a]
+          puts $file "query $direction $name $edge $delay"
+          close $file
+          report_checks $where $port -path_delay $delay -group_path_count 8 -endpoint_path_count 1 \
+            -format full_clock_expanded -digits 4 >> $flat
+          foreach end [find_timing_paths $where $port -path_delay $delay -group_path_count 8 -endpoint_path_count 1] {
+            foreach point [get_property $end points] {
+              set pin [get_property $point pin]
+              if { ![$pin is_top_level_port] && [get_property [$pin instance] is_macro] } {
+                dict set macro_arcs "$name $delay" 1
+                break
+              }
             }
           }
         }
       }
     }
   }
+  return $macro_arcs
 }
+
+# for the views check, from the same constraints as the model
+set macro_arcs [report_ports $::env(HANDOFF_WORK)/flat.rpt]
 
 # leakage, and internal energy for each cycle of the core clock's master
 set master [dict get { func_hi clk_hi func_lo clk_lo scan_shift clk_scan } $mode]
@@ -104,3 +109,9 @@ set out [open $::env(HANDOFF_LIB) w]
 puts -nonewline $out $text
 close $out
 puts "view $mode $corner: leakage [format %.3f [expr { $leakage * 1e3 }]] mW, internal energy [format %.3f [expr { $energy * 1e12 }]] pJ a cycle of $master, [llength $arcs] arcs through macros"
+
+# Flat timing again with the constraints' input drivers, which the model leaves to the top, so that
+# it compares with the sign-off's own port slack on the same layout.
+read_sdc $::env(HANDOFF_DRIVERS_SDC)
+read_spef $::env(HANDOFF_SPEF)
+report_ports $::env(HANDOFF_WORK)/flat_driven.rpt
