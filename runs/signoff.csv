@@ -41,3 +41,17 @@ gabbro_cle_seed_clamp,setup_slack_ns,0.062142
 gabbro_cle_seed_clamp,synth_cells,59004
 gabbro_cle_seed_clamp,timed_endpoints,89398
 gabbro_cle_seed_clamp,wire_length_um,489151
+gabbro_cle_spares,bench_estimate_cycles,51597
+gabbro_cle_spares,cell_area_um2,10719.6
+gabbro_cle_spares,core_area_um2,63049.6
+gabbro_cle_spares,die_area_um2,64161.8
+gabbro_cle_spares,excepted_endpoints,862
+gabbro_cle_spares,exceptions,22
+gabbro_cle_spares,hold_slack_ns,0.010621
+gabbro_cle_spares,max_delays_ns,14.5998
+gabbro_cle_spares,period_ns,0.90353
+gabbro_cle_spares,power_mw,119.426
+gabbro_cle_spares,setup_slack_ns,0.0441
+gabbro_cle_spares,synth_cells,59004
+gabbro_cle_spares,timed_endpoints,89398
+gabbro_cle_spares,wire_length_um,485516
