@@ -197,3 +197,9 @@ views-compare:
 doc/images/spares-placed.png: $(SPARES_DIR)/place/$(DESIGN).placed.def $(SPARES_PLAN) scripts/spare_image.py
 	mkdir -p doc/images
 	$(PYTHON) scripts/spare_image.py --def $< --plan $(SPARES_PLAN) --out $@
+
+# picture of release 1.3's routed layout
+doc/images/routed-spares.png: $(SPARES_FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(SPARES_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(SPARES_DIR)/routed_image.log 2>&1

@@ -436,7 +436,87 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,564
      - signoff.rst
+   * - spares-1
+     - working tree before 5431b87 (first mix)
+     - make spares-gds: release 1.1's sources with 57 spare clusters
+     - not read
+     -
+     -
+     - 0
+     -
+     -
+     - spares.rst
+   * - spares-2
+     - working tree before 5431b87 (57 clusters)
+     - make spares-gds, the plan's mix
+     - +33.3 (flow's)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     -
+     - spares.rst
+   * - spares-3
+     - 5431b87
+     - make spares-gds, keepout from each released trunk wire
+     - +55.5 (flow's)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     - spares.rst
+   * - spares-4
+     - 96da8fa
+     - make spares-gds, keepout over the trunk's leg and branch band; release 1.3's layout
+     - +34.4 (flow's)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 10,720 (195 of spares)
+     - spares.rst
+   * - nospares-1
+     - 96da8fa, without the spare hook
+     - make final of release 1.1's sources with the base settings, as a control
+     - +33.8 (flow's)
+     - 0
+     - +11.7
+     - 0
+     - 0
+     -
+     - spares.rst
+   * - spares-signoff-1
+     - 96da8fa, layout of spares-4
+     - signoff run signoff/gabbro_cle_spares.toml --record
+     - +44.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,720
+     - signoff.rst
+   * - power-5
+     - 96da8fa, layout of spares-4
+     - make spares-power
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst
+   * - views-4
+     - 3a04073, layout of spares-4
+     - make handoff views-check HANDOFF_RELEASE=1.3, make views-signoff-ports
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst).

@@ -45,3 +45,76 @@ views-3 ran ``make handoff views-check HANDOFF_RELEASE=1.2`` on the grade's rout
 The timing views of two layouts cannot be compared table by table, since their index values differ. ``make grades-port-slack`` compares instead the worst slack of each bus, by check, in the flat timing that each view's session reports at the constraints' own drivers and loads. At the slow corner in func_hi the grade gives up what its shorter period takes: 44.8 ps of setup slack on preset_data (183.2 to 138.4 ps), 53.3 ps on train_start and 33.3 ps on adc_data. The sample bus's worst hold slack falls from 142.2 to 35.2 ps (adc_data, both rate modes at SS), with 1,948 hold buffers on the bus against 1,982; which bit sets it and why was not traced. Every worst slack of the grade is positive except on the scan inputs. A scan input's hold slack reads -0.5 ps in func_lo at FF and -0.1 ps in func_hi at FF in the grade, and release 1.1 reads -0.2 ps in func_hi at SS, in sessions that read the router's extraction. The sign-off's hold check, on its own extraction, passed every port in every mode on both layouts, and this difference was not investigated further.
 
 The open items of views-1 and views-2 hold for the grade too: the SPEF is the router's extraction, and the views check compares each timing model with flat timing from the same session that wrote it.
+
+Release 1.3, the layout with spares
+-----------------------------------
+
+views-4 ran ``make handoff views-check HANDOFF_RELEASE=1.3`` on spares-4's routed database after its sign-off (spares-signoff-1), in 1 minute 35 seconds on four threads, and ``make views-signoff-ports HANDOFF_RELEASE=1.3 SIGNOFF_RUN=build/signoff/gabbro_cle_spares``. From release 1.3 on, the SS and FF views and SPEF files are made from the sign-off's own extraction of each corner (build/signoff/gabbro_cle_spares/parasitics), not the router's. The views check passed with 11,471 items, and the abstract equals release 1.1's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (scripts/compare_abstracts.py).
+
+Each view's session now also writes flat_driven.rpt, the port slack with the constraints' input drivers, which the model itself leaves to the top. scripts/compare_signoff_ports.py compares it bus by bus with the sign-off's own port slack in sta.tsv of its slack check, for the same layout (it checks the DEF's SHA-256 against the sign-off's inputs). On release 1.3 none of 192 bus checks differs by more than the 2 ps tolerance:
+
+.. code-block:: text
+
+   PASS func_hi.SS adc_data         input  hold       49.2      48.8     +0.4  336 336 of 336
+   PASS func_hi.SS scan_in          input  hold       51.4      51.5     -0.1  16 16 of 16
+   192 compared, 0 failed, 12 not compared; a difference is the view's slack less the sign-off's, in ps
+
+The twelve not compared are rst_n and ring_rst_n, whose recovery the views carry no arc for, and scan_en and scan_mode, which are held constant. The sign-off lists an input only where it starts an end point's worst path, so its figure for an input bus can be higher than the bus's true worst, and a view can be optimistic behind it on those bits. With the router's extraction, 11 of the 192 checks were 2.2 to 6.0 ps optimistic on input hold, which the sign-off's extraction removed. The comparison was seen to fail on a copy of func_lo.FF's flat_driven.rpt with every slack raised by 10 ps (18 bus checks failed), and, on the grade's views, on a missing sign-off folder and on a DEF whose SHA-256 the sign-off did not read.
+
+No view of release 1.3 shows a negative slack. The smallest in the views' own flat timing is scan_in's hold at FF, +5.1 ps in func_lo and +5.5 ps in func_hi.
+
+The scan input's negative hold slack of releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The -0.5 ps of the grade's views (func_lo, FF) is scan_in[7] through one delay cell (hold7519, HB3xp67) to the scan input of u_estimate_ctrl/u_settings/staged[32]. Its minimum input delay is 0 against clk_core's reference register, so it launches at that register's early clock latency. The views' session reads it differently from the sign-off in two ways, and the extraction is not one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of the grade's path, func_lo, FF, falling data
+     - Slack (ps)
+   * - the views' flat timing
+     - -0.47
+   * - the same in an open-timer session: router's SPEF, no input driver, no clock reconvergence pessimism removal
+     - -0.58
+   * - with the pessimism removal (5.6 ps, on the clock path up to u_clock_mux/u_scan_mux)
+     - 5.04
+   * - with the BUFx4 input drivers of the constraints
+     - 14.94
+   * - with the sign-off's SPEF in place of the router's
+     - 14.43
+   * - with the sign-off's reference register: the sign-off's figure
+     - 14.48
+
+The views are made from constraints without set_driving_cell, so that the top's own drivers apply (views-1, above), and the driver is worth 9.9 ps of hold here: 6.2 ps on the wire to the delay cell and 3.8 ps in the cell, whose input slew rises from 12.8 to 25.0 ps. The views' timer also removes no clock reconvergence pessimism. Both make the views' reading pessimistic, so a top that times the model with its own driver sees more hold slack than the flat report, not less. The scan_in[7] net differs by 0.08 fF and 1 ohm between the two extractions, which costs 0.5 ps with the sign-off's. Release 1.1's -0.2 ps (func_hi, SS) follows the same pattern: -0.19 in the views, 9.05 with the pessimism removal and 34.99 with the drivers.
+
+The path itself was padded to the flow's 15 ps hold margin in the repair's own reading, with the driver and without the pessimism removal, and reads 8.6 ps there after routing. It has no margin for the views' reading, which leaves out the driver. In release 1.3 the same paths read +5.1 ps and more, so no view is negative, and the path was not mended in the layout. Mending it would take about 10 ps more padding on the scan inputs at the fast corner, for example by timing them without their driver in the repair's sessions.
+
+The sample bus's hold slack in the 112 Gb/s grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's worst sample bus hold slack at the pins (35.2 ps in func_hi and 34.7 ps in func_lo at SS, against release 1.1's 142.2 ps) is bit 333, adc_data[333] into u_front/u_capture/stage1_data[333]. The minimum input delay is 250 ps in both grades, since the grade changed only the maximum (407 to 386 ps). From the grade's reports and views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - adc_data[333], func_hi, SS
+     - Release 1.1
+     - Grade
+   * - input buffer
+     - HB2xp67, 66.85 ps
+     - HB1xp67, 55.95 ps
+   * - hold padding
+     - six BUFx2 from the repair at global route, 165.46 ps
+     - one HB1xp67 from the repair after the tree, 32.06 ps
+   * - data path
+     - 232.35 ps
+     - 88.03 ps
+   * - capture clock latency
+     - 276.53 ps
+     - 286.17 ps
+   * - library hold time
+     - 8.53 ps
+     - 8.63 ps
+
+Hold repair pads every bit to the 15 ps margin in the tightest of its six scenes, once after the tree and once at global route. For every bit of the bus in both layouts that scene is scan_shift at the fast corner, where the bus's minimum input delay is 0 against clk_core's mean arrival. There the grade's bit 333 reads 19.9 ps, just above the target. Release 1.1's bus was padded well beyond it (its worst bit read 66.2 ps there), because the global-route repair added some 65 ps a bit on most of the bus. In the grade, 331 of the 336 bits still took that padding, and five (333, 229, 190, 192, 185) took none. The bus therefore lost padding it did not need, and what it keeps meets the target. Why the global-route parasitics put most bits some 50 ps below their routed values, and why those five bits escaped, was not settled: the global-route database of the router can't be read by the open timer, and no per-port report exists at that stage. Release 1.3's bus reads 30.0 ps (func_hi, SS) in its views for the same reason, with 1,869 hold buffers on the bus against release 1.1's 1,982.

@@ -317,3 +317,49 @@ power-4 measured the 112 Gb/s grade's routed layout (grade-2) with ``make grade-
 The grade's workload at high rate takes 3.2% more power without the allowance (46.70 against 45.27 mW), from 5.1% more clock edges a second over a run that ends sooner, so the window's fetches weigh more. The sign-off's power check measured 126.0 mW on the same layout (grade-signoff-2), against 119.5 mW for release 1.1 (release-2). The idle figures rise by 0.1 to 0.2 mW at high rate, and the low-rate figures are equal within 0.04 mW.
 
 The four-state undercount of power-2 applies to both releases alike. Not measured: the grade at the fast or slow corner, and any start state but seed 1.
+
+Release 1.3
+-----------
+
+power-5 measured release 1.3's routed layout (spares-4) with ``make spares-power``, into build/power-spares, in 31 minutes on four threads beside a sign-off, with the same bench runs, constraints and allowance as power-3 on release 1.1's layout. Every run annotated 100% of the pins and passed its bench checks. In mW, without and with the 74.0 mW allowance for the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1 (power-3)
+     - With allowance
+     - Release 1.3 (power-5)
+     - With allowance
+   * - func_hi_workload
+     - 45.27
+     - 119.27
+     - 45.13
+     - 119.13
+   * - func_lo_workload
+     - 28.07
+     - 102.07
+     - 28.03
+     - 102.03
+   * - func_hi_idle
+     - 7.39
+     - 81.39
+     - 7.15
+     - 81.15
+   * - func_lo_idle
+     - 4.52
+     - 78.52
+     - 4.42
+     - 78.42
+   * - func_hi_idle_held
+     - 3.93
+     - 77.93
+     - 3.93
+     - 77.93
+   * - func_lo_idle_held
+     - 2.85
+     - 76.84
+     - 2.85
+     - 76.85
+
+The 1,062 spares and 118 tie cells draw 1.76 uW of leakage at the typical corner and nothing else, since none of their pins switches (instances.rpt of func_hi_workload): 2.8% of the standard cells' 63.1 uW of leakage, and 0.1% of the block's 1.74 mW with the SRAMs. The spare flip-flops are unclocked, so the clock power is the tree's alone: 4.30 mW on the high-rate workload against 4.39 mW in release 1.1, whose difference belongs to the new tree. Leakage at the slow and fast corners was not measured. The rest of the differences, within 0.25 mW, come from the new layout's placement and tree. The sign-off's power check measured 119.4 mW on the same layout (spares-signoff-1), against 119.5 mW for release 1.1 (release-2).

@@ -2,19 +2,48 @@
 
 gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC-based 106.25 Gb/s or 112 Gb/s PAM4 receiver lane. During link training it locks a PRBS13 replica to the far end's training pattern, averages the received pattern into 8,191 bins, correlates the average with the replica to get the pulse response, takes its FFT and the loss in dB up to Nyquist, fits the loss to constant, skin and dielectric terms, and hands the lane's DSP equalizer a CTLE peaking code and three DFE seeds. It is one flat block, `gabbro_cle`, in the ASAP7 kit with 13 SRAM macros, clocked at 1,106.77 MHz at high rate (1,166.67 MHz in the 112 Gb/s grade) and 537.11 MHz at low rate.
 
-![routed layout, 112 Gb/s grade](doc/images/routed-112g.png)
+![routed layout, release 1.3](doc/images/routed-spares.png)
 
-This is release 1.2, the block's 112 Gb/s speed grade. The retimer's 112 Gb/s part runs each lane at 56 GBd, so its word clock is 1,166.67 MHz (857.142 ps), 5.1% faster than the 106.25 Gb/s grade's. Release 1.2 is a layout of its own of release 1.1's function at that clock, in release 1.1's footprint: the same outline, notch, pins, pin order, macro places and power grid, so one retimer floorplan takes either grade. The picture is its routed layout (grade-2, made by `make doc/images/routed-112g.png`). The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs. The 106.25 Gb/s grade stays release 1.1.
+This is release 1.3, the 106.25 Gb/s block's next tape-out database. It has release 1.1's function and is a new layout of release 1.1's sources, in release 1.1's footprint (the same outline, notch, pins, pin order, macro places and power grid), with 59 clusters of spare cells so that a later logic change costs metal masks only. Each cluster holds 18 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, an AO22 for a 2:1 mux, two scan flip-flops, a flip-flop with asynchronous set and reset and a falling-edge one) and their two tie cells. The plan, its derivation and how a metal-only ECO uses the spares are in doc/plan.rst, section Spare cells. The picture is release 1.3's routed layout (spares-4, made by `make doc/images/routed-spares.png`). The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
-Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). The 112 Gb/s grade's sources are the same patched copy, which `make eco-src` makes.
+Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Release 1.0 stays as it was: rtl/ and tb/ are its sources, `make gds` rebuilds its layout, and signoff/gabbro_cle.toml is its configuration. `make eco-gds` rebuilds release 1.1's layout, and `make release-def-check` holds both routed DEFs to the SHA-256 recorded in runs/. `make grade-gds` builds the 112 Gb/s grade (flow variant 112g in build/grade_112g, constraints/gabbro_cle_112g.sdc, flow/config_112g.mk), and signoff/gabbro_cle_112g.toml is its configuration. `make signoff` rebuilds and signs off all three layouts from a clean checkout. `make handoff` builds release 1.1's views and `make handoff HANDOFF_RELEASE=1.2` the grade's, and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all four routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the four layouts from a clean checkout, and `make signoff-1.0` to `make signoff-1.3` do one release each. `make handoff HANDOFF_RELEASE=1.3` builds release 1.3's views, and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
-![ECO corner](doc/images/eco-seed_clamp.png)
+![spare clusters](doc/images/spares-placed.png)
 
-The second picture is the ECO's corner of release 1.1's layout with only the wires of the nets that reach a new cell, made by `make doc/images/eco-seed_clamp.png`.
+The second picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
+
+## Targets and results, release 1.3 (106.25 Gb/s, with spare cells)
+
+Figures come from spares-signoff-1 (`signoff run signoff/gabbro_cle_spares.toml --record`) on the layout of spares-4 (layout inputs of commit 96da8fa), and from the project's own checks (`make spares-own-checks`) on the same layout, unless a row names another run. Release 1.1's figures for comparison are those of its table below. The runs are recorded in runs/spares.rst.
+
+| Target (specification) | Result | Run | State |
+|---|---|---|---|
+| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners, extracted, 5% OCV | +44.1 ps slow, +255.8 ps fast (release 1.1: +62.1, +259.4) | spares-signoff-1 | met |
+| Setup at 537.11 MHz (1,861.82 ps), func_lo | +293.3 ps slow, +360.5 ps fast | spares-signoff-1 | met |
+| Setup at 100 MHz, scan_shift | +288.8 ps slow, +360.1 ps fast | spares-signoff-1 | met |
+| Hold with 8 ps uncertainty, every mode, slow and fast corners | +10.6 ps worst (fast corner) | spares-signoff-1 | met |
+| Sample bus, presets, training port budgets | all port checks pass | spares-signoff-1 | met |
+| clk_core insertion under 350 ps from either word-clock pin | 319.2 / 320.3 ps (flow's extraction), 322.9 / 323.7 ps (sign-off's extraction), slow corner | spares-4, own checks | met, 26.3 ps to spare |
+| clk_core skew under 80 ps, SRAM clock pins included, both rate modes | 35.3 ps (flow's), 35.0 ps (sign-off's extraction) | spares-4, own checks | met |
+| Die within the outline's bounding box, 64,162 um2; ports, pins, pin order and outline as release 1.1 | 64,161.8 um2; frozen check passes against release 1.1's DEF, macros where release 1.1 has them | spares-signoff-1, own checks | met |
+| Starting utilization 52% over the L | 52.9% placed without the spares, 53.3% with them (195.3 um2 of spare and tie cells) | spares-4, floorplan check | met |
+| Spare cells 1% to 3% of the standard-cell instances | 1,062 spares, 1.56% (1.73% with their 118 tie cells) | spares-4, spare check | met |
+| Every point of the standard-cell area within 30 um (Manhattan) of a spare of each kind | 28.2 um worst (the mux2 kind, at the top of a channel) | spares-4, spare check | met |
+| Spare tie-offs, dont_touch, none in a scan chain, none in the notch or on the clock trunk | every input on its cluster's tie cell, all dont_touch in the routed database, no chain holds one, nearest spare 8.7 um from the trunk | spares-4, spare check | met; the check fails on each of seven bad copies |
+| SLVT at most 25% of instances | 4.0% of 68,189 | spares-4, own checks | met |
+| Static IR drop within 3% per rail | 0.75% on VDD (5.2 mV), 0.74% on VSS | spares-signoff-1 | met |
+| Estimate within 52,000 cycles | 51,597 cycles | spares-signoff-1 | met, 403 cycles to spare |
+| Power on the workload, high rate | 119.4 mW (typical corner, SRAMs at their specified power; release 1.1: 119.5); own measurement 45.13 mW plus 74.0 mW for the SRAMs (release 1.1: 45.27) | spares-signoff-1, power-5 | measured; the spares leak 1.76 uW at the typical corner and draw no clock power |
+| Power at low rate and idle after training | 102.0 mW on the workload at low rate; idle after training 81.2 and 78.4 mW with the sample bus streaming, 77.9 and 76.9 mW with it held | power-5 | measured, within 0.3 mW of release 1.1's power-3 |
+| About 50,000 cells | 59,004 cells after synthesis; 67,094 placed and routed without the spares, 68,274 with the spares and their tie cells | spares-signoff-1, spares-4 | 18% over without the spares, as release 1.1 |
+| Scan chains, four-state reset, clock mux switching | 16 chains shift 984 bits correctly on the routed netlist; four-state passes at both rates; shortest created phase 22,342 ps | spares-4, own checks | met |
+| DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage, mutants, gate-level simulation, the fault of release 1.0's clamp | all pass | spares-signoff-1 | met |
+| Hand-off views agree with the layout and with the sign-off; abstract equal to release 1.1's | 11,471 items pass; 192 bus checks within 2 ps of the sign-off's port slack; no negative slack in any view (worst +5.1 ps, scan_in hold at FF); size, 468 pins, pin shapes and 1,073 obstruction rectangles equal | views-4 | met |
+| Metal-only ECO start | routed database, netlist, constraints, SPEF, DEF, GDS, plan, chains and dont_touch report with their SHA-256 (`make spares-eco-start`) | spares-4 | saved; no ECO was run on it |
 
 ## Targets and results, 112 Gb/s grade (release 1.2)
 
@@ -74,18 +103,24 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 ## Known weaknesses
 
-Release 1.2 adds the first three, and releases 1.1 and 1.2 keep release 1.0's weaknesses that follow.
+Release 1.3 adds the first seven, release 1.2 the two after them, and every release keeps release 1.0's weaknesses that follow.
 
+- No metal-only ECO was run on release 1.3's saved database. How an ECO finds and uses the spares is planned (doc/plan.rst, section Spare cells) and its start is saved, but no spare has been connected and routed.
+- The spare flip-flops are unclocked. An ECO that uses one connects its clock pin to a leaf net of the clk_core tree, which adds one sink to that leaf; the effect on skew was not measured.
+- The spare check measures the distance from a point to a spare's cell outline, not to its pins.
+- The trunk keepout is taken from the clock trunks of releases 1.1 and 1.2. The tree builder put the first branch point at another place in each run (runs/spares.rst), and only the spare check on the built trunk shows that a layout keeps clear of it.
+- Release 1.3's func_hi setup at the slow corner is +44.1 ps against release 1.1's +62.1 ps, on the averager slices' half sums. A layout of the same sources without spares (nospares-1) gave the same on the flow's extraction, so it belongs to the new layout, not to the spares.
+- Release 1.3 carries 4,106 hold buffers against release 1.1's 3,785, 282 more of them outside the known classes (runs/spares.rst).
+- The scan inputs' hold reads +5.1 ps in release 1.3's views, which time the inputs without their driver and remove no clock reconvergence pessimism; the sign-off reads +14.5 ps and more. The paths were not given more padding (runs/handoff.rst).
 - The grade's clk_core insertion leaves 23.9 ps to the 350 ps limit on the sign-off's extraction, against 28.2 ps in release 1.1, because the FFT memory's clock pin now arrives last (runs/grade.rst).
-- In the flat timing of the hand-off views' sessions, which read the router's extraction, a scan input's hold slack is -0.5 ps (func_lo, FF) and -0.1 ps (func_hi, FF) in the grade, and -0.2 ps (func_hi, SS) in release 1.1. The sign-off's hold check on its own extraction passes every port, and the difference was not investigated (runs/handoff.rst).
-- The grade's sample bus keeps 1,948 hold buffers (release 1.1: 1,982), still the largest class, and its worst hold slack at the pins in the views falls from 142.2 to 35.2 ps, for a reason not traced.
+- The views of releases 1.1 and 1.2 show a scan input's hold at -0.2 ps (release 1.1, func_hi, SS) and -0.5 ps (grade, func_lo, FF) in their own flat timing, because their sessions time the input without its driver and remove no clock reconvergence pessimism; the same paths read +14.5 ps at sign-off. Those views were not made again (runs/handoff.rst). The grade's sample bus hold slack of 35.2 ps against release 1.1's 142.2 ps is padding that release 1.1's global-route repair added beyond its target and the grade's did not; why the global-route estimate put most bits 50 ps low was not settled.
 - The estimate has 403 cycles of margin to 52,000 with two lag engines, and a lock at a raw error rate of 10% uses about 100 of them.
 - The block is 18 to 19% over the planned 50,000 cells at the smallest legal engine count.
 - The sample bus's earliest arrival (250 ps after the word clock) is earlier than the capture registers' clock, which takes the hold buffers above. Clocking the first capture stage early moved the padding to the second stage and raised the skew (runs/hold.rst).
 - Eight mutants survive the mutation check. Two (a preset withdrawn in the cycle the select unit finishes, and a status word fetched across a rate switch) change what the ports show only within what the interface specification allows; six are argued equivalent by hand from the RTL, with no formal proof (runs/mutants.rst).
 - The notch's routing obstructions stop 0.2 um short of its faces, and thin obstructions inside the faces keep wires a wide-metal space away, because the preset pins stand on the top face.
-- The SPEF of the hand-off is the router's own extraction, not the sign-off's, and the views check compares each timing model with flat timing from the same session that wrote it, in every release.
-- Power at low rate and when idle is the project's own measurement (power-3, power-4), from four-state activity that misses about 0.5 mW of sequential power on the high-rate workload, and from one random start state (runs/power.rst).
+- The SPEF of releases 1.0 to 1.2's hand-off is the router's own extraction, not the sign-off's (release 1.3's is the sign-off's). The views check compares each timing model with flat timing from the same session that wrote it, in every release; from release 1.3 on, the same sessions' port slack with the input drivers is also compared with the sign-off's own (views-signoff-ports), but only at the input bits that the sign-off lists.
+- Power at low rate and when idle is the project's own measurement (power-3, power-4, power-5), from four-state activity that misses about 0.5 mW of sequential power on the high-rate workload, and from one random start state (runs/power.rst).
 - The delay chain of 5 ns that a 25 ps hold margin once produced was not seen again, and its cause was not found (runs/hold.rst).
 - Release 1.1's detailed route moved the wires of five nets outside the ECO, which moves clock-to-output arcs of four preset pins by up to 4.4 ps in the views. Holding them was not tried (runs/eco.rst).
 - Release 1.1's changed logic was found by simulation signatures of the two netlists, not by a proof; the sign-off's equivalence and RTL checks on the ECO's netlist are the proof.
@@ -100,12 +135,12 @@ Release 1.2 adds the first three, and releases 1.1 and 1.2 keep release 1.0's we
 | model/ | the bit-exact reference model in Python and the generator of the test cases |
 | tests/ | test cases (tests/cases), the model's tests, the clock mux switching simulation and the four-state simulation |
 | constraints/ | the SDC of the three modes, for each grade |
-| flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan and report scripts |
-| scripts/ | table generators, the floorplan and SLVT checks, the hold-buffer count by class, the views check and comparison, the released constraints' writer and the ECO's netlist patch |
-| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml) and of the 112 Gb/s grade (gabbro_cle_112g.toml), and the locked limits of both grades |
+| flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan, spare and report scripts, and the spare plan |
+| scripts/ | table generators, the floorplan, SLVT and spare checks, the spare plan and its picture, the hold-buffer count by class, the views check and comparisons, the released constraints' writer and the ECO's netlist patch |
+| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml) and of release 1.3 (gabbro_cle_spares.toml), and the locked limits of both grades |
 | grades/ | the 112 Gb/s grade's design description |
 | eco/ | the ECO of release 1.1: its patch of the RTL, testbench and cases, its design description and its fault |
-| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO) |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -114,16 +149,20 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, and the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off |
+| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, and the same for release 1.3 with its spare check on the placed DEF |
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | from a clean checkout: release 1.0's layout, its sign-off and own checks, the ECO of release 1.1, the DEF check of both, the ECO's sign-off, own checks and end-point report, then the 112 Gb/s grade's layout, sign-off and own checks, and the time taken |
+| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.3` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
 | `make grade-gds`, `make grade-own-checks`, `make grade-power` | the 112 Gb/s grade's layout, its own checks and its power (any flow target runs for the grade as grade-TARGET) |
+| `make spares-gds`, `make spares-own-checks`, `make spares-power` | release 1.3's layout with spare cells, its own checks with the spare checks, and its power (any flow target runs for it as spares-TARGET) |
+| `make spare-plan`, `make spare-plan-check`, `make spare-check`, `make spare-check-faults` | the spare plan from release 1.1's rows and the released clock trunks, written or compared; the spare check on release 1.3's routed DEF and netlist, and on the bad copies it must fail |
+| `make spares-eco-start` | the routed database and the files that a metal-only ECO of release 1.3 starts from, into build/spares/eco_start |
 | `make eco-gds` | the ECO's layout on release 1.0's routed database (after `make gds`) |
-| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3` for release 1.3's, on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
-| `make release-def-check` | the routed DEFs of releases 1.0 and 1.1 against their SHA-256 in runs/ |
+| `make release-def-check` | the routed DEFs of releases 1.0 to 1.3 against their SHA-256 in runs/ (`RELEASES` picks some) |
+| `make views-signoff-ports` | each view's port slack with the input drivers against the sign-off's own on the same layout (`SIGNOFF_RUN=build/signoff/NAME`) |
 | `make grades-port-slack` | the grade's port slack in its views' flat timing against release 1.1's |
 | `make views-check` | the views against the routed DEF and flat timing |
 | `make power-report` | power of the routed layout in each rate mode, on the workload and idle after training, into build/power |
