@@ -548,6 +548,27 @@ The cost grows by about 1.2 ps per um of distance at the bound, so a change of o
 
 The clusters are placed on a centred square lattice, which covers the plane with diamonds of radius R at a pitch of 2R. The design radius is 25 um: the cluster's cells stand within 3 um of its centre after legalization, which leaves about 2 um of the bound unused. The pitch is therefore 50 um, and a lattice point covers 1,250 um2. Over the 31,928 um2 of rows that would take 26 clusters in open area. The SRAM row cuts the area into 12 um channels 84 um tall, each of which needs clusters of its own, so scripts/spare_plan.py moves each lattice point to the nearest place where a whole cluster fits on rows, adds clusters by a greedy cover where points are left, and drops each cluster that others cover, over every offset of the lattice in 5 um steps. It keeps the fewest, 59. Each channel holds three clusters, at its mouth and at two heights. The plan is flow/spare_plan.txt, which the script writes from release 1.1's routed DEF, and ``make spare-plan-check`` makes it again and compares.
 
+Release 1.3's layout (run spares-4, runs/spares.rst) reaches these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without spares
+     - With spares
+   * - Standard-cell instances placed and routed, taps and fill left out (planned about 50,000)
+     - 67,094
+     - 68,156, or 68,274 with the tie cells
+   * - Spare share of the standard-cell instances (1% to 3%)
+     -
+     - 1.56%, or 1.73% with the tie cells
+   * - Starting utilization over the L, at placement (52%)
+     - 52.9%
+     - 53.3% (195.3 um2 of spare and tie cells)
+   * - Worst distance from a point of the rows to a spare of each kind (30 um)
+     -
+     - 28.2 um
+
 No cluster stands in the notch, which has no rows, or on the clock trunk's path. The trunk runs from the root buffer at the word-clock pins up the left arm to its first branch point, which the tree builder placed 70 to 100 um up the arm in releases 1.1 and 1.2. The keepout covers each trunk wire of those layouts widened by 4 um, the whole leg up the arm and the whole band between their branch points, and a cluster's anchor stands at least 5.5 um outside it.
 
 Names and use in an ECO
