@@ -496,6 +496,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,720
      - signoff.rst
+   * - release-4
+     - 3a04073, layout of spares-4
+     - signoff run signoff/gabbro_cle_spares.toml --release
+     - +44.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,720
+     - signoff.rst
    * - power-5
      - 96da8fa, layout of spares-4
      - make spares-power

@@ -238,3 +238,37 @@ release-3 ran ``signoff run signoff/gabbro_cle_112g.toml --release -j 8`` on the
 Mutants caught 26 of 30 and 16 of 20 control mutants, and coverage was 99.2% of lines and 98.5% of branches, as in release 1.1, since the sources are the same. The record check found every figure within its bounds of runs/signoff.csv.
 
 CI (``.ci/run`` in a clean clone of commit f2f2c20, empty build folder and HOME) passed in 16 minutes, with the grade's lock, design and bench checks and its flow through placement with the early sign-off added ("ci: 13 passed, 0 failed"), beside the start of the make signoff above.
+
+Release 1.3
+-----------
+
+spares-signoff-1 ran ``signoff run signoff/gabbro_cle_spares.toml --record -j 8`` on the layout of spares-4 (layout inputs of commit 96da8fa) in 38 minutes, beside the power run of the same layout, and passed. It wrote the configuration's 14 figures to runs/signoff.csv (commit 3a04073):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  slack        81 of 81 items passed, 576 s
+   PASS  clocks       33 of 33 items passed, 1509 s
+   PASS  drc          3 of 3 items passed, 2030 s
+   PASS  mutants      2 of 2 items passed, 2192 s
+   PASS  faults       1 of 1 items passed, 96 s
+   figures: bench_estimate_cycles=51597 synth_cells=59004 die_area_um2=64162 power_mw=119.43 setup_slack_ns=0.0441 hold_slack_ns=0.010621
+   SIGNOFF PASS gabbro_cle_spares: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check found ports, pins, pin order and outline unchanged from release 1.1's routed DEF. The equivalence and RTL checks proved the routed netlist, spares and all, equal to release 1.1's RTL with scan_en at 0: the spares drive nothing. The fault entry of release 1.1 (release 1.0's clamp) failed the bench, as it must. The spares needed no entry of the configuration.
+
+release-4 ran ``signoff run signoff/gabbro_cle_spares.toml --release -j 8`` on the layout of spares-4, from a checkout of commit 3a04073 in the project's place, so that the lock was compared too, in 34 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 289 s
+   PASS  drc          3 of 3 items passed, 1794 s
+   PASS  mutants      2 of 2 items passed, 1987 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 72 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gabbro_cle_spares: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its record check compared its figures with spares-signoff-1's in runs/signoff.csv and passed all 16 items.

@@ -18,7 +18,7 @@ The second picture shows release 1.3's placed layout with the spare clusters in 
 
 ## Targets and results, release 1.3 (106.25 Gb/s, with spare cells)
 
-Figures come from spares-signoff-1 (`signoff run signoff/gabbro_cle_spares.toml --record`) on the layout of spares-4 (layout inputs of commit 96da8fa), and from the project's own checks (`make spares-own-checks`) on the same layout, unless a row names another run. Release 1.1's figures for comparison are those of its table below. The runs are recorded in runs/spares.rst.
+Figures come from spares-signoff-1 (`signoff run signoff/gabbro_cle_spares.toml --record`) on the layout of spares-4 (layout inputs of commit 96da8fa), and from the project's own checks (`make spares-own-checks`) on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_spares.toml --release` passed on the same layout (release-4, commit 3a04073), SIGNOFF PASS. Release 1.1's figures for comparison are those of its table below. The runs are recorded in runs/spares.rst.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
