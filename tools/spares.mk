@@ -89,3 +89,19 @@ spares-early: eco-src
 	$(SPARES_MAKE) ci-place placed-def
 	$(MAKE) --no-print-directory spare-check-placed
 	signoff run $(SPARES_CONFIG) --early $(SPARES_DIR)/place/$(DESIGN).placed.def --out build/signoff/early_$(SPARES)
+
+# A metal-only ECO stage on the saved database, tried on a harmless edit (tests/spare_eco/edits.tcl):
+# the flow variant spares_eco takes 6_final.odb from spares-eco-start, moves the spare pins, routes the
+# touched nets again and fails if any cell was added, removed, resized or moved.
+SPARE_ECO_EDITS ?= tests/spare_eco/edits.tcl
+.PHONY: spare-eco-test spare-eco-run
+spare-eco-test: eco-src spares-eco-start
+	$(SPARES_MAKE) spare-eco-run
+
+spare-eco-run:
+	rm -rf $(RESULTS)_eco && mkdir -p $(RESULTS)_eco
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_START=$(abspath $(SPARES_ECO_START))/6_final.odb \
+	  ECO_EDITS=$(abspath $(SPARE_ECO_EDITS)) run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) RUN_LOG_NAME_STEM=7_spare_eco \
+	  > $(FLOW_DIR)/spare_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/spare_eco.log; exit 1; }
+	grep -E '^spare eco:|Number of violations|DRT-9916' $(FLOW_DIR)/spare_eco.log
+	test -f $(RESULTS)_eco/6_1_fill.odb
