@@ -574,4 +574,4 @@ No cluster stands in the notch, which has no rows, or on the clock trunk's path.
 Names and use in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Spare cells are named spare_cNN_KIND_I (cluster, kind and index, such as spare_c07_nand2_1), the tie cells spare_cNN_tielo and spare_cNN_tiehi, and their nets spare_cNN_lo and spare_cNN_hi. A metal-only ECO starts from the routed database that release 1.3 saves (``make spares-eco-start``). It picks for each new gate the nearest unused spare of the kind needed, by name and location, takes the spare's inputs off its tie net and connects them and its output to the logic, destroys the wires of the nets it touched, and routes them again incrementally, with the placement and every base layer unchanged. A spare that stays unused keeps its tie-offs. The ECO's own sign-off configuration holds placement and the clock tree frozen against release 1.3 and allows no added cell.
+Spare cells are named spare_cNN_KIND_I (cluster, kind and index, such as spare_c07_nand2_1), the tie cells spare_cNN_tielo and spare_cNN_tiehi, and their nets spare_cNN_lo and spare_cNN_hi. A metal-only ECO starts from the routed database that release 1.3 saves (``make spares-eco-start``). It picks for each new gate the nearest unused spare of the kind needed, by name and location, takes the spare's inputs off its tie net and connects them and its output to the logic, destroys the wires of the nets it touched, and routes them again incrementally, with the placement and every base layer unchanged. flow/spare_eco.tcl is that stage: it takes a list of pin moves (a spare pin onto the net of a logic pin, or a logic input onto a spare output), routes the touched nets again, and stops if any cell was added, removed, resized, moved or turned. ``make spare-eco-test`` runs it on the saved database with a harmless edit (tests/spare_eco/edits.tcl), a spare buffer's input moved onto a register output beside it. A spare that stays unused keeps its tie-offs. The ECO's own sign-off configuration holds placement and the clock tree frozen against release 1.3 and allows no added cell.

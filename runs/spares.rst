@@ -155,4 +155,16 @@ Every spare input is on its cluster's tie net in the DEF and in the netlist, eve
 
 The picture (``make doc/images/spares-placed.png``, scripts/spare_image.py) shows spares-4's placed layout: standard cells grey, macros blue, the spare clusters red and enlarged, and the trunk keepout in orange.
 
-Not checked: the spares' function after an ECO, since no ECO was run on the database, and the distance figure counts to a spare's cell outline, not to its pins.
+The metal-only ECO stage
+------------------------
+
+``make spare-eco-test`` saved spares-4's routed database with ``make spares-eco-start`` (10 files with their SHA-256 in build/spares/eco_start) and ran flow/spare_eco.tcl on it as the flow variant spares_eco, with the edit of tests/spare_eco/edits.tcl: spare_c20_buf_0's input moved from its tie net onto the QN net of the FFT register beside it. The buffer's output stays open, so the function is unchanged. The stage took 30 seconds on eight threads:
+
+.. code-block:: text
+
+   spare eco: 1 pins moved, 2 nets to route
+   spare eco: every cell as in the release, 194205 cells
+
+The detailed router ended with no violation on the two nets (spare_c20_lo and the register's _010306_), and with the one uncounted short on M6 among the supply shapes that the release's own detailed route reports too. The stage stopped, as it must, on an edit file that also moved one register by a site ("the base layers changed"). Not run on the ECO's result: extraction, timing and the sign-off, since the edit is a test and not a change of the block, and a real ECO with a change of the function, which needs its own patch, configuration and sign-off as release 1.1's had.
+
+Not checked: the distance figure counts to a spare's cell outline, not to its pins.

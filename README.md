@@ -43,7 +43,7 @@ Figures come from spares-signoff-1 (`signoff run signoff/gabbro_cle_spares.toml 
 | Scan chains, four-state reset, clock mux switching | 16 chains shift 984 bits correctly on the routed netlist; four-state passes at both rates; shortest created phase 22,342 ps | spares-4, own checks | met |
 | DRC, LVS, routing, equivalence, crossings, power grid, bench, coverage, mutants, gate-level simulation, the fault of release 1.0's clamp | all pass | spares-signoff-1 | met |
 | Hand-off views agree with the layout and with the sign-off; abstract equal to release 1.1's | 11,471 items pass; 192 bus checks within 2 ps of the sign-off's port slack; no negative slack in any view (worst +5.1 ps, scan_in hold at FF); size, 468 pins, pin shapes and 1,073 obstruction rectangles equal | views-4 | met |
-| Metal-only ECO start | routed database, netlist, constraints, SPEF, DEF, GDS, plan, chains and dont_touch report with their SHA-256 (`make spares-eco-start`) | spares-4 | saved; no ECO was run on it |
+| Metal-only ECO start | routed database, netlist, constraints, SPEF, DEF, GDS, plan, chains and dont_touch report with their SHA-256 (`make spares-eco-start`); the ECO stage moved one spare pin on it and routed clean with every cell unchanged (`make spare-eco-test`) | spares-4 | saved; no functional ECO was run |
 
 ## Targets and results, 112 Gb/s grade (release 1.2)
 
@@ -105,7 +105,7 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 Release 1.3 adds the first seven, release 1.2 the two after them, and every release keeps release 1.0's weaknesses that follow.
 
-- No metal-only ECO was run on release 1.3's saved database. How an ECO finds and uses the spares is planned (doc/plan.rst, section Spare cells) and its start is saved, but no spare has been connected and routed.
+- No functional ECO was run on release 1.3's saved database. The metal-only ECO stage (flow/spare_eco.tcl) was tried on it with one harmless pin move, which routed clean with every cell unchanged (`make spare-eco-test`), but its result was not timed or signed off.
 - The spare flip-flops are unclocked. An ECO that uses one connects its clock pin to a leaf net of the clk_core tree, which adds one sink to that leaf; the effect on skew was not measured.
 - The spare check measures the distance from a point to a spare's cell outline, not to its pins.
 - The trunk keepout is taken from the clock trunks of releases 1.1 and 1.2. The tree builder put the first branch point at another place in each run (runs/spares.rst), and only the spare check on the built trunk shows that a layout keeps clear of it.
@@ -157,7 +157,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make grade-gds`, `make grade-own-checks`, `make grade-power` | the 112 Gb/s grade's layout, its own checks and its power (any flow target runs for the grade as grade-TARGET) |
 | `make spares-gds`, `make spares-own-checks`, `make spares-power` | release 1.3's layout with spare cells, its own checks with the spare checks, and its power (any flow target runs for it as spares-TARGET) |
 | `make spare-plan`, `make spare-plan-check`, `make spare-check`, `make spare-check-faults` | the spare plan from release 1.1's rows and the released clock trunks, written or compared; the spare check on release 1.3's routed DEF and netlist, and on the bad copies it must fail |
-| `make spares-eco-start` | the routed database and the files that a metal-only ECO of release 1.3 starts from, into build/spares/eco_start |
+| `make spares-eco-start`, `make spare-eco-test` | the routed database and the files that a metal-only ECO of release 1.3 starts from, into build/spares/eco_start; the metal-only ECO stage on it with a harmless edit |
 | `make eco-gds` | the ECO's layout on release 1.0's routed database (after `make gds`) |
 | `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3` for release 1.3's, on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
