@@ -94,8 +94,8 @@ For the top, release 1.3 changes the following:
      - Release 1.1
      - Release 1.3
    * - Timing views, netlists, SPEF, released constraints and GDS
-     - build/handoff-1.1
-     - build/handoff-1.3, from the layout with spares
+     - build/handoff-1.1, on the router's extraction
+     - build/handoff-1.3, from the layout with spares, on the sign-off's extraction of each corner
    * - clk_core insertion from clk_hi / clk_lo, slow corner, flow's extraction
      - 315.5 / 317.2 ps
      - 319.2 / 320.3 ps
@@ -109,7 +109,7 @@ For the top, release 1.3 changes the following:
      - 119.3 mW (power-3)
      - 119.1 mW (power-5)
 
-Everything else is the same: the clocks, their uncertainties and port budgets, the outline, the macro places and the power grid. The top's clock tree must be balanced to release 1.3's insertion, which is about 4 ps later than release 1.1's, and its hold at the sample bus must be checked with release 1.3's views. A later metal-only ECO of release 1.3 changes only M1 to M7 inside the block and keeps its pins, so the top keeps its own masks and takes the new GDS and views.
+Each view's port slack with the constraints' input drivers agrees with the sign-off's own within 2 ps on all 192 bus checks, and no view shows a negative slack (views-4). The models themselves carry no input driver, as before, so the top's own drivers apply. Everything else is the same: the clocks, their uncertainties and port budgets, the outline, the macro places and the power grid. The top's clock tree must be balanced to release 1.3's insertion, which is about 4 ps later than release 1.1's, and its hold at the sample bus must be checked with release 1.3's views. A later metal-only ECO of release 1.3 changes only M1 to M7 inside the block and keeps its pins, so the top keeps its own masks and takes the new GDS and views.
 
 
 Outline

@@ -60,7 +60,7 @@ In spares-2 the legalizer moved a scan flip-flop of cluster c06 0.3 um into the 
 
 spares-3 took the keepout from every trunk wire of releases 1.1 and 1.2, each widened by 4 um. Its trunk turned right 4 um lower again, at y = 90.4 um, straight through cluster c22, which the per-wire boxes had left between two branches. The keepout of spares-4 covers the trunk's whole leg up the arm (x = 90.6 to 110.0 um) and the whole band between the released branch points (y = 70.4 to 104.1 um, x up to 128.7 um), and the cluster cells stand in four rows centred on the anchor, at least 5.5 um from the keepout. Its trunk runs up the arm at x = 96.1 um, right at y = 92.3 um and up to its branch point at (126.4, 98.5), inside the keepout, and the nearest spare is 8.7 um from it.
 
-The slow-corner setup swings by 20 ps between runs (+33.3, +55.5 and +34.4 ps) with nothing changed but the spares, and it is set each time by the same paths: the averager slices' half sums in the channels, a register whose QN drives 17 loads through four full adders to half_q. nospares-1 ran the same sources and flow without the spares hook and gave +33.8 ps on the same averager slice paths (a bin value and the half sums of slice 2), so the spares cost none of it. Release 1.1's +62.1 ps (sign-off) belongs to release 1.0's layout with the ECO on it, and a new layout of the same RTL lands 20 to 30 ps lower on these paths. No fix was made for them, since every mode meets its target with margin at sign-off.
+The slow-corner setup swings by 20 ps between runs (+33.3, +55.5 and +34.4 ps) with nothing changed but the spares, and it is set each time by the same paths: the averager slices' half sums in the channels, a register whose QN drives 17 loads through four full adders to half_q. nospares-1 ran the same sources and flow without the spares hook and gave +33.8 ps on the same averager slice paths (a bin value and the half sums of slice 2), so the spares cost none of it. Release 1.1's +62.1 ps (sign-off) belongs to release 1.0's layout with the ECO on it, and a new layout of the same RTL lands 20 to 30 ps lower on these paths. No fix was made for them, since every mode meets its target with margin at sign-off. In func_lo and scan_shift the worst slow-corner paths of spares-4 are the clock mux's own: the half-cycle path on clk_hi into the falling-edge register u_clock_mux/gate_hi (+290.9 ps on the flow's extraction) and, in scan_shift, the gating check at u_clock_mux/u_gate_hi_and (+288.0 ps). The core's own paths have 598 ps or more at low rate (u_train_port/error_code[2] in func_lo), and no spare lies on any of these paths.
 
 spares-4: the released layout
 -----------------------------
