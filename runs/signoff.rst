@@ -272,3 +272,24 @@ release-4 ran ``signoff run signoff/gabbro_cle_spares.toml --release -j 8`` on t
    SIGNOFF PASS gabbro_cle_spares: 31 passed; not applicable: antenna, rebuilt, levels
 
 Its record check compared its figures with spares-signoff-1's in runs/signoff.csv and passed all 16 items.
+
+signoff-7, eco-4, grade-4 and spares-signoff-2 are one ``make signoff SIGNOFF_FLAGS="-j 8"`` in a fresh clone of commit 79d068e with an empty build folder, on a newly set up machine, in 137 minutes (CI ran beside it for its first 21 minutes). It rebuilt the layouts of releases 1.0, 1.1, 1.2 and 1.3 in turn, showed each routed DEF to be the released one, and signed off each with its own checks:
+
+.. code-block:: text
+
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d)
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release-def-check: PASS, build/eco/seed_clamp/final/gabbro_cle.def is release 1.1's (a517e6159533f5796b0d58f23c6e184c3cf0f4bfaee0fc1383cb6dd1d7be8892)
+   SIGNOFF PASS gabbro_cle_seed_clamp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/grade_112g/final/gabbro_cle.def is release 1.2's (a550f96c008f2aece519c389a3aaed2febe0e17a0a835f5dcb969fde3f17f5ba)
+   SIGNOFF PASS gabbro_cle_112g: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/spares/final/gabbro_cle.def is release 1.3's (03e9cf24f85d4e6c572bf539148827baa3131f30bb129f93acd7a8396b90995e)
+   SIGNOFF PASS gabbro_cle_spares: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   spares: 1062 cells in 59 clusters, 118 tie cells
+   PASS spare check: 0 of 6 items fail
+   PASS fault copies: the check failed on every one as expected
+   make signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off in 137 minutes
+
+Each sign-off's figures equal those of the run it repeats: setup +62.1 ps and hold +11.3 ps for releases 1.0 and 1.1 (signoff-6, eco-3), +36.9 and +12.2 ps for release 1.2 (grade-3), and +44.1 and +10.6 ps for release 1.3 (spares-signoff-1), whose record check passed all 16 items against runs/signoff.csv. The own checks of release 1.3 gave the insertion and skew of spares-4 again (319.2 / 320.3 ps and 35.3 ps on the flow's extraction, 322.9 / 323.7 ps and 35.0 ps on the sign-off's), SLVT 4.0% of 68,189 instances, 16 chains shifting 984 bits without error on the routed netlist, four-state and clock mux switching passing, the spare plan check and the spare check passing, and the spare check failing on each of its bad copies. The clone lies outside the project's usual place, so the lock check had nothing to compare there.
+
+CI (``.ci/run`` in a clean clone of commit 79d068e, empty build folder and HOME) passed in 21 minutes, with release 1.3's lock, design and bench checks and its flow through global placement with the spare check and the early sign-off ("ci: 15 passed, 0 failed").

@@ -8,7 +8,7 @@ This is release 1.3, the 106.25 Gb/s block's next tape-out database. It has rele
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all four routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the four layouts from a clean checkout, and `make signoff-1.0` to `make signoff-1.3` do one release each. `make handoff HANDOFF_RELEASE=1.3` builds release 1.3's views, and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all four routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the four layouts from a clean checkout (137 minutes on eight cores in the last run, spares-signoff-2), and `make signoff-1.0` to `make signoff-1.3` do one release each. `make handoff HANDOFF_RELEASE=1.3` builds release 1.3's views, and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -18,7 +18,7 @@ The second picture shows release 1.3's placed layout with the spare clusters in 
 
 ## Targets and results, release 1.3 (106.25 Gb/s, with spare cells)
 
-Figures come from spares-signoff-1 (`signoff run signoff/gabbro_cle_spares.toml --record`) on the layout of spares-4 (layout inputs of commit 96da8fa), and from the project's own checks (`make spares-own-checks`) on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_spares.toml --release` passed on the same layout (release-4, commit 3a04073), SIGNOFF PASS. Release 1.1's figures for comparison are those of its table below. The runs are recorded in runs/spares.rst.
+Figures come from spares-signoff-1 (`signoff run signoff/gabbro_cle_spares.toml --record`) on the layout of spares-4 (layout inputs of commit 96da8fa), and from the project's own checks (`make spares-own-checks`) on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_spares.toml --release` passed on the same layout (release-4, commit 3a04073), SIGNOFF PASS. `make signoff` from a clean checkout of commit 79d068e rebuilt all four layouts in 137 minutes, showed each routed DEF to be the released one, and signed each off again with the same figures and its own checks passing (signoff-7, eco-4, grade-4 and spares-signoff-2, runs/signoff.rst). Release 1.1's figures for comparison are those of its table below. The runs are recorded in runs/spares.rst.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
