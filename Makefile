@@ -18,6 +18,7 @@ include tools/grade.mk
 include tools/spares.mk
 include tools/handoff.mk
 include tools/power.mk
+include tools/flags.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 

@@ -151,6 +151,8 @@ Presets
 
 The DFE seeds are clamped to one main cursor from release 1.1 on, because the lane's equalizer takes the low 13 bits of each field. Release 1.0 clamped them to -8,192 to 8,191.
 
+A seed is clamped where its quotient is 4,096 or more in magnitude, or where the division saturates, and a clamped seed reads 4,095 or -4,096 like one that lies at the limit by itself. From release 1.4 on, result index 0x09 tells them apart: it holds the clamp flags of the last preset word (see Results below). A clamped seed means post-cursor interference beyond the equalizer's DFE range, so firmware that sees a flag set retrains at the low rate or reports the lane.
+
 A new estimate cannot start while a preset waits, since ``train_busy`` stays 1 until the preset is taken.
 
 Sample bus
@@ -301,12 +303,14 @@ The core's results are read through a window. A write of RESULT_INDEX clears RES
      - fit coefficients a0, a1, a2
    * - 0x08
      - main cursor h[0]
+   * - 0x09
+     - clamp flags of the preset word at 0x01 to 0x04 (from release 1.4; earlier releases read 0): bits 0, 1 and 2 are 1 where dfe1, dfe2 and dfe3 of that word was clamped, bits 15:3 are 0
    * - 0x10 to 0x30
      - loss[0] to loss[32]
    * - 0x40 to 0xC1
      - R_i for i = 0 to 64, bits 15:0 at 0x40 + 2i and bits 31:16 at 0x41 + 2i
 
-Other indexes read 0. Results are written as the estimate computes them: the correlations during correlation, the loss table after the FFT, the fit coefficients at the end of each fit iteration, the cursor when select starts, and the preset word when select produces one (an estimate that ends with error code 4 leaves the previous preset word). They are not cleared by a new estimate or by a reset. A fetch returns the word as it stood at the core clock edge that took the request, so a value read in two halves, or a set of words read while an estimate runs, can mix two estimates. The estimate count in the status word changes when an estimate ends. A reader that reads it before and after a set of words, with ``train_busy`` at 0 both times, knows that the set belongs to one estimate.
+Other indexes read 0. Results are written as the estimate computes them: the correlations during correlation, the loss table after the FFT, the fit coefficients at the end of each fit iteration, the cursor when select starts, and the preset word and its clamp flags together, at the core clock edge at which select produces the word (an estimate that ends with error code 4 leaves the previous preset word and its flags). They are not cleared by a new estimate or by a reset. A fetch returns the word as it stood at the core clock edge that took the request, so a value read in two halves, or a set of words read while an estimate runs, can mix two estimates. The estimate count in the status word changes when an estimate ends. A reader that reads it before and after a set of words, with ``train_busy`` at 0 both times, knows that the set belongs to one estimate.
 
 Rate switch
 -----------

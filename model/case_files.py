@@ -1,11 +1,16 @@
 import os
 
 from model.cle_model import (ERR_LOCK_LOST, ERR_LOCK_TIMEOUT, ERR_NO_CURSOR, PERIOD, WORD,
-                             Settings, Stream, clamp)
+                             Settings, Stream, clamp, has_clamp_flags)
 
 CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
 SETUP_WORDS = 16
 EXPECT_WORDS = 112
+FLAGS_LINE = 111
+
+
+def expect_words(release):
+    return EXPECT_WORDS + 1 if has_clamp_flags(release) else EXPECT_WORDS
 
 
 class CaseStream(Stream):
@@ -79,7 +84,7 @@ def load_case(name):
 # expected results
 
 def expect_values(estimate):
-    words = [0] * EXPECT_WORDS
+    words = [0] * expect_words(estimate.release)
     words[0] = estimate.error
     lock = estimate.lock
     words[109] = lock.candidates
@@ -103,6 +108,8 @@ def expect_values(estimate):
         preset = estimate.selection.preset
         words[103] = preset & 0xFFFFFFFF
         words[104] = preset >> 32
+        if has_clamp_flags(estimate.release):
+            words[FLAGS_LINE] = estimate.selection.flags
     return words
 
 

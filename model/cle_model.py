@@ -389,8 +389,9 @@ def ctle_code(nyquist, rate_hi):
 
 
 # seed range by release, from 1.1 that of the equalizer's 13-bit tap register
-SEED_RANGES = {"1.0": (-8192, 8191), "1.1": (-4096, 4095)}
+SEED_RANGES = {"1.0": (-8192, 8191), "1.1": (-4096, 4095), "1.4": (-4096, 4095)}
 RELEASE = "1.0"
+CLAMP_FLAGS_FROM = "1.4"
 
 
 def seed_range(release):
@@ -399,9 +400,40 @@ def seed_range(release):
     return SEED_RANGES[release]
 
 
+def release_order(release):
+    return tuple(int(part) for part in release.split("."))
+
+
+def later_release(first, second):
+    return max(first, second, key=release_order)
+
+
+def has_clamp_flags(release):
+    seed_range(release)
+    return release_order(release) >= release_order(CLAMP_FLAGS_FROM)
+
+
+def seed_quotients(taps):
+    return [trunc_div(4096 * taps[j], taps[0]) for j in (1, 2, 3)]
+
+
 def dfe_seeds(taps, release=RELEASE):
     low, high = seed_range(release)
-    return [clamp(trunc_div(4096 * taps[j], taps[0]), low, high) for j in (1, 2, 3)]
+    return [clamp(quotient, low, high) for quotient in seed_quotients(taps)]
+
+
+def clamp_flags(taps, release=RELEASE):
+    """Bit j - 1 is set where dfe_j was clamped, that is where its quotient is 4,096 or more in
+    magnitude. A quotient of -4,096 is clamped too, to the value that it has. Releases before 1.4
+    read 0."""
+    if not has_clamp_flags(release):
+        return 0
+    low, high = seed_range(release)
+    flags = 0
+    for j, quotient in enumerate(seed_quotients(taps)):
+        if abs(quotient) > high:
+            flags |= 1 << j
+    return flags
 
 
 def preset_word(code, rate_hi, nyquist, dfe):
@@ -420,6 +452,7 @@ class Selection:
     code: int
     dfe: list
     preset: int
+    flags: int = 0
 
 
 def select(coeffs, taps, rate_hi, release=RELEASE):
@@ -428,13 +461,15 @@ def select(coeffs, taps, rate_hi, release=RELEASE):
     if taps[0] <= 0:
         return Selection(nyquist, code, None, None)
     dfe = dfe_seeds(taps, release)
-    return Selection(nyquist, code, dfe, preset_word(code, rate_hi, nyquist, dfe))
+    return Selection(nyquist, code, dfe, preset_word(code, rate_hi, nyquist, dfe),
+                     clamp_flags(taps, release))
 
 
 # estimate
 
 @dataclass
 class Estimate:
+    release: str = RELEASE
     error: int = ERR_NONE
     lock: LockResult = None
     words: int = 0
@@ -452,7 +487,7 @@ class Estimate:
 
 
 def run_estimate(stream, settings, release=RELEASE):
-    estimate = Estimate()
+    estimate = Estimate(release=release)
     estimate.lock = lock_search(stream, settings)
     if not estimate.lock.locked:
         estimate.error = ERR_LOCK_TIMEOUT
@@ -542,6 +577,8 @@ def describe(name, stream, estimate, settings, out=sys.stdout):
     else:
         dfe = selection.dfe
         print(f"dfe {dfe[0]} {dfe[1]} {dfe[2]}, preset {selection.preset:016x}", file=out)
+        if has_clamp_flags(estimate.release):
+            print(f"clamp flags {selection.flags:03b} (dfe3 to dfe1)", file=out)
 
 
 def main(argv=None):
@@ -551,7 +588,7 @@ def main(argv=None):
     parser.add_argument("case", help="case name in tests/cases, or a path without the suffix")
     parser.add_argument("--bins", help="write the 8,191 averaged bins to this file")
     parser.add_argument("--release", choices=sorted(SEED_RANGES), default=RELEASE,
-                        help="release whose DFE seed range applies")
+                        help="release whose DFE seed range and clamp flags apply")
     args = parser.parse_args(argv)
 
     stream, settings = case_files.load_case(args.case)

@@ -6,19 +6,14 @@ import sys
 
 from model import case_files
 from model.channel import build_period
-from model.cle_model import RELEASE, SEED_RANGES, Settings, run_estimate, seed_range
+from model.cle_model import (RELEASE, SEED_RANGES, Settings, has_clamp_flags, later_release,
+                             run_estimate, seed_range)
 
 README_HEAD = """\
 Test cases
 ==========
 
-Each case is described by hand in ``NAME.json``. The files ``NAME.period.hex``,
-``NAME.setup.hex`` and ``NAME.expect.hex`` and this README are generated from the
-descriptions by the reference model's generator, and must not be edited::
-
-   python3 -m model.gen_cases            # write every case
-   python3 -m model.gen_cases --check    # compare with the committed files
-
+{generator}
 The hex files carry no comment line, because the testbench reads them with
 ``$readmemh``.
 
@@ -65,7 +60,7 @@ sample s replaced by clamp(-s, -64, 63), so the pattern is lost.
 Expected results
 ----------------
 
-``NAME.expect.hex`` has 112 lines of eight hex digits (32-bit words). Signed
+``NAME.expect.hex`` has {expect_count} lines of eight hex digits (32-bit words). Signed
 values are sign-extended.
 
 .. list-table::
@@ -99,14 +94,8 @@ values are sign-extended.
      - seed candidates tried, rejected all-zero seeds included
    * - 110
      - first post-cursor h[1]
-   * - 111
-     - 0
-
-Words that an estimate does not reach are 0. Error codes 1 and 2 leave lines 1
-to 104 and 110 at 0. Error code 1 also leaves lines 105 to 108 at 0, and error
-code 2 fills them. Error code 4 fills every line but the preset word. The results
-do not depend on ``LAG_ENGINES``.
-
+{last_lines}
+{unreached}
 Cases
 -----
 
@@ -117,6 +106,71 @@ Cases
      - Error
      - Description
 """
+
+
+GENERATOR = """\
+Each case is described by hand in ``NAME.json``. The files ``NAME.period.hex``,
+``NAME.setup.hex`` and ``NAME.expect.hex`` and this README are generated from the
+descriptions by the reference model's generator, and must not be edited::
+
+   python3 -m model.gen_cases            # write every case
+   python3 -m model.gen_cases --check    # compare with the committed files
+"""
+
+GENERATOR_FLAGS = """\
+Each case is described by hand in ``NAME.json``. The files ``NAME.period.hex``,
+``NAME.setup.hex`` and ``NAME.expect.hex`` and this README are generated from the
+descriptions by the reference model's generator for release {release}, and must
+not be edited. The generator runs in the project's top folder, with DIR this
+folder::
+
+   python3 -m model.gen_cases --release {release} --dir DIR           # write every case
+   python3 -m model.gen_cases --release {release} --dir DIR --check   # compare with the files
+
+A case that names an earlier release in its description is generated for
+release {release} all the same.
+"""
+
+LAST_LINES = """\
+   * - 111
+     - 0
+"""
+
+LAST_LINES_FLAGS = """\
+   * - 111
+     - clamp flags of the preset word, result index 0x09: bits 0, 1 and 2 are 1
+       where dfe1, dfe2 and dfe3 was clamped
+   * - 112
+     - 0
+"""
+
+UNREACHED = """\
+Words that an estimate does not reach are 0. Error codes 1 and 2 leave lines 1
+to 104 and 110 at 0. Error code 1 also leaves lines 105 to 108 at 0, and error
+code 2 fills them. Error code 4 fills every line but the preset word. The results
+do not depend on ``LAG_ENGINES``.
+"""
+
+UNREACHED_FLAGS = """\
+Words that an estimate does not reach are 0. Error codes 1 and 2 leave lines 1
+to 104, 110 and 111 at 0. Error code 1 also leaves lines 105 to 108 at 0, and
+error code 2 fills them. Error code 4 fills every line but the preset word and
+its clamp flags, which the block keeps from the last estimate that produced a
+preset word. The results do not depend on ``LAG_ENGINES``.
+
+The last line is 0 and marks the end of the file. The testbench reads line 112
+and refuses a file in which it is missing or not 0, so a case file written for
+release 1.1, which has 112 lines, is not taken for one of this release.
+"""
+
+
+def readme_head(release=RELEASE):
+    if has_clamp_flags(release):
+        return README_HEAD.format(generator=GENERATOR_FLAGS.format(release=release),
+                                  expect_count=case_files.expect_words(release),
+                                  last_lines=LAST_LINES_FLAGS, unreached=UNREACHED_FLAGS)
+    return README_HEAD.format(generator=GENERATOR, expect_count=case_files.expect_words(release),
+                              last_lines=LAST_LINES, unreached=UNREACHED)
 
 
 def load_description(path):
@@ -134,14 +188,16 @@ def case_settings(description):
 
 
 def case_release(description, default=RELEASE):
+    """A release named in a description is the first that the case applies to, so a later
+    release given on the command line takes its place."""
     release = description.get("release", default)
     seed_range(release)
-    return release
+    seed_range(default)
+    return later_release(release, default)
 
 
 def generate(description, release=RELEASE):
-    """The three files' lines, and the estimate that gave the expected results.
-    A release named in the description takes the place of the given one."""
+    """The three files' lines, and the estimate that gave the expected results."""
     settings = case_settings(description)
     gaps = description.get("gaps", {})
     period_lines = case_files.period_lines(build_period(description["signal"]))
@@ -160,12 +216,12 @@ def generate(description, release=RELEASE):
     return {"period": period_lines, "setup": setup_lines, "expect": expect_lines}, estimate
 
 
-def readme_text(descriptions):
+def readme_text(descriptions, release=RELEASE):
     rows = []
     for name, description in descriptions:
         rows.append(f"   * - {name}\n     - {description.get('error', 0)}\n"
                     f"     - {description['description']}\n")
-    return README_HEAD + "".join(rows)
+    return readme_head(release) + "".join(rows)
 
 
 def file_text(lines):
@@ -179,7 +235,8 @@ def main(argv=None):
     parser.add_argument("--dir", default=case_files.CASE_DIR)
     parser.add_argument("--only", action="append", help="case name, may repeat")
     parser.add_argument("--release", choices=sorted(SEED_RANGES), default=RELEASE,
-                        help="release whose DFE seed range applies to a case that names none")
+                        help="release whose seed range and result format apply; a case "
+                             "that names a later one keeps it")
     args = parser.parse_args(argv)
 
     paths = sorted(glob.glob(os.path.join(args.dir, "*.json")))
@@ -188,7 +245,7 @@ def main(argv=None):
         print(f"no case descriptions in {args.dir}")
         return 1
 
-    outputs = {os.path.join(args.dir, "README.rst"): readme_text(descriptions)}
+    outputs = {os.path.join(args.dir, "README.rst"): readme_text(descriptions, args.release)}
     for name, description in descriptions:
         if args.only and name not in args.only:
             continue

@@ -661,13 +661,44 @@ def check_distance(plan, layout, lef, report):
     report.item(2, "distance to the nearest spare", figures, problems)
 
 
+def check_used(plan, layout, lef, used, report):
+    problems = [f"{name} is listed as used but is not a spare of the plan" for name in sorted(used)
+                if name not in plan["spares"]]
+    by_kind = defaultdict(list)
+    for name in sorted(used):
+        if name in plan["spares"]:
+            by_kind[plan["spares"][name][1]].append(name)
+    figures = [f"spares used {len(used)}: " + ", ".join(f"{kind} {len(names)}" for kind, names in by_kind.items()),
+               "spares left: " + ", ".join(f"{kind} {sum(1 for name, entry in plan['spares'].items() if entry[1] == kind and name not in used)}"
+                                           for kind in plan["kinds"])]
+    scale = layout["scale"]
+    xs, ys = sample_points(layout)
+    bound = plan["bound"] * scale
+    for kind in by_kind:
+        boxes = [box_of(layout, lef, name) for name, entry in plan["spares"].items()
+                 if entry[1] == kind and name not in used and name in layout["masters"]]
+        boxes = [box for box in boxes if box is not None]
+        if not boxes:
+            figures.append(f"{kind:>8}: no spare left")
+            continue
+        distances = nearest(xs, ys, boxes)
+        index = int(distances.argmax())
+        over = int((distances > bound).sum())
+        figures.append(f"{kind:>8}: worst {distances[index] / scale:.3f} um to a spare left, at "
+                       f"({um(xs[index], scale)}, {um(ys[index], scale)}), {over} points beyond the bound "
+                       f"of {plan['bound']:g} um")
+    figures.append("note: the bound is the plan's for a layout with every spare free; where a used spare leaves "
+                   "points beyond it, the next change there takes a spare from further away")
+    report.item(7, "used spares", figures, problems)
+
+
 def pin_directions(lef, master):
     pins = lef.get(master, {}).get("pins", {})
     return ([pin for pin, direction in pins.items() if direction == "INPUT"],
             [pin for pin, direction in pins.items() if direction == "OUTPUT"])
 
 
-def tie_problems(plan, lef, masters, connection, refs_of, outside_refs):
+def tie_problems(plan, lef, masters, connection, refs_of, outside_refs, used=frozenset()):
     problems = []
     high = plan["high_pins"]
     expected = defaultdict(set)
@@ -681,6 +712,19 @@ def tie_problems(plan, lef, masters, connection, refs_of, outside_refs):
             continue
         inputs, outputs = pin_directions(lef, master)
         lo, hi = f"spare_{cluster}_lo", f"spare_{cluster}_hi"
+        if name in used:
+            # a used spare: every input on some net, any of them on a tie net of its own cluster
+            for pin in inputs:
+                found = connection(name, pin)
+                if found is None:
+                    problems.append(f"used {name} {pin} floating")
+                elif found in (lo, hi):
+                    expected[found].add((name, pin))
+                elif found in plan["tie_nets"]:
+                    problems.append(f"used {name} {pin} on {found}, a tie net of another cluster")
+            if not any(connection(name, pin) for pin in outputs):
+                problems.append(f"used {name} drives nothing")
+            continue
         for pin in inputs:
             want = hi if pin in high else lo
             expected[want].add((name, pin))
@@ -725,7 +769,7 @@ def tie_problems(plan, lef, masters, connection, refs_of, outside_refs):
     return problems, scan
 
 
-def check_ties(plan, layout, netlist, lef, report, state):
+def check_ties(plan, layout, netlist, lef, report, state, used=frozenset()):
     figures = []
     problems = []
     net_refs = layout["net_refs"]
@@ -737,7 +781,7 @@ def check_ties(plan, layout, netlist, lef, report, state):
     found, scan = tie_problems(plan, lef, layout["masters"],
                                lambda inst, pin: pin_net.get((inst, pin)),
                                lambda net: [ref for ref in net_refs.get(net, []) if ref[0] != "PIN"],
-                               lambda net: [ref for ref in net_refs.get(net, []) if ref[0] == "PIN"])
+                               lambda net: [ref for ref in net_refs.get(net, []) if ref[0] == "PIN"], used)
     tie_nets = [net for net in plan["tie_nets"] if net in net_refs]
     figures.append(f"DEF: tie nets {len(tie_nets)}, pins on them {sum(len(net_refs[net]) for net in tie_nets)}, "
                    f"problems {len(found)}")
@@ -769,7 +813,7 @@ def check_ties(plan, layout, netlist, lef, report, state):
 
         masters = {name: master for name, (master, _) in instances.items()
                    if name in spare_cells or name.startswith("spare_")}
-        found, scan = tie_problems(plan, lef, masters, connection, lambda net: refs.get(net, []), outside)
+        found, scan = tie_problems(plan, lef, masters, connection, lambda net: refs.get(net, []), outside, used)
         for name, master in masters.items():
             if name not in spare_cells:
                 found.append(f"{name} ({master}) is spare-named but not in the plan")
@@ -783,7 +827,7 @@ def check_ties(plan, layout, netlist, lef, report, state):
         problems.extend(f"netlist: {line}" for line in found)
         state["scan_netlist"] = scan
     figures.append(f"high pins {' '.join(sorted(plan['high_pins'])) or 'none'} on spare_<cluster>_hi, "
-                   f"every other input on spare_<cluster>_lo")
+                   f"every other input on spare_<cluster>_lo" + (f", but on the {len(used)} used spares" if used else ""))
     report.item(3, "tie-offs", figures, problems)
 
 
@@ -817,7 +861,7 @@ def check_dont_touch(plan, layout, dont_touch, report):
     report.item(4, "dont_touch", figures, problems)
 
 
-def check_scan(plan, chains, lef, state, report):
+def check_scan(plan, chains, lef, state, report, used=frozenset()):
     spare_cells = plan["spares"].keys() | plan["tie_cells"].keys()
     problems = []
     flops = 0
@@ -838,8 +882,9 @@ def check_scan(plan, chains, lef, state, report):
         if scan is None:
             figures.append(f"{label}: not given, SI and SE not checked there")
             continue
+        scan = {name: tied for name, tied in scan.items() if name not in used}
         low = sum(scan.values())
-        figures.append(f"{label}: spare scan flops {len(scan)}, SI and SE tied low on {low}")
+        figures.append(f"{label}: unused spare scan flops {len(scan)}, SI and SE tied low on {low}")
         problems.extend(f"{label}: {name} SI or SE not on its tie-low net" for name, tied in scan.items() if not tied)
     report.item(5, "scan", figures, problems)
 
@@ -968,6 +1013,7 @@ def main():
     parser.add_argument("--dont-touch", dest="dont_touch")
     parser.add_argument("--lef-dir", default=LEF_DIR)
     parser.add_argument("--placed", action="store_true")
+    parser.add_argument("--used", help="file of the spares that an ECO used, one a line")
     args = parser.parse_args()
 
     missing = [option for option, value in (("--netlist", args.netlist), ("--dont-touch", args.dont_touch))
@@ -1009,15 +1055,27 @@ def main():
     if "netlist" in inputs:
         print(f"  netlist: instances {len(inputs['netlist']['instances'])}")
 
+    used = frozenset()
+    if args.used:
+        try:
+            used = frozenset(line.split()[0] for line in open(args.used)
+                             if line.strip() and not line.startswith("#"))
+        except OSError as error:
+            print(f"\nFAIL spare check: {error}")
+            return 2
+        print(f"  used      {args.used}: {len(used)} spares")
+
     report = Report()
     state = {}
     try:
         check_count(plan, layout, lef, report)
         check_distance(plan, layout, lef, report)
-        check_ties(plan, layout, inputs.get("netlist"), lef, report, state)
+        check_ties(plan, layout, inputs.get("netlist"), lef, report, state, used)
         check_dont_touch(plan, layout, inputs.get("dont_touch"), report)
-        check_scan(plan, inputs["chains"], lef, state, report)
+        check_scan(plan, inputs["chains"], lef, state, report, used)
         check_placement(plan, layout, lef, args.placed, report)
+        if args.used:
+            check_used(plan, layout, lef, used, report)
     except (InputError, ValueError, IndexError, KeyError) as error:
         print(f"\nFAIL spare check stopped: {error}")
         return 2
