@@ -122,3 +122,12 @@ flags-report:
 	    > $(FLAGS_DIR)/report/$${release}_$${mode}_$$corner.log 2>&1 || { tail -5 $(FLAGS_DIR)/report/$${release}_$${mode}_$$corner.log; exit 1; }; \
 	  echo "release $$release: $$(grep '^eco worst' $(FLAGS_DIR)/report/$${release}_$${mode}_$$corner.log)" || exit 1; \
 	done; done; done
+
+# CI: release 1.4's cases and the lock, design and bench checks of its configuration on the patched copy
+FLAGS_CONFIG := signoff/$(DESIGN)_$(FLAGS).toml
+.PHONY: flags-cases-check flags-function
+flags-cases-check: flags-src
+	$(PYTHON) -m model.gen_cases --check --release 1.4 --dir $(FLAGS_SRC)/tests/cases
+
+flags-function: flags-src
+	signoff run $(FLAGS_CONFIG) --only lock,design,bench --out build/signoff/function_$(FLAGS)
