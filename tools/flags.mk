@@ -89,13 +89,16 @@ flags-spare-check:
 	$(PYTHON) scripts/check_spares.py --def $(FLAGS_FINAL_DEF) --netlist $(FLAGS_RESULTS)/6_final.v \
 	  --plan $(SPARES_PLAN) --chains $(SPARES_CHAINS) --dont-touch $(FLAGS_FINAL_DIR)/spare_dont_touch.txt --used $(FLAGS_USED)
 
-# The project's own checks on release 1.4's layout, as on release 1.3's. The floorplan check reads the
-# routed DEF, whose placement is release 1.3's; the chains are release 1.3's, since no flop joined them.
+# The project's own checks on release 1.4's layout, as on release 1.3's. The floorplan check reads a
+# placed DEF, before hold buffers enter the chains: release 1.3's, whose placement the sign-off's frozen
+# check holds for release 1.4. The chains are release 1.3's, since no flop joined them.
 FLAGS_MAKE = $(MAKE) --no-print-directory $(FLAGS_VARS) RTL_FILES="$$(ls $(FLAGS_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 .PHONY: flags-own-checks
 flags-own-checks: flags-src
-	$(FLAGS_MAKE) floorplan-check PLACED_DEF=$(FLAGS_FINAL_DEF) CHAIN_FILE=$(SPARES_CHAINS) \
-	  FLOORPLAN_FLAGS="--macros-as $(ECO_FINAL_DEF)"
+	FLOW_DB=$(SPARES_RESULTS)/3_place.odb FLOW_OUT=$(abspath $(FLAGS_DIR))/release_1.3.placed.def \
+	  $(LAYPNR) -exit -no_splash flow/write_def.tcl > $(FLAGS_DIR)/placed_def.log 2>&1 || exit 1
+	$(PYTHON) scripts/check_floorplan.py --def $(FLAGS_DIR)/release_1.3.placed.def --chains $(SPARES_CHAINS) \
+	  --config flow/config.mk --macros-as $(ECO_FINAL_DEF)
 	$(FLAGS_MAKE) clock-report CLOCK_TAG=_$(FLAGS)
 	$(FLAGS_MAKE) clock-report CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(FLAGS)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(FLAGS)
 	$(FLAGS_MAKE) vt-share FINAL_DEF=$(FLAGS_FINAL_DEF)
