@@ -112,6 +112,34 @@ For the top, release 1.3 changes the following:
 Each view's port slack with the constraints' input drivers agrees with the sign-off's own within 2 ps on all 192 bus checks, and no view shows a negative slack (views-4). The models themselves carry no input driver, as before, so the top's own drivers apply. Everything else is the same: the clocks, their uncertainties and port budgets, the outline, the macro places and the power grid. The top's clock tree must be balanced to release 1.3's insertion, which is about 4 ps later than release 1.1's, and its hold at the sample bus must be checked with release 1.3's views. A later metal-only ECO of release 1.3 changes only M1 to M7 inside the block and keeps its pins, so the top keeps its own masks and takes the new GDS and views.
 
 
+Release 1.4, clamp flags
+------------------------
+
+Release 1.4 adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that firmware can tell a clamped seed from one at the limit by itself. It is a metal-only ECO on release 1.3's routed database (run record Release 1.4: clamp flags at result index 0x09): 16 spare cells take the new logic, and no cell was added, removed, moved or resized. Everything the top sees of the block but its function at index 0x09 is release 1.3's.
+
+For the top, release 1.4 changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Masks
+     - 
+     - V1, M2, V2, M3, V3, M4, V4 and M5 differ (shapes only in release 1.3 / only in release 1.4: 44 / 67, 40 / 123, 47 / 219, 16 / 105, 2 / 7, 1 / 5, 1 / 3, 1 / 1); every base layer, M1, V5, M6, V6 and M7 is unchanged (scripts/compare_gds.py, eco-flags-3)
+   * - Netlist and SPEF
+     - release 1.3's
+     - 16 spares connected, 31 nets changed (16 new, 15 with new pins); the top takes the new netlist and SPEF
+   * - GDS
+     - release 1.3's
+     - build/eco/clamp_flags/final/gabbro_cle.gds, with the masks above
+   * - Pins, pin order, outline, placement, clock tree, base layers
+     - 
+     - unchanged, by the sign-off's frozen check against release 1.3's routed DEF; the clock tree gains the five new flip-flops as sinks
+
+The top keeps every mask above M5 and below V1, and orders the eight masks listed. The LEF abstract and the timing views of release 1.4 were not yet built, so whether the abstract equals release 1.3's is open.
+
 Outline
 -------
 

@@ -27,6 +27,20 @@ gabbro_cle_112g,setup_slack_ns,0.036904
 gabbro_cle_112g,synth_cells,59345
 gabbro_cle_112g,timed_endpoints,89398
 gabbro_cle_112g,wire_length_um,498370
+gabbro_cle_clamp_flags,bench_estimate_cycles,51597
+gabbro_cle_clamp_flags,cell_area_um2,10719.6
+gabbro_cle_clamp_flags,core_area_um2,63049.6
+gabbro_cle_clamp_flags,die_area_um2,64161.8
+gabbro_cle_clamp_flags,excepted_endpoints,862
+gabbro_cle_clamp_flags,exceptions,22
+gabbro_cle_clamp_flags,hold_slack_ns,0.010621
+gabbro_cle_clamp_flags,max_delays_ns,14.5998
+gabbro_cle_clamp_flags,period_ns,0.90353
+gabbro_cle_clamp_flags,power_mw,119.333
+gabbro_cle_clamp_flags,setup_slack_ns,0.0441
+gabbro_cle_clamp_flags,synth_cells,60866
+gabbro_cle_clamp_flags,timed_endpoints,89443
+gabbro_cle_clamp_flags,wire_length_um,485920
 gabbro_cle_seed_clamp,bench_estimate_cycles,51597
 gabbro_cle_seed_clamp,cell_area_um2,10519.8
 gabbro_cle_seed_clamp,core_area_um2,63049.6

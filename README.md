@@ -4,17 +4,39 @@ gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC
 
 ![routed layout, release 1.3](doc/images/routed-spares.png)
 
-This is release 1.3, the 106.25 Gb/s block's next tape-out database. It has release 1.1's function and is a new layout of release 1.1's sources, in release 1.1's footprint (the same outline, notch, pins, pin order, macro places and power grid), with 59 clusters of spare cells so that a later logic change costs metal masks only. Each cluster holds 18 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, an AO22 for a 2:1 mux, two scan flip-flops, a flip-flop with asynchronous set and reset and a falling-edge one) and their two tie cells. The plan, its derivation and how a metal-only ECO uses the spares are in doc/plan.rst, section Spare cells. The picture is release 1.3's routed layout (spares-4, made by `make doc/images/routed-spares.png`). The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
+This is release 1.4, a metal-only ECO of release 1.3 that adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that the lane's firmware can tell a clamped seed from one at the limit by itself. The change is the patch in eco/clamp_flags on release 1.1's sources (`make flags-src`), with its testbench and cases. The layout is release 1.3's routed database with 16 spare cells wired into the logic (eco/clamp_flags/spare_edits.tcl): two scan flip-flops keep the clamp of dfe1 and dfe2, three more publish the flags with the preset word, and AO22, AOI21 and AOI22 spares add index 9 to the result mux. No cell was added, removed, moved or resized, and every base layer, M1 and M6 and above are unchanged; V1 to V4 and M2 to M5 differ (runs/clamp_flags.rst). `make flags-gds` builds it from release 1.3's saved database, and signoff/gabbro_cle_clamp_flags.toml is its configuration.
+
+Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.1's function and is a new layout of release 1.1's sources, in release 1.1's footprint (the same outline, notch, pins, pin order, macro places and power grid), with 59 clusters of spare cells so that a later logic change costs metal masks only. Each cluster holds 18 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, an AO22 for a 2:1 mux, two scan flip-flops, a flip-flop with asynchronous set and reset and a falling-edge one) and their two tie cells. The plan, its derivation and how a metal-only ECO uses the spares are in doc/plan.rst, section Spare cells. The picture is release 1.3's routed layout (spares-4, made by `make doc/images/routed-spares.png`). The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all four routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the four layouts from a clean checkout (137 minutes on eight cores in the last run, spares-signoff-2), and `make signoff-1.0` to `make signoff-1.3` do one release each. `make handoff HANDOFF_RELEASE=1.3` builds release 1.3's views, and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all four routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout (releases 1.0 to 1.3 in 137 minutes on eight cores in the last run, spares-signoff-2; with release 1.4 it has not yet run), and `make signoff-1.0` to `make signoff-1.4` do one release each. `make handoff HANDOFF_RELEASE=1.3` builds release 1.3's views, and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
 ![spare clusters](doc/images/spares-placed.png)
 
 The second picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
+
+## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
+
+Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, SIGNOFF PASS, 30 checks passed) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3 with the edit list as committed), and from `make flags-own-checks` and `make flags-report` on the same layout. Open: the sign-off with `--release`, the power runs of the project's own measurement, the hand-off views, `make signoff` of releases 1.0 to 1.4 from a clean checkout, and the tag v1.4.
+
+| Target (specification) | Result | Run | State |
+|---|---|---|---|
+| Setup at 1,106.77 MHz (903.53 ps), every mode, slow and fast corners | +44.1 ps worst (release 1.3: +44.1); through the changed nets +109.5 ps in func_hi at the slow corner (release 1.3: +153.8) | flags-signoff-2, flags-report | met |
+| Hold with 8 ps uncertainty, every mode and corner | +10.6 ps worst (release 1.3: +10.6); through the changed nets +19.8 ps (fast corner) | flags-signoff-2, flags-report | met |
+| clk_core insertion under 350 ps, skew under 80 ps, both rate modes, with the five new sinks | 319.2 / 320.3 ps and 35.3 ps (flow's extraction); 322.9 / 323.7 ps and 35.0 ps (sign-off's); as release 1.3 to 0.1 ps | flags-own-checks | met |
+| No cell added, removed, moved or resized; nets rerouted at most the edit list's 31 | 0, 0, 0, 0; 31 nets (16 new, 15 of the release) | flags-signoff-2 (frozen, goals) | met |
+| Ports, pins, pin order, outline, placement, base layers, clock tree as release 1.3 | unchanged but the five new clock sinks | flags-signoff-2 (frozen) | met |
+| Metal and via layers that the change does not need stay unchanged | V5 to V8 and M6 to M9 unchanged (frozen); masks changed: V1, M2, V2, M3, V3, M4, V4, M5 | flags-signoff-2, scripts/compare_gds.py | met for the held layers; the plan's M2 and M3 alone did not hold (runs/clamp_flags.rst) |
+| Die area at most 64,162 um2 | 64,162 um2 (bounding box) | flags-signoff-2 | met |
+| SLVT at most 25% of instances | 4.0% of 68,189 | flags-own-checks | met |
+| Own checks: floorplan (release 1.3's placement), scan shift through all 16 chains on the routed netlist, four-state, clock mux switching, spare check with the 16 used spares | all pass | flags-own-checks | met |
+| Static IR drop within 3% per rail | passes (ir) | flags-signoff-2 | met |
+| Estimate within 52,000 cycles | 51,597 cycles | flags-signoff-2 | met |
+| Power on the workload, high rate | 119.33 mW (release 1.3: 119.4) | flags-signoff-2 | measured; own measurement not run |
+| Function: index 0x09 against the model, release 1.3's logic fails the bench | bench passes; both fault entries fail the bench as they must | flags-signoff-2 (bench, faults) | met |
 
 ## Targets and results, release 1.3 (106.25 Gb/s, with spare cells)
 
