@@ -165,7 +165,16 @@ Timing through the change
 
 The worst setup through the change is the select of index 9 (_037360_ to group 0's registers), 44 ps shorter than before for the new wire and gates; the worst hold is the capture of dfe1's clamp (eco_clamp_1), +19.8 ps at the fast corner, so no hold fix was needed. The block's worst slacks are release 1.3's.
 
-Not yet done
-------------
+Own checks
+----------
 
-The sign-off with --release, the power of the new layout, the hand-off views and ``make signoff`` of releases 1.0 to 1.4 from a clean checkout were not run for release 1.4. The insertion and skew figures with the new sinks are in the own checks below when they have run.
+``make flags-own-checks`` on eco-flags-3 passed: the floorplan check on release 1.3's placed DEF (whose placement the frozen check holds), clk_core insertion 319.2 and 320.3 ps and skew 35.3 ps at the slow corner on the flow's extraction (322.9 and 323.7 ps, 35.0 ps on the sign-off's), as release 1.3's within 0.1 ps with the five new sinks on three leaves, SLVT 4.0% of 68,189 instances, the scan shift through all 16 chains on the routed netlist, the four-state and clock mux simulations, the routing comparison and the spare check with the 16 used spares (it fails on a used list that names a cell outside the plan, and on one that leaves a used spare out). With the used spares taken out, seven kinds have points beyond 30 um of a free spare around cluster c20 (worst 44.6 um for inv), so the next change there takes spares from further away.
+
+Weaknesses and what is open
+---------------------------
+
+- The plan's M2 and M3 did not hold: M4, V3, M5 and V4 changed too (above).
+- No test case reaches a quotient of exactly -4,096, which the model and the RTL flag as a clamp; the interface specification says so (magnitude 4,096 or more).
+- The new flip-flops are outside the scan chains, so about 30 stuck-at faults of the 16 used spares are not tested by scan.
+- The first own-checks attempt wrote a placed DEF over release 1.4's final DEF and restitched release 1.3's chain file in build/; both were restored (the chain file from spares-eco-start, checked by its SHA-256; the DEF written again from the routed database and compared), and the sign-off had read the layout before that.
+- Not yet run for release 1.4: the sign-off with --release, the project's own power measurement, the hand-off views and the abstract comparison, ``make signoff`` of releases 1.0 to 1.4 from a clean checkout, and the tag.
