@@ -536,7 +536,37 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,520, 10,520, 10,564, 10,720
      - signoff.rst
+   * - eco-flags-3
+     - 53217d3 with fae06db's edit list, release 1.3's saved database
+     - make flags-gds: metal-only ECO, 16 spares, 31 nets, layers V1 to M5 (about 4 minutes)
+     - +109.5 through the change
+     -
+     - +19.8 through the change
+     - 0
+     - 0
+     - 10,720
+     - clamp_flags.rst
+   * - flags-signoff-1
+     - 53217d3, first edit list
+     - signoff run signoff/gabbro_cle_clamp_flags.toml --record: FAIL (design, frozen M1, gatesim, equiv, rtl)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - flags-signoff-2
+     - fae06db, layout of eco-flags-3
+     - signoff run signoff/gabbro_cle_clamp_flags.toml --record: SIGNOFF PASS (33 minutes)
+     - +44.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,720
+     - signoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst).
