@@ -537,7 +537,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 10,520, 10,520, 10,564, 10,720
      - signoff.rst
    * - eco-flags-3
-     - 53217d3 with fae06db's edit list, release 1.3's saved database
+     - 53217d3, release 1.3's saved database
      - make flags-gds: metal-only ECO, 16 spares, 31 nets, layers V1 to M5 (about 4 minutes)
      - +109.5 through the change
      -
@@ -547,7 +547,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 10,720
      - clamp_flags.rst
    * - flags-signoff-1
-     - 53217d3, first edit list
+     - first edit list, before 53217d3
      - signoff run signoff/gabbro_cle_clamp_flags.toml --record: FAIL (design, frozen M1, gatesim, equiv, rtl)
      -
      -

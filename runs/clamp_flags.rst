@@ -69,7 +69,7 @@ The new nets are routed on M2 and M3 with the vias V1 and V2, which carry a wire
 The run
 -------
 
-``make flags-gds`` (eco-flags-3, commit 53217d3 with the edit list of this commit) took about four minutes on eight threads:
+``make flags-gds`` (eco-flags-3, inputs of commit 53217d3) took about four minutes on eight threads:
 
 .. code-block:: text
 

@@ -20,7 +20,7 @@ The second picture shows release 1.3's placed layout with the spare clusters in 
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
-Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, SIGNOFF PASS, 30 checks passed) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3 with the edit list as committed), and from `make flags-own-checks` and `make flags-report` on the same layout. Open: the sign-off with `--release`, the power runs of the project's own measurement, the hand-off views, `make signoff` of releases 1.0 to 1.4 from a clean checkout, and the tag v1.4.
+Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, SIGNOFF PASS, 30 checks passed) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout. Open: the sign-off with `--release`, the power runs of the project's own measurement, the hand-off views, `make signoff` of releases 1.0 to 1.4 from a clean checkout, and the tag v1.4.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
