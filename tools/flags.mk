@@ -134,3 +134,8 @@ flags-cases-check: flags-src
 
 flags-function: flags-src
 	signoff run $(FLAGS_CONFIG) --only lock,design,bench --out build/signoff/function_$(FLAGS)
+
+# power of release 1.4's routed layout, on the workload and idle after training, as power-5 on release 1.3's
+.PHONY: flags-power
+flags-power:
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(FLAGS_RESULTS) POWER_DIR=build/power-$(FLAGS)

@@ -1,7 +1,8 @@
 # hand-off views of the routed block, each from the final database
 
 # release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's,
-# HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's or HANDOFF_RELEASE=1.3 for the layout with spares
+# HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's, HANDOFF_RELEASE=1.3 for the layout with spares or
+# HANDOFF_RELEASE=1.4 for the clamp flags' metal-only ECO on it
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
 HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
@@ -24,6 +25,11 @@ HANDOFF_DB  := $(SPARES_RESULTS)/6_final.odb
 HANDOFF_DEF := $(SPARES_FINAL_DEF)
 HANDOFF_GDS := $(SPARES_DIR)/final/$(DESIGN).gds
 HANDOFF_PARASITICS := build/signoff/$(DESIGN)_$(SPARES)/parasitics
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.4)
+HANDOFF_DB  := $(abspath build/eco/clamp_flags/flow)/orfs/results/asap7/$(DESIGN)/clamp_flags/6_final.odb
+HANDOFF_DEF := build/eco/clamp_flags/final/$(DESIGN).def
+HANDOFF_GDS := build/eco/clamp_flags/final/$(DESIGN).gds
+HANDOFF_PARASITICS := build/signoff/$(DESIGN)_clamp_flags/parasitics
 else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
 HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
 HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def
