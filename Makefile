@@ -193,6 +193,20 @@ doc/images/eco-$(ECO).png: $(ECO_FINAL_DEF) flow/eco_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(ECO_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) ECO_PATTERN='eco_*' \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/image.log 2>&1
 
+# release 1.4's corner of its routed layout, with only the wires of the nets that its ECO rerouted,
+# framed by the spares that it used
+doc/images/eco-clamp_flags.png: $(FLAGS_FINAL_DEF) flow/eco_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(FLAGS_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.05 \
+	  ECO_NETS=$(abspath $(FLAGS_FINAL_DIR))/eco_nets.txt ECO_CELLS=$(abspath $(FLAGS_FINAL_DIR))/spares_used.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl > $(FLAGS_DIR)/image.log 2>&1
+
+# picture of release 1.4's routed layout
+doc/images/routed-clamp_flags.png: $(FLAGS_FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(FLAGS_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(FLAGS_DIR)/routed_image.log 2>&1
+
 # the 112 Gb/s grade's port slack against release 1.1's, from the flat timing of each view's session
 .PHONY: grades-port-slack
 grades-port-slack:
