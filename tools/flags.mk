@@ -139,3 +139,20 @@ flags-function: flags-src
 .PHONY: flags-power
 flags-power:
 	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(FLAGS_RESULTS) POWER_DIR=build/power-$(FLAGS)
+
+# clock arrival and slew at every sink of the three leaves that took the new flip-flops, on release 1.3's
+# layout and on release 1.4's, slow corner, each with its sign-off's extraction
+FLAGS_LEAVES := clknet_leaf_0__015604_ clknet_leaf_2__015604_ clknet_leaf_4__015604_
+.PHONY: flags-leaf-report
+flags-leaf-report:
+	@mkdir -p $(FLAGS_DIR)/leaves
+	@for release in 1.3 1.4; do \
+	  if [ $$release = 1.3 ]; then db=$(abspath $(SPARES_ECO_START))/6_final.odb; sdc=$(abspath $(SPARES_ECO_START))/6_1_fill.sdc; spef_dir=$(FLAGS_BEFORE_SIGNOFF)/parasitics; \
+	  else db=$(FLAGS_RESULTS)/6_final.odb; sdc=$(FLAGS_RESULTS)/6_1_fill.sdc; spef_dir=build/signoff/$(DESIGN)_$(FLAGS)/parasitics; fi; \
+	  test -f $$spef_dir/SS.spef || { echo "flags-leaf-report: no $$spef_dir/SS.spef, run the sign-off first"; exit 1; }; \
+	  LEAF_DB=$$db LEAF_SDC=$$sdc LEAF_SPEF=$(abspath .)/$$spef_dir/SS.spef LEAF_NETS="$(FLAGS_LEAVES)" \
+	  LEAF_OUT=$(abspath $(FLAGS_DIR))/leaves/$$release.tsv \
+	    $(LAYPNR) -threads 2 -exit -no_splash flow/review/leaf_sinks.tcl > $(FLAGS_DIR)/leaves/$$release.log 2>&1 \
+	    || { tail -5 $(FLAGS_DIR)/leaves/$$release.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/review/leaf_shift.py --before $(FLAGS_DIR)/leaves/1.3.tsv --after $(FLAGS_DIR)/leaves/1.4.tsv
