@@ -137,8 +137,14 @@ For the top, release 1.4 changes the following:
    * - Pins, pin order, outline, placement, clock tree, base layers
      - 
      - unchanged, by the sign-off's frozen check against release 1.3's routed DEF; the clock tree gains the five new flip-flops as sinks
+   * - LEF abstract
+     - release 1.3's
+     - equal to release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (scripts/compare_abstracts.py, views-5); the top need not take it again
+   * - Timing views and released constraints
+     - release 1.3's
+     - new files from release 1.4's layout and the sign-off's extraction (``make handoff HANDOFF_RELEASE=1.4``); every port's slack within 2 ps of the sign-off's, no negative slack (views-5)
 
-The top keeps every mask above M5 and below V1, and orders the eight masks listed. The LEF abstract and the timing views of release 1.4 were not yet built, so whether the abstract equals release 1.3's is open.
+The top keeps every mask above M5 and below V1, and orders the eight masks listed. It takes release 1.4's netlist, SPEF, GDS, timing views and constraints, and keeps release 1.3's abstract, which release 1.4's equals.
 
 Outline
 -------

@@ -566,6 +566,36 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,720
      - signoff.rst
+   * - release-5
+     - c7d4a8b, layout of eco-flags-3
+     - signoff run signoff/gabbro_cle_clamp_flags.toml --release: SIGNOFF PASS (38 minutes)
+     - +44.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,720
+     - signoff.rst
+   * - power-6
+     - e790639, layout of eco-flags-3
+     - make flags-power
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst
+   * - views-5
+     - e790639, layout of eco-flags-3
+     - make handoff views-check HANDOFF_RELEASE=1.4, make views-signoff-ports
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

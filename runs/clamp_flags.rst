@@ -165,10 +165,51 @@ Timing through the change
 
 The worst setup through the change is the select of index 9 (_037360_ to group 0's registers), 44 ps shorter than before for the new wire and gates; the worst hold is the capture of dfe1's clamp (eco_clamp_1), +19.8 ps at the fast corner, so no hold fix was needed. The block's worst slacks are release 1.3's.
 
+What the new sinks did to their leaves was read by flow/review/leaf_sinks.tcl: the clock arrival and slew at every sink of the three leaf nets at the slow corner, func_hi constraints of the final stage, on each release's routed database with its sign-off's extraction (release 1.3: the SS extraction of its sign-off's timing check, build/signoff/slack_spares; release 1.4: flags-signoff-2's), by ``make flags-leaf-report FLAGS_BEFORE_SIGNOFF=build/signoff/slack_spares``, which compares the two with scripts/review/leaf_shift.py (seen to fail on a file with an unparsed line and on one that lost a leaf's driver):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf net
+     - Old sinks
+     - New sinks (arrival, slew)
+     - Old sinks' arrival, release 1.3 to 1.4
+     - Old sinks' arrival change
+     - Slew change, worst
+   * - clknet_leaf_0__015604_
+     - 44
+     - spare_c22_sdff_0 and _1 (302.5 ps, 31.9 ps)
+     - 303.2 to 304.7 ps, then 304.1 to 305.6 ps
+     - +0.87 to +0.88 ps
+     - +1.7 ps
+   * - clknet_leaf_2__015604_
+     - 46
+     - spare_c20_sdff_0 and _1 (306.3 and 306.2 ps, 36.1 ps)
+     - 303.3 to 304.7 ps, then 304.0 to 305.9 ps
+     - +0.67 to +1.21 ps
+     - +2.2 ps
+   * - clknet_leaf_4__015604_
+     - 48
+     - spare_c25_sdff_0 (307.6 ps, 36.5 ps)
+     - 304.7 to 305.8 ps, then 305.6 to 306.8 ps
+     - +0.90 to +1.37 ps
+     - +2.6 ps
+
+Each leaf buffer drives one or two more pins and their wire, which delays its output by 0.6 to 0.9 ps, and every old sink of those leaves gets its clock about 1 ps later. The new sinks get their clock from 0.7 ps before to 0.8 ps after the range of their leaf's other sinks in release 1.4. Release 1.4's worst hold and setup are release 1.3's, and the insertion and skew of the whole tree moved by 0.1 ps at most (Own checks, below), so the shift is within what the sign-off's timing check reads as unchanged.
+
 Own checks
 ----------
 
 ``make flags-own-checks`` on eco-flags-3 passed: the floorplan check on release 1.3's placed DEF (whose placement the frozen check holds), clk_core insertion 319.2 and 320.3 ps and skew 35.3 ps at the slow corner on the flow's extraction (322.9 and 323.7 ps, 35.0 ps on the sign-off's), as release 1.3's within 0.1 ps with the five new sinks on three leaves, SLVT 4.0% of 68,189 instances, the scan shift through all 16 chains on the routed netlist, the four-state and clock mux simulations, the routing comparison and the spare check with the 16 used spares (it fails on a used list that names a cell outside the plan, and on one that leaves a used spare out). With the used spares taken out, seven kinds have points beyond 30 um of a free spare around cluster c20 (worst 44.6 um for inv), so the next change there takes spares from further away.
+
+Release, hand-off and pictures
+------------------------------
+
+release-5 (``signoff run signoff/gabbro_cle_clamp_flags.toml --release -j 8``) passed with 31 checks on eco-flags-3's layout, its record check equal to flags-signoff-2's figures (signoff.rst). runs/release-1.4.def.sha256 records that layout's routed DEF (14f728120afe...), and ``make release-def-check RELEASES="1.3 1.4"`` passes on it; with ``RELEASE_DEF_1.4=build/spares/final/gabbro_cle.def`` (release 1.3's DEF in its place) the check printed 'release-def-check: FAIL, build/spares/final/gabbro_cle.def has 03e9cf24..., release 1.4 has 14f72812...' and make stopped with an error.
+
+power-6 measured the layout on the high-rate and low-rate workloads and idle after training: every figure equals release 1.3's to 0.01 mW, and the change costs 0.15 uW on the high-rate workload, of which about 7 nW is the clock of the five spare flip-flops; idle, their gated clock is off (power.rst). views-5 built the hand-off views of release 1.4 on the sign-off's extraction: the views check passed, every port's slack lies within 2 ps of the sign-off's and none is negative, and the abstract equals release 1.3's (handoff.rst).
+
+The routed layout is doc/images/routed-clamp_flags.png (``make doc/images/routed-clamp_flags.png``). doc/images/eco-clamp_flags.png (``make doc/images/eco-clamp_flags.png``, flow/eco_image.tcl with ECO_NETS and ECO_CELLS) shows the corner of clusters c20, c22 and c25 with every cell and only the wires of the 31 rerouted nets; the nine other names of the stage's net list are the joins' own nets (eco_join_*), which the splice merged into the nets that they join, so they are drawn as part of those.
 
 Weaknesses and what is open
 ---------------------------
@@ -177,4 +218,5 @@ Weaknesses and what is open
 - No test case reaches a quotient of exactly -4,096, which the model and the RTL flag as a clamp; the interface specification says so (magnitude 4,096 or more).
 - The new flip-flops are outside the scan chains, so about 30 stuck-at faults of the 16 used spares are not tested by scan.
 - The first own-checks attempt wrote a placed DEF over release 1.4's final DEF and restitched release 1.3's chain file in build/; both were restored (the chain file from spares-eco-start, checked by its SHA-256; the DEF written again from the routed database and compared), and the sign-off had read the layout before that.
-- Not yet run for release 1.4: the sign-off with --release, the project's own power measurement, the hand-off views and the abstract comparison, ``make signoff`` of releases 1.0 to 1.4 from a clean checkout, and the tag.
+- The five new flip-flops shift the clock of their leaves' other sinks by 0.7 to 1.4 ps (above); the worst slacks did not move, and the paths of those sinks were not listed one by one.
+- The sign-off's power reads 0.09 mW less than release 1.3's, where the project's own measurement differs by 0.15 uW; not traced (power.rst).

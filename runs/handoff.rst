@@ -118,3 +118,22 @@ The grade's worst sample bus hold slack at the pins (35.2 ps in func_hi and 34.7
      - 8.63 ps
 
 Hold repair pads every bit to the 15 ps margin in the tightest of its six scenes, once after the tree and once at global route. For every bit of the bus in both layouts that scene is scan_shift at the fast corner, where the bus's minimum input delay is 0 against clk_core's mean arrival. There the grade's bit 333 reads 19.9 ps, just above the target. Release 1.1's bus was padded well beyond it (its worst bit read 66.2 ps there), because the global-route repair added some 65 ps a bit on most of the bus. In the grade, 331 of the 336 bits still took that padding, and five (333, 229, 190, 192, 185) took none. The bus therefore lost padding it did not need, and what it keeps meets the target. Why the global-route parasitics put most bits some 50 ps below their routed values, and why those five bits escaped, was not settled: the global-route database of the router can't be read by the open timer, and no per-port report exists at that stage. Release 1.3's bus reads 30.0 ps (func_hi, SS) in its views for the same reason, with 1,869 hold buffers on the bus against release 1.1's 1,982.
+
+Release 1.4, clamp flags
+------------------------
+
+views-5 ran ``make handoff views-check HANDOFF_RELEASE=1.4`` on eco-flags-3's routed database, with the SS and FF views and SPEF files from flags-signoff-2's own extraction (build/signoff/gabbro_cle_clamp_flags/parasitics), in 2 minutes 24 seconds on four threads beside a sign-off and a power run, and then ``make views-signoff-ports HANDOFF_RELEASE=1.4 SIGNOFF_RUN=build/signoff/gabbro_cle_clamp_flags``. Each timing view was written in a session of its own, one mode and one corner loaded, from the constraints less set_driving_cell.
+
+.. code-block:: text
+
+   views-check: 11471 passed, 0 failed
+   PASS layout build/eco/clamp_flags/final/gabbro_cle.def: the sign-off read the same file (sha256 14f728120afe)
+   PASS func_hi.SS adc_data         input  hold       49.2      48.8     +0.4  336 336 of 336
+   PASS func_hi.SS scan_in          input  hold       51.4      51.5     -0.1  16 16 of 16
+   192 compared, 0 failed, 12 not compared; a difference is the view's slack less the sign-off's, in ps
+
+No view is optimistic against the sign-off by more than 0.4 ps (adc_data hold, func_hi at SS); the twelve not compared are the same as in release 1.3 (the two resets' recovery, scan_en and scan_mode held constant). No view of release 1.4 shows a negative slack: the smallest in the views' own flat timing is scan_in[8]'s hold at FF, +4.9 ps in func_lo, +5.3 ps in func_hi and +6.2 ps in scan_shift (release 1.3: +5.1 ps and more); the smallest at SS is adc_data[329]'s hold, +28.7 ps in func_lo.
+
+``python3 scripts/compare_abstracts.py build/handoff-1.3/gabbro_cle.lef build/handoff-1.4/gabbro_cle.lef`` found release 1.4's abstract equal to release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles. Release 1.3's LEF was rebuilt for it by ``make build/handoff-1.3/gabbro_cle.lef HANDOFF_RELEASE=1.3`` from spares-4's database. The ECO's wires stay inside the core on M2 to M5, and the abstract's obstructions cover M1 to M7 over the whole L, so no wire of the change could show in it.
+
+Release 1.3's timing views were not rebuilt in this run, so the views of the two releases were not compared port by port; the comparison of the two layouts' timing is the sign-off's and flags-report's (clamp_flags.rst).

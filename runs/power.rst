@@ -363,3 +363,80 @@ power-5 measured release 1.3's routed layout (spares-4) with ``make spares-power
      - 76.85
 
 The 1,062 spares and 118 tie cells draw 1.76 uW of leakage at the typical corner and nothing else, since none of their pins switches (instances.rpt of func_hi_workload): 2.8% of the standard cells' 63.1 uW of leakage, and 0.1% of the block's 1.74 mW with the SRAMs. The spare flip-flops are unclocked, so the clock power is the tree's alone: 4.30 mW on the high-rate workload against 4.39 mW in release 1.1, whose difference belongs to the new tree. Leakage at the slow and fast corners was not measured. The rest of the differences, within 0.25 mW, come from the new layout's placement and tree. The sign-off's power check measured 119.4 mW on the same layout (spares-signoff-1), against 119.5 mW for release 1.1 (release-2).
+
+Release 1.4, clamp flags (power-6)
+----------------------------------
+
+power-6 measured release 1.4's routed layout (eco-flags-3) with ``make flags-power``, into build/power-clamp_flags, in 38 minutes on four threads beside a sign-off, with the same bench runs, constraints, seed and allowance as power-5 on release 1.3's layout. Every run annotated 100% of the pins and passed its bench checks. In mW, without and with the 74.0 mW allowance for the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3 (power-5)
+     - With allowance
+     - Release 1.4 (power-6)
+     - With allowance
+   * - func_hi_workload
+     - 45.13
+     - 119.13
+     - 45.13
+     - 119.13
+   * - func_lo_workload
+     - 28.03
+     - 102.03
+     - 28.03
+     - 102.03
+   * - func_hi_idle
+     - 7.15
+     - 81.15
+     - 7.15
+     - 81.15
+   * - func_lo_idle
+     - 4.42
+     - 78.42
+     - 4.42
+     - 78.42
+   * - func_hi_idle_held
+     - 3.93
+     - 77.93
+     - 3.93
+     - 77.93
+   * - func_lo_idle_held
+     - 2.85
+     - 76.85
+     - 2.85
+     - 76.85
+
+What the change costs lies below these figures' last digit, so release 1.3's func_hi_workload and func_hi_idle were run again on spares-4's layout into build/power-spares (the same figures as power-5), and the two layouts' instances.rpt were compared cell by cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func_hi, typical corner
+     - Workload, release 1.3
+     - Workload, release 1.4
+     - Idle, release 1.3
+     - Idle, release 1.4
+   * - Standard cells and SRAMs, sum of instances
+     - 45.1292 mW
+     - 45.1294 mW (+0.15 uW)
+     - 7.1518 mW
+     - 7.1518 mW (+0.04 uW)
+   * - The 16 used spares
+     - 29.0 nW (leakage only)
+     - 42.3 nW
+     - 29.0 nW
+     - 30.1 nW
+   * - The five clocked spare flip-flops
+     - 13.1 nW (leakage)
+     - 18.6 nW, of which 4.7 nW internal
+     - 13.1 nW
+     - 13.1 nW
+   * - Their three clock leaf buffers, with their nets
+     - 0.292 uW
+     - 0.294 uW
+     - 0.244 uW
+     - 0.244 uW
+
+The spare flip-flops hang on leaves of the select unit's gated clock (u_back/u_select/u_gate), which runs only while the select unit works on an estimate. On the workload their clock pins and the longer leaf wires add about 7 nW, and the new logic's switching as much again; after training the gate is shut, so the flip-flops and the leaves draw leakage only, as in release 1.3. The rest of the difference of the sums, at most 10 nW a cell, is spread over cells that the change does not reach (a hold buffer and some front-end registers) and comes from the random start of the flip-flops, whose draw shifts with the five extra flip-flops in the netlist. The sign-off's power check measured 119.33 mW on release 1.4 (flags-signoff-2, release-5), against 119.43 mW for release 1.3 (spares-signoff-1); that difference lies in the sign-off's own activity run and was not traced.

@@ -312,7 +312,21 @@ flags-signoff-2, on eco-flags-3, passed in 33 minutes on eight threads:
    figures: bench_estimate_cycles=51597 die_area_um2=64162 power_mw=119.33 period_ns=0.90353 setup_slack_ns=0.0441 hold_slack_ns=0.010621
    SIGNOFF PASS gabbro_cle_clamp_flags: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Not yet run on release 1.4: the sign-off with --release.
+release-5 ran ``signoff run signoff/gabbro_cle_clamp_flags.toml --release -j 8`` on the layout of eco-flags-3 (the DEF whose SHA-256 runs/release-1.4.def.sha256 records), from a checkout of commit c7d4a8b in the project's place, so that the lock was compared too, in 38 minutes beside a power run and the hand-off views:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       16 of 16 items passed, 232 s
+   PASS  drc          3 of 3 items passed, 2033 s
+   PASS  mutants      2 of 2 items passed, 2187 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 110 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_estimate_cycles=51597 synth_cells=60866 die_area_um2=64162 core_area_um2=63050 cell_area_um2=10720 wire_length_um=4.8592e+05 power_mw=119.33 period_ns=0.90353 setup_slack_ns=0.0441 hold_slack_ns=0.010621 timed_endpoints=89443 exceptions=22 excepted_endpoints=862 max_delays_ns=14.6
+   SIGNOFF PASS gabbro_cle_clamp_flags: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its record check compared its figures with flags-signoff-2's in runs/signoff.csv and passed all 16 items. The faults check notes that the project's copies for the fault runs lack 259 built files of over 1 MB, since the project folder is over 3 GB with build/; both fault entries failed the bench as they must.
 
 CI with release 1.4
 -------------------

@@ -2,41 +2,55 @@
 
 gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC-based 106.25 Gb/s or 112 Gb/s PAM4 receiver lane. During link training it locks a PRBS13 replica to the far end's training pattern, averages the received pattern into 8,191 bins, correlates the average with the replica to get the pulse response, takes its FFT and the loss in dB up to Nyquist, fits the loss to constant, skin and dielectric terms, and hands the lane's DSP equalizer a CTLE peaking code and three DFE seeds. It is one flat block, `gabbro_cle`, in the ASAP7 kit with 13 SRAM macros, clocked at 1,106.77 MHz at high rate (1,166.67 MHz in the 112 Gb/s grade) and 537.11 MHz at low rate.
 
-![routed layout, release 1.3](doc/images/routed-spares.png)
+![routed layout, release 1.4](doc/images/routed-clamp_flags.png)
 
-This is release 1.4, a metal-only ECO of release 1.3 that adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that the lane's firmware can tell a clamped seed from one at the limit by itself. The change is the patch in eco/clamp_flags on release 1.1's sources (`make flags-src`), with its testbench and cases. The layout is release 1.3's routed database with 16 spare cells wired into the logic (eco/clamp_flags/spare_edits.tcl): two scan flip-flops keep the clamp of dfe1 and dfe2, three more publish the flags with the preset word, and AO22, AOI21 and AOI22 spares add index 9 to the result mux. No cell was added, removed, moved or resized, and every base layer, M1 and M6 and above are unchanged; V1 to V4 and M2 to M5 differ (runs/clamp_flags.rst). `make flags-gds` builds it from release 1.3's saved database, and signoff/gabbro_cle_clamp_flags.toml is its configuration.
+This is release 1.4, a metal-only ECO of release 1.3 that adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that the lane's firmware can tell a clamped seed from one at the limit by itself. The change is the patch in eco/clamp_flags on release 1.1's sources (`make flags-src`), with its testbench and cases. The layout is release 1.3's routed database with 16 spare cells wired into the logic (eco/clamp_flags/spare_edits.tcl): two scan flip-flops keep the clamp of dfe1 and dfe2, three more publish the flags with the preset word, and AO22, AOI21 and AOI22 spares add index 9 to the result mux. No cell was added, removed, moved or resized, and every base layer, M1 and M6 and above are unchanged; V1 to V4 and M2 to M5 differ (runs/clamp_flags.rst). `make flags-gds` builds it from release 1.3's saved database, and signoff/gabbro_cle_clamp_flags.toml is its configuration. The first picture is release 1.4's routed layout (eco-flags-3, `make doc/images/routed-clamp_flags.png`); it looks as release 1.3's, since the change is 31 short nets. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
-Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.1's function and is a new layout of release 1.1's sources, in release 1.1's footprint (the same outline, notch, pins, pin order, macro places and power grid), with 59 clusters of spare cells so that a later logic change costs metal masks only. Each cluster holds 18 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, an AO22 for a 2:1 mux, two scan flip-flops, a flip-flop with asynchronous set and reset and a falling-edge one) and their two tie cells. The plan, its derivation and how a metal-only ECO uses the spares are in doc/plan.rst, section Spare cells. The picture is release 1.3's routed layout (spares-4, made by `make doc/images/routed-spares.png`). The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
+![nets of the ECO, release 1.4](doc/images/eco-clamp_flags.png)
+
+The second picture shows the ECO's corner of the same layout with only the wires of the 31 nets that the ECO rerouted, framed by the 16 spares that it used in clusters c20, c22 and c25 (`make doc/images/eco-clamp_flags.png`). The clock leaves and the scan enable net that the new flip-flops joined are drawn whole, so their older branches run out of the frame.
+
+Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.1's function and is a new layout of release 1.1's sources, in release 1.1's footprint (the same outline, notch, pins, pin order, macro places and power grid), with 59 clusters of spare cells so that a later logic change costs metal masks only. Each cluster holds 18 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, an AO22 for a 2:1 mux, two scan flip-flops, a flip-flop with asynchronous set and reset and a falling-edge one) and their two tie cells. The plan, its derivation and how a metal-only ECO uses the spares are in doc/plan.rst, section Spare cells. Release 1.3's routed layout (spares-4) is doc/images/routed-spares.png, made by `make doc/images/routed-spares.png`.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all four routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout (releases 1.0 to 1.3 in 137 minutes on eight cores in the last run, spares-signoff-2; with release 1.4 it has not yet run), and `make signoff-1.0` to `make signoff-1.4` do one release each. `make handoff HANDOFF_RELEASE=1.3` builds release 1.3's views, and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all five routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout (releases 1.0 to 1.3 in 137 minutes on eight cores in the last run, spares-signoff-2; with release 1.4 it has not yet run), and `make signoff-1.0` to `make signoff-1.4` do one release each. `make handoff HANDOFF_RELEASE=1.4` builds release 1.4's views (HANDOFF_RELEASE=1.3 release 1.3's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
 ![spare clusters](doc/images/spares-placed.png)
 
-The second picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
+The third picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
-Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, SIGNOFF PASS, 30 checks passed) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout. Open: the sign-off with `--release`, the power runs of the project's own measurement, the hand-off views, `make signoff` of releases 1.0 to 1.4 from a clean checkout, and the tag v1.4.
+Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, commit fae06db) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_clamp_flags.toml --release` passed on the same layout (release-5, commit c7d4a8b), SIGNOFF PASS with 31 checks, its record check equal to flags-signoff-2's figures. Release 1.3's figures are those of its table below. The runs are recorded in runs/clamp_flags.rst. Open: `make signoff` of releases 1.0 to 1.4 from a clean checkout.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
-| Setup at 1,106.77 MHz (903.53 ps), every mode, slow and fast corners | +44.1 ps worst (release 1.3: +44.1); through the changed nets +109.5 ps in func_hi at the slow corner (release 1.3: +153.8) | flags-signoff-2, flags-report | met |
-| Hold with 8 ps uncertainty, every mode and corner | +10.6 ps worst (release 1.3: +10.6); through the changed nets +19.8 ps (fast corner) | flags-signoff-2, flags-report | met |
-| clk_core insertion under 350 ps, skew under 80 ps, both rate modes, with the five new sinks | 319.2 / 320.3 ps and 35.3 ps (flow's extraction); 322.9 / 323.7 ps and 35.0 ps (sign-off's); as release 1.3 to 0.1 ps | flags-own-checks | met |
-| No cell added, removed, moved or resized; nets rerouted at most the edit list's 31 | 0, 0, 0, 0; 31 nets (16 new, 15 of the release) | flags-signoff-2 (frozen, goals) | met |
-| Ports, pins, pin order, outline, placement, base layers, clock tree as release 1.3 | unchanged but the five new clock sinks | flags-signoff-2 (frozen) | met |
-| Metal and via layers that the change does not need stay unchanged | V5 to V8 and M6 to M9 unchanged (frozen); masks changed: V1, M2, V2, M3, V3, M4, V4, M5 | flags-signoff-2, scripts/compare_gds.py | met for the held layers; the plan's M2 and M3 alone did not hold (runs/clamp_flags.rst) |
-| Die area at most 64,162 um2 | 64,162 um2 (bounding box) | flags-signoff-2 | met |
+| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners | +44.1 ps slow, +255.3 ps fast (release 1.3: +44.1, +255.8); through the changed nets +109.5 ps slow (release 1.3: +153.8) | flags-signoff-2, flags-report | met |
+| Setup at 537.11 MHz (1,861.82 ps), func_lo | +293.3 ps slow, +360.5 ps fast (as release 1.3) | flags-signoff-2 | met |
+| Setup at 100 MHz, scan_shift | +288.8 ps slow, +360.1 ps fast (as release 1.3) | flags-signoff-2 | met |
+| Hold with 8 ps uncertainty, every mode, slow and fast corners | +10.6 ps worst at fast, +22.6 ps at slow (as release 1.3); through the changed nets +19.8 ps (fast corner) | flags-signoff-2, flags-report | met |
+| Sample bus, presets, training port budgets | all port checks pass; hand-off views within 2 ps of the sign-off's port slack, none negative | flags-signoff-2, views-5 | met |
+| clk_core insertion under 350 ps from either word-clock pin, both rate modes, with the five new sinks | 319.2 / 320.3 ps (flow's extraction), 322.9 / 323.7 ps (sign-off's), as release 1.3 to 0.1 ps; the three leaves that took the new sinks clock their other sinks 0.7 to 1.4 ps later | flags-own-checks, runs/clamp_flags.rst | met |
+| clk_core skew under 80 ps, both rate modes | 35.3 ps (flow's), 35.0 ps (sign-off's extraction) | flags-own-checks | met |
+| No cell added, removed, moved or resized, filler included | 0, 0, 0, 0 | flags-signoff-2, release-5 (frozen, goals) | met |
+| Nets rerouted at most the edit list's 31 | 31 (16 new, 15 of release 1.3 with new pins) | flags-signoff-2, release-5 (goals) | met |
+| Ports, pins, pin order, outline, placement, base layers, clock tree as release 1.3 | unchanged but the five spare flip-flops that the change clocks | flags-signoff-2, release-5 (frozen) | met |
+| Every metal and via layer that the change does not need unchanged | masks changed: V1, M2, V2, M3, V3, M4, V4, M5; every base layer, M1 and V5 to M9 unchanged (frozen; GDS comparison) | flags-signoff-2, eco-flags-3 | met for the held layers; the plan's M2 and M3 alone did not hold, two joins took M4 and M5 (runs/clamp_flags.rst) |
+| Die area at most 64,162 um2 | 64,161.8 um2 (bounding box of the L) | flags-signoff-2 | met |
 | SLVT at most 25% of instances | 4.0% of 68,189 | flags-own-checks | met |
+| Static IR drop within 3% per rail | 0.75% on VDD (5.2 mV), 0.74% on VSS | flags-signoff-2 | met |
+| Estimate within 52,000 cycles | 51,597 cycles | flags-signoff-2 | met, 403 cycles to spare |
+| Power on the workload, high rate | 119.33 mW (sign-off; release 1.3: 119.43); own measurement 45.13 mW plus 74.0 mW for the SRAMs, +0.15 uW against release 1.3, of which about 7 nW is the clock of the five spare flip-flops | flags-signoff-2, power-6 | measured |
+| Power at low rate and idle after training | 102.03 mW on the workload at low rate; idle after training 81.15 and 78.42 mW with the sample bus streaming, 77.93 and 76.85 mW with it held, all as release 1.3 to 0.01 mW; the spare flip-flops' gated clock is off when idle | power-6 | measured |
+| About 50,000 cells | 68,189 placed and routed, as release 1.3 (no cell added); 60,866 after synthesis of the patched RTL, the netlist that the equivalence check compares with | flags-signoff-2 | 18% over without the spares, as release 1.3 |
+| Function: index 0x09 against the model on every preset word, a clamped and an unclamped case, error code 4 after a clamp | bench, gate-level simulation, equivalence and RTL checks pass; release 1.3's logic and release 1.0's clamp fail the bench as fault entries | flags-signoff-2, release-5 | met |
 | Own checks: floorplan (release 1.3's placement), scan shift through all 16 chains on the routed netlist, four-state, clock mux switching, spare check with the 16 used spares | all pass | flags-own-checks | met |
-| Static IR drop within 3% per rail | passes (ir) | flags-signoff-2 | met |
-| Estimate within 52,000 cycles | 51,597 cycles | flags-signoff-2 | met |
-| Power on the workload, high rate | 119.33 mW (release 1.3: 119.4) | flags-signoff-2 | measured; own measurement not run |
-| Function: index 0x09 against the model, release 1.3's logic fails the bench | bench passes; both fault entries fail the bench as they must | flags-signoff-2 (bench, faults) | met |
+| DRC, LVS, routing, crossings, power grid, coverage, mutants | all pass | flags-signoff-2, release-5 | met |
+| Hand-off views agree with the layout and the sign-off; abstract against release 1.3's | 11,471 items pass; 192 bus checks within 2 ps of the sign-off's port slack (worst optimism 0.4 ps); no negative slack (worst +4.9 ps, scan_in hold at FF); abstract equal to release 1.3's | views-5 | met |
+| Rebuilt from a clean checkout with releases 1.0 to 1.3 | `make signoff` not yet run with release 1.4 | | open |
 
 ## Targets and results, release 1.3 (106.25 Gb/s, with spare cells)
 
@@ -125,14 +139,19 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 ## Known weaknesses
 
-Release 1.3 adds the first seven, release 1.2 the two after them, and every release keeps release 1.0's weaknesses that follow.
+Release 1.4 adds the first seven, release 1.3 the five after them, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
 
-- No functional ECO was run on release 1.3's saved database. The metal-only ECO stage (flow/spare_eco.tcl) was tried on it with one harmless pin move, which routed clean with every cell unchanged (`make spare-eco-test`), but its result was not timed or signed off.
-- The spare flip-flops are unclocked. An ECO that uses one connects its clock pin to a leaf net of the clk_core tree, which adds one sink to that leaf; the effect on skew was not measured.
+- Release 1.4's change took M4, V3, M5 and V4 besides the plan's M2 and M3: two joins of the read-out gates reach an M3 stub through M4 where M2 and M3 are full beside cluster c20, and the router's mend after the splice moved parts of two old nets of the edit list on M4 and M5 (runs/clamp_flags.rst). Every layer above M5 held.
+- No test case reaches a DFE seed quotient of exactly -4,096, which the model and the RTL flag as clamped (magnitude 4,096 or more, as the interface specification says).
+- Release 1.4's five new flip-flops are outside the scan chains, so about 30 stuck-at faults of the 16 used spares are not tested by scan.
+- After release 1.4, seven spare kinds have points beyond 30 um of a free spare around cluster c20 (worst 44.6 um for an inverter), so a later change there takes spares from further away.
+- The 0x09 checks of the testbench were written from the interface specification by a writer who had seen the RTL patch; the bench's model follows the specification, and release 1.3's logic fails it.
+- The sign-off's power reads 119.33 mW for release 1.4 and 119.43 mW for release 1.3, while the project's own measurement differs by 0.15 uW; the sign-off's difference was not traced (runs/power.rst).
+- The three clock leaves that took release 1.4's new flip-flops clock their other sinks 0.7 to 1.4 ps later; worst slacks did not move, but the paths between those sinks and other leaves were not listed one by one.
 - The spare check measures the distance from a point to a spare's cell outline, not to its pins.
 - The trunk keepout is taken from the clock trunks of releases 1.1 and 1.2. The tree builder put the first branch point at another place in each run (runs/spares.rst), and only the spare check on the built trunk shows that a layout keeps clear of it.
 - Release 1.3's func_hi setup at the slow corner is +44.1 ps against release 1.1's +62.1 ps, on the averager slices' half sums. A layout of the same sources without spares (nospares-1) gave the same on the flow's extraction, so it belongs to the new layout, not to the spares.
-- Release 1.3 carries 4,106 hold buffers against release 1.1's 3,785, 282 more of them outside the known classes (runs/spares.rst).
+- Release 1.3 carries 4,106 hold buffers against release 1.1's 3,785, 282 more of them outside the known classes, on averager band-to-slice steps whose capture clock arrives 1 to 4 ps later in release 1.3 (runs/spares.rst); the tree itself was not changed to recover them.
 - The scan inputs' hold reads +5.1 ps in release 1.3's views, which time the inputs without their driver and remove no clock reconvergence pessimism; the sign-off reads +14.5 ps and more. The paths were not given more padding (runs/handoff.rst).
 - The grade's clk_core insertion leaves 23.9 ps to the 350 ps limit on the sign-off's extraction, against 28.2 ps in release 1.1, because the FFT memory's clock pin now arrives last (runs/grade.rst).
 - The views of releases 1.1 and 1.2 show a scan input's hold at -0.2 ps (release 1.1, func_hi, SS) and -0.5 ps (grade, func_lo, FF) in their own flat timing, because their sessions time the input without its driver and remove no clock reconvergence pessimism; the same paths read +14.5 ps at sign-off. Those views were not made again (runs/handoff.rst). The grade's sample bus hold slack of 35.2 ps against release 1.1's 142.2 ps is padding that release 1.1's global-route repair added beyond its target and the grade's did not; why the global-route estimate put most bits 50 ps low was not settled.
@@ -142,7 +161,7 @@ Release 1.3 adds the first seven, release 1.2 the two after them, and every rele
 - Eight mutants survive the mutation check. Two (a preset withdrawn in the cycle the select unit finishes, and a status word fetched across a rate switch) change what the ports show only within what the interface specification allows; six are argued equivalent by hand from the RTL, with no formal proof (runs/mutants.rst).
 - The notch's routing obstructions stop 0.2 um short of its faces, and thin obstructions inside the faces keep wires a wide-metal space away, because the preset pins stand on the top face.
 - The SPEF of releases 1.0 to 1.2's hand-off is the router's own extraction, not the sign-off's (release 1.3's is the sign-off's). The views check compares each timing model with flat timing from the same session that wrote it, in every release; from release 1.3 on, the same sessions' port slack with the input drivers is also compared with the sign-off's own (views-signoff-ports), but only at the input bits that the sign-off lists.
-- Power at low rate and when idle is the project's own measurement (power-3, power-4, power-5), from four-state activity that misses about 0.5 mW of sequential power on the high-rate workload, and from one random start state (runs/power.rst).
+- Power at low rate and when idle is the project's own measurement (power-3 to power-6), from four-state activity that misses about 0.5 mW of sequential power on the high-rate workload, and from one random start state (runs/power.rst).
 - The delay chain of 5 ns that a 25 ps hold margin once produced was not seen again, and its cause was not found (runs/hold.rst).
 - Release 1.1's detailed route moved the wires of five nets outside the ECO, which moves clock-to-output arcs of four preset pins by up to 4.4 ps in the views. Holding them was not tried (runs/eco.rst).
 - Release 1.1's changed logic was found by simulation signatures of the two netlists, not by a proof; the sign-off's equivalence and RTL checks on the ECO's netlist are the proof.
@@ -159,10 +178,10 @@ Release 1.3 adds the first seven, release 1.2 the two after them, and every rele
 | constraints/ | the SDC of the three modes, for each grade |
 | flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan, spare and report scripts, and the spare plan |
 | scripts/ | table generators, the floorplan, SLVT and spare checks, the spare plan and its picture, the hold-buffer count by class, the views check and comparisons, the released constraints' writer and the ECO's netlist patch |
-| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml) and of release 1.3 (gabbro_cle_spares.toml), and the locked limits of both grades |
+| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml), of release 1.3 (gabbro_cle_spares.toml) and of release 1.4 (gabbro_cle_clamp_flags.toml), and the locked limits of both grades |
 | grades/ | the 112 Gb/s grade's design description |
-| eco/ | the ECO of release 1.1: its patch of the RTL, testbench and cases, its design description and its fault |
-| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares) |
+| eco/ | the ECOs of release 1.1 (eco/seed_clamp) and release 1.4 (eco/clamp_flags): each one's patch of the RTL, testbench and cases, design description and faults; release 1.4's edit list onto the spares |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares, the clamp flags) and the SHA-256 of each release's routed DEF |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -175,15 +194,18 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.3` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
+| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.4` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
 | `make grade-gds`, `make grade-own-checks`, `make grade-power` | the 112 Gb/s grade's layout, its own checks and its power (any flow target runs for the grade as grade-TARGET) |
 | `make spares-gds`, `make spares-own-checks`, `make spares-power` | release 1.3's layout with spare cells, its own checks with the spare checks, and its power (any flow target runs for it as spares-TARGET) |
 | `make spare-plan`, `make spare-plan-check`, `make spare-check`, `make spare-check-faults` | the spare plan from release 1.1's rows and the released clock trunks, written or compared; the spare check on release 1.3's routed DEF and netlist, and on the bad copies it must fail |
 | `make spares-eco-start`, `make spare-eco-test` | the routed database and the files that a metal-only ECO of release 1.3 starts from, into build/spares/eco_start; the metal-only ECO stage on it with a harmless edit |
 | `make eco-gds` | the ECO's layout on release 1.0's routed database (after `make gds`) |
-| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3` for release 1.3's, on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make flags-src`, `make flags-gds` | release 1.4's sources (release 1.1's with eco/clamp_flags's patch) and its metal-only ECO on release 1.3's saved database, with the routing comparison against release 1.3 |
+| `make flags-own-checks`, `make flags-report`, `make flags-power` | release 1.4's own checks, setup and hold through the changed nets on both releases (after both sign-offs), and its power |
+| `make doc/images/routed-clamp_flags.png`, `make doc/images/eco-clamp_flags.png` | release 1.4's routed layout, and its ECO's corner with only the rerouted nets' wires |
+| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3` for release 1.3's and `HANDOFF_RELEASE=1.4` for release 1.4's, each on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
-| `make release-def-check` | the routed DEFs of releases 1.0 to 1.3 against their SHA-256 in runs/ (`RELEASES` picks some) |
+| `make release-def-check` | the routed DEFs of releases 1.0 to 1.4 against their SHA-256 in runs/ (`RELEASES` picks some) |
 | `make views-signoff-ports` | each view's port slack with the input drivers against the sign-off's own on the same layout (`SIGNOFF_RUN=build/signoff/NAME`) |
 | `make grades-port-slack` | the grade's port slack in its views' flat timing against release 1.1's |
 | `make views-check` | the views against the routed DEF and flat timing |
