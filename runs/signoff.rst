@@ -332,3 +332,5 @@ CI with release 1.4
 -------------------
 
 ``.ci/run`` on a clean clone of commit b4eee5f, with an empty HOME and build folder, ran the 17 targets of ``make ci`` (release 1.4's cases check and the lock, design and bench checks of its configuration among them) and ended 'ci: 17 passed, 0 failed' in 22 minutes, beside other runs on the machine. The ECO stage itself is left out of CI: it needs release 1.3's routed database, whose routing and the stage would add about eight minutes to a run that already takes 16 to 22.
+
+``.ci/run`` on a clean clone of commit cb5e1dc (release 1.4's records, hand-off and power targets), with an empty HOME and build folder, ended 'ci: 17 passed, 0 failed' in 22 minutes, beside ``make signoff`` in another clone.

@@ -24,7 +24,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
-Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, commit fae06db) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_clamp_flags.toml --release` passed on the same layout (release-5, commit c7d4a8b), SIGNOFF PASS with 31 checks, its record check equal to flags-signoff-2's figures. Release 1.3's figures are those of its table below. The runs are recorded in runs/clamp_flags.rst. Open: `make signoff` of releases 1.0 to 1.4 from a clean checkout.
+Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, commit fae06db) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_clamp_flags.toml --release` passed on the same layout (release-5, commit c7d4a8b), SIGNOFF PASS with 31 checks, its record check equal to flags-signoff-2's figures. power-6 (`make flags-power`) and views-5 (`make handoff views-check HANDOFF_RELEASE=1.4`) ran on the same layout at commit e790639, and the leaf report (`make flags-leaf-report`) at 05897e8. Release 1.3's figures are those of its table below. The runs are recorded in runs/clamp_flags.rst. Open: `make signoff` of releases 1.0 to 1.4 from a clean checkout.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
@@ -190,7 +190,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, and the same for release 1.3 with its spare check on the placed DEF |
+| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, and release 1.4's cases and its configuration's lock, design and bench checks. Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
