@@ -596,6 +596,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - handoff.rst
+   * - signoff-8, eco-5, grade-5, spares-signoff-3, flags-signoff-3
+     - 9277734, clean checkout
+     - make signoff: all five layouts, their sign-offs, own checks, DEF check of releases 1.0 to 1.4 (193 minutes)
+     - +62.1, +62.1, +36.9, +44.1, +44.1
+     - 0
+     - +11.3, +11.3, +12.2, +10.6, +10.6
+     - 0
+     - 0
+     - 10,520, 10,520, 10,564, 10,720, 10,720
+     - signoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

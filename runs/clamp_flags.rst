@@ -207,6 +207,8 @@ Release, hand-off and pictures
 
 release-5 (``signoff run signoff/gabbro_cle_clamp_flags.toml --release -j 8``) passed with 31 checks on eco-flags-3's layout, its record check equal to flags-signoff-2's figures (signoff.rst). runs/release-1.4.def.sha256 records that layout's routed DEF (14f728120afe...), and ``make release-def-check RELEASES="1.3 1.4"`` passes on it; with ``RELEASE_DEF_1.4=build/spares/final/gabbro_cle.def`` (release 1.3's DEF in its place) the check printed 'release-def-check: FAIL, build/spares/final/gabbro_cle.def has 03e9cf24..., release 1.4 has 14f72812...' and make stopped with an error.
 
+``make signoff`` from a clean checkout of commit 9277734 rebuilt releases 1.0 to 1.4 in 193 minutes; release 1.4's ECO stage, run on the rebuilt release 1.3, gave the recorded DEF byte for byte, and flags-signoff-3 passed with its record check and own checks (signoff.rst).
+
 power-6 measured the layout on the high-rate and low-rate workloads and idle after training: every figure equals release 1.3's to 0.01 mW, and the change costs 0.15 uW on the high-rate workload, of which about 7 nW is the clock of the five spare flip-flops; idle, their gated clock is off (power.rst). views-5 built the hand-off views of release 1.4 on the sign-off's extraction: the views check passed, every port's slack lies within 2 ps of the sign-off's and none is negative, and the abstract equals release 1.3's (handoff.rst).
 
 The routed layout is doc/images/routed-clamp_flags.png (``make doc/images/routed-clamp_flags.png``). doc/images/eco-clamp_flags.png (``make doc/images/eco-clamp_flags.png``, flow/eco_image.tcl with ECO_NETS and ECO_CELLS) shows the corner of clusters c20, c22 and c25 with every cell and only the wires of the 31 rerouted nets; the nine other names of the stage's net list are the joins' own nets (eco_join_*), which the splice merged into the nets that they join, so they are drawn as part of those.

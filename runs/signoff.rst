@@ -334,3 +334,28 @@ CI with release 1.4
 ``.ci/run`` on a clean clone of commit b4eee5f, with an empty HOME and build folder, ran the 17 targets of ``make ci`` (release 1.4's cases check and the lock, design and bench checks of its configuration among them) and ended 'ci: 17 passed, 0 failed' in 22 minutes, beside other runs on the machine. The ECO stage itself is left out of CI: it needs release 1.3's routed database, whose routing and the stage would add about eight minutes to a run that already takes 16 to 22.
 
 ``.ci/run`` on a clean clone of commit cb5e1dc (release 1.4's records, hand-off and power targets), with an empty HOME and build folder, ended 'ci: 17 passed, 0 failed' in 22 minutes, beside ``make signoff`` in another clone.
+
+make signoff with release 1.4 (signoff-8, eco-5, grade-5, spares-signoff-3, flags-signoff-3)
+----------------------------------------------------------------------------------------------
+
+signoff-8, eco-5, grade-5, spares-signoff-3 and flags-signoff-3 are one ``make signoff SIGNOFF_FLAGS="-j 8"`` in a fresh clone of commit 9277734 with an empty build folder and HOME, in 193 minutes (CI and a power run went beside it for part of the time). It rebuilt the layouts of releases 1.0 to 1.4 in turn, showed each routed DEF to be the released one, release 1.4's included, and signed off each with its own checks:
+
+.. code-block:: text
+
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d)
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release-def-check: PASS, build/eco/seed_clamp/final/gabbro_cle.def is release 1.1's (a517e6159533f5796b0d58f23c6e184c3cf0f4bfaee0fc1383cb6dd1d7be8892)
+   SIGNOFF PASS gabbro_cle_seed_clamp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/grade_112g/final/gabbro_cle.def is release 1.2's (a550f96c008f2aece519c389a3aaed2febe0e17a0a835f5dcb969fde3f17f5ba)
+   SIGNOFF PASS gabbro_cle_112g: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/spares/final/gabbro_cle.def is release 1.3's (03e9cf24f85d4e6c572bf539148827baa3131f30bb129f93acd7a8396b90995e)
+   SIGNOFF PASS gabbro_cle_spares: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/eco/clamp_flags/final/gabbro_cle.def is release 1.4's (14f728120afea4dbd6f41eb9a1169217be0cb99fb8587c1ca83717298c2cedfc)
+   SIGNOFF PASS gabbro_cle_clamp_flags: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS SLVT 4.0% of 68189 instances, limit 25%
+   PASS spare check: 0 of 7 items fail
+   make signoff: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off in 193 minutes
+
+Each sign-off's record check passed all 16 items against runs/signoff.csv, and its setup and hold equal those of the run it repeats: +62.1 and +11.3 ps for releases 1.0 and 1.1, +36.9 and +12.2 ps for release 1.2, +44.1 and +10.6 ps for releases 1.3 and 1.4. Release 1.4's ECO stage, rebuilt from release 1.3's rebuilt database in the clone, gave the same routed DEF byte for byte. Its own checks gave the insertion and skew of eco-flags-3 again (319.2 / 320.3 ps and 35.3 ps on the flow's extraction, 322.9 / 323.7 ps and 35.0 ps on the sign-off's), 16 chains shifting 984 bits without error on the routed netlist, four-state and clock mux switching passing, and the routing comparison and the spare check with the used spares passing. In the clone, release 1.3's layout took 4.5 minutes (18:00:49 to 18:05:14) and release 1.4's ECO stage about 4, which is why CI, at 22 minutes, leaves both out. The clone lies outside the project's usual place, so the lock check had nothing to compare there.
+
+A first ``make signoff`` in a clean clone of commit 73f33b1 was stopped during release 1.0's sign-off, because it overlapped release-5; it is not counted.

@@ -14,7 +14,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all five routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout (releases 1.0 to 1.3 in 137 minutes on eight cores in the last run, spares-signoff-2; with release 1.4 it has not yet run), and `make signoff-1.0` to `make signoff-1.4` do one release each. `make handoff HANDOFF_RELEASE=1.4` builds release 1.4's views (HANDOFF_RELEASE=1.3 release 1.3's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all five routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout (releases 1.0 to 1.4 in 193 minutes on eight sign-off threads in the last run, signoff-8 to flags-signoff-3), and `make signoff-1.0` to `make signoff-1.4` do one release each. `make handoff HANDOFF_RELEASE=1.4` builds release 1.4's views (HANDOFF_RELEASE=1.3 release 1.3's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -24,7 +24,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
-Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, commit fae06db) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_clamp_flags.toml --release` passed on the same layout (release-5, commit c7d4a8b), SIGNOFF PASS with 31 checks, its record check equal to flags-signoff-2's figures. power-6 (`make flags-power`) and views-5 (`make handoff views-check HANDOFF_RELEASE=1.4`) ran on the same layout at commit e790639, and the leaf report (`make flags-leaf-report`) at 05897e8. Release 1.3's figures are those of its table below. The runs are recorded in runs/clamp_flags.rst. Open: `make signoff` of releases 1.0 to 1.4 from a clean checkout.
+Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.toml --record`, commit fae06db) on the layout of eco-flags-3 (`make flags-gds`, inputs of commit 53217d3), and from `make flags-own-checks` and `make flags-report` on the same layout, unless a row names another run. `signoff run signoff/gabbro_cle_clamp_flags.toml --release` passed on the same layout (release-5, commit c7d4a8b), SIGNOFF PASS with 31 checks, its record check equal to flags-signoff-2's figures. power-6 (`make flags-power`) and views-5 (`make handoff views-check HANDOFF_RELEASE=1.4`) ran on the same layout at commit e790639, and the leaf report (`make flags-leaf-report`) at 05897e8. Release 1.3's figures are those of its table below. `make signoff` from a clean checkout of commit 9277734 rebuilt all five layouts in 193 minutes, showed each routed DEF to be the released one (release 1.4's rebuilt byte for byte from release 1.3's rebuilt database), and signed each off again with the same figures and its own checks passing (flags-signoff-3 for release 1.4, runs/signoff.rst). The runs are recorded in runs/clamp_flags.rst. Nothing of release 1.4 is open; its weaknesses are listed under Known weaknesses.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Figures come from flags-signoff-2 (`signoff run signoff/gabbro_cle_clamp_flags.t
 | Own checks: floorplan (release 1.3's placement), scan shift through all 16 chains on the routed netlist, four-state, clock mux switching, spare check with the 16 used spares | all pass | flags-own-checks | met |
 | DRC, LVS, routing, crossings, power grid, coverage, mutants | all pass | flags-signoff-2, release-5 | met |
 | Hand-off views agree with the layout and the sign-off; abstract against release 1.3's | 11,471 items pass; 192 bus checks within 2 ps of the sign-off's port slack (worst optimism 0.4 ps); no negative slack (worst +4.9 ps, scan_in hold at FF); abstract equal to release 1.3's | views-5 | met |
-| Rebuilt from a clean checkout with releases 1.0 to 1.3 | `make signoff` not yet run with release 1.4 | | open |
+| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.3 | routed DEF equal to release-1.4.def.sha256; SIGNOFF PASS, record check 16 of 16; own checks pass; 193 minutes for all five releases | flags-signoff-3 (commit 9277734) | met |
 
 ## Targets and results, release 1.3 (106.25 Gb/s, with spare cells)
 
