@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below comes with the case that fails, and the plan was fixed before the RTL was written. A second reading of the plan added rows 18 to 22. The last column names the test or run that shows the fix, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below comes with the case that fails, and the plan was fixed before the RTL was written. A second reading of the plan added rows 18 to 22. Rows 23 to 30 come from a review of the plan's section on the derivative on 256x256 SRAMs (release 1.5), by a reviewer who had no part in it and read only the requirements and the plan, before that release's RTL was written. The last column names the test or run that shows the fix, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - A switch request reaches the core first: the core withdraws the preset on an edge of the old clock with error code 3, and only then is the clock switched
      - Bench run ``ratechange`` (rate change with a preset waiting)
+   * - 23
+     - The requirements give two sets of six 256x128 SRAMs and the static drop at 6 mW per 256x128, while the derivative has three 256x256 per set and no power figure for them
+     - serious
+     - None in the design: the derivative is the customer's own request for the retimer's next tape-out, with its own limits, which set 12 mW per 256x256 and 2 mW for the 64x64; releases 1.0 to 1.4 keep the requirements' 13 SRAMs
+     - Sign-off of release 1.5 against its own limits (lock and ir checks, runs/wide_sram.rst)
+   * - 24
+     - The kit's view of the 256x256 gives about 3 to 4 mW at 1,106.77 MHz, so a drop analysis that took its power from the view would check the 3% limit at a quarter of the plan's 12 mW
+     - moderate
+     - The plan states that the 12 mW is the specification's figure and that the sign-off's drop analysis applies it to each macro; the view is typical only
+     - Sign-off ir check with the limits' macro power (runs/wide_sram.rst)
+   * - 25
+     - Three spare clusters in a 24 um channel leave its top corners 31 to 32 um from a spare when clusters stand on the channel's centre line
+     - moderate
+     - The spare plan is derived again from the derivative's rows by the same greedy cover, which places clusters until every row point is within the radius, and the routed layout is held to the 30 um bound
+     - ``make wide-spare-check`` on the routed layout (worst distance in runs/wide_sram.rst)
+   * - 26
+     - The upper half of each macro's write data came from slice 2k + 1's registers on another clock gate than the macros', so the common clock path ended above both gates and hold at the macro inputs took the gates' imbalance
+     - moderate
+     - One clock gate per channel for both slices and both macros (``u_cg_pair0`` to ``u_cg_pair2``)
+     - Layouts wide-1 (a gate per slice) and wide-2 (a gate per channel): hold-buffer stages on the upper write data fell from 2,066 to 1,208 (lower half 576 and 624), runs/wide_sram.rst
+   * - 27
+     - Slice 2k + 1's copies of the macro controls are unloaded, so 120 registers of RTL are dead and mutants in them would survive
+     - moderate
+     - None: the slice module is shared, and the same lines drive the macros in slices 0, 2 and 4, so a mutant there changes the macros' controls and the bench sees it; synthesis removes the unloaded copies, so no cell is spent on them
+     - Sign-off mutants and coverage on the derivative's RTL
+   * - 28
+     - The plan's adder-level counts were wrong (four half sums need two carry-save levels, three sums two fewer than six), a level costs 75 to 100 ps rather than 40 to 60 ps, and a 16-bin slice could send out two 8-bin sums, so adder depth does not decide the arrangement
+     - minor
+     - The plan gives the corrected counts and the real reason: the 8-bin slice, its wrap-row columns and the final adders are release 1.4's, tested and timed
+     - None needed; the derivative's setup slack at sign-off
+   * - 29
+     - Floorplan figures: the pair-1 channel ends 2.7 um, not 2 um, left of the notch; slices 3 to 5 stood over the notch in release 1.3; two 256x128 are 33.44 um wide, not 33.25; the plan did not say how the 51.6% start is checked against 52%
+     - minor
+     - The plan's figures corrected; the floorplan check holds the placed utilization to 52% within 2 points
+     - ``make wide-own-checks`` (floorplan check)
+   * - 30
+     - The rest of the plan still describes the 256x128 organization, and the plan did not say whether a 112 Gb/s grade is built on the 256x256 macros
+     - minor
+     - The derivative's section says that the sections before it describe releases 1.0 to 1.4 and that no 112 Gb/s grade is built on 256x256
+     - None needed

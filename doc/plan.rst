@@ -579,7 +579,7 @@ Spare cells are named spare_cNN_KIND_I (cluster, kind and index, such as spare_c
 Derivative on 256x256 SRAMs
 ---------------------------
 
-Release 1.5 has release 1.4's function on a different memory organization, for a retimer whose top prefers fewer and larger macros. Each set of six ``fakeram_256x128`` macros becomes a set of three ``fakeram7_256x256`` macros, so the block holds 7 macros instead of 13. The 256x256 macro is single port, 33.25 x 84 um (the area of two 256x128 macros), with the same 218 ps clock to output and 50 ps setup in its view. Its 512 data pins and 11 others lie on its left edge on M4 at a pitch of 0.144 um, which is three M4 tracks and half the pitch of the 256x128. Read data occupies the lowest 37 um of the edge, write data the next 37 um, and the address, enables and clock the top 5 um. The outline, notch, ports, pins and pin order are release 1.3's, so the top places the derivative where release 1.3 stood.
+Release 1.5 has release 1.4's function on a different memory organization, for a retimer whose top prefers fewer and larger macros. Each set of six ``fakeram_256x128`` macros becomes a set of three ``fakeram7_256x256`` macros, so the block holds 7 macros instead of 13. The sections above describe the 256x128 organization of releases 1.0 to 1.4, and this section gives what release 1.5 changes. No 112 Gb/s grade is built on the 256x256 macros. The 256x256 macro is single port, 33.25 x 84 um (0.6% less than two 256x128 macros side by side), with the same 218 ps clock to output and 50 ps setup in its view. Its 512 data pins and 11 others lie on its left edge on M4 at a pitch of 0.144 um, which is three M4 tracks and half the pitch of the 256x128. Read data occupies the lowest 37 um of the edge, write data the next 37 um, and the address, enables and clock the top 5 um. The outline, notch, ports, pins and pin order are release 1.3's, so the top places the derivative where release 1.3 stood.
 
 Memories
 ~~~~~~~~
@@ -589,16 +589,18 @@ Macro k of each set (k = 0 to 2) holds column groups 2k and 2k + 1, which are bi
 Slices
 ~~~~~~
 
-Two arrangements were weighed: three slices of 16 bins, each serving a whole macro word, or six slices of 8 bins, two per pair, each serving half of both macros' words. Each lag engine's partial sum of 8 bins is formed in two stages: four signed bins and the count of their zero replica bits into an 18-bit half sum, then two half sums into the 19-bit partial sum. The correlator's final adder then adds six partial sums, three carry-save levels and one carry-propagate adder, into its 22-bit sum. A slice of 16 bins would add four half sums in its second stage, one carry-save level more than the single 19-bit adder there now, and the final adder would take three sums, one level fewer. The depth from the bins to the accumulator stays six adder levels either way, but the level moves into the slice's second stage, whose worst paths set the layout's setup slack in releases 1.1 to 1.3 (+33 to +55 ps at the slow corner in func_hi, runs/spares.rst). A stage is designed to about 550 ps of the 700 ps that a func_hi stage has at the slow corner after uncertainty, setup, clock to output and derates, and a carry-save level of 20 bits costs some 40 to 60 ps there, which would take the tightest stage past its design budget.
+Two arrangements were weighed: three slices of 16 bins, each serving a whole macro word, or six slices of 8 bins, two per pair, each serving half of both macros' words. Adder depth does not decide between them. Each lag engine's partial sum of 8 bins is formed in two stages, four signed bins and the count of their zero replica bits into an 18-bit half sum, then two half sums into the 19-bit partial sum, and the correlator's final adder takes six partial sums through three carry-save levels and one carry-propagate adder. A 16-bin slice that sent out one 20-bit sum would need two more carry-save levels in its second stage (at 75 to 100 ps a level at the slow corner), and the final adder two fewer, which would take the second stage, the one that sets the layout's setup slack in releases 1.1 to 1.3 (+33 to +55 ps at the slow corner in func_hi), past the 550 ps to which stages are designed. A 16-bin slice that sent out two 8-bin sums would keep today's adders and stages exactly. The choice therefore rests on the design that exists: the slice of 8 bins, its wrap-row columns, its partial-sum bus and the final adders are release 1.4's, tested and timed, and only the wrapper and the wiring of the pairs change.
 
-The derivative therefore keeps six slices of 8 bins, unchanged, two in each channel. Slice 2k registers bits 127 to 0 of both macros of pair k, and slice 2k + 1 bits 255 to 128. The macros of pair k take their enables, write enables and addresses from slice 2k's registers, and their write data from both slices, with slice 2k + 1's half in bits 255 to 128. Slice 2k + 1's copies of the controls are left unloaded, so synthesis removes them with the band-pipe bits that feed them (120 registers). Every slice's clock gate has the same enable, so the pair's macros on slice 2k's gated clock and slice 2k + 1's registers on its own gated clock see the same edges.
+The derivative therefore keeps six slices of 8 bins, unchanged, two in each channel. Slice 2k registers bits 127 to 0 of both macros of pair k, and slice 2k + 1 bits 255 to 128. The macros of pair k take their enables, write enables and addresses from slice 2k's registers, and their write data from both slices, with slice 2k + 1's half in bits 255 to 128. Slice 2k + 1's copies of the controls are left unloaded, so synthesis removes them with the band-pipe bits that feed them (120 registers). They stay in the RTL, because the slice module is shared by all six slices and the copies of slice 2k are the ones that drive the macros.
+
+Both slices of a channel and its two macros run on one clock gate, ``u_cg_pair0`` to ``u_cg_pair2``, where releases 1.0 to 1.4 had one gate per slice (all six with the same enable). With a gate per slice, the upper half of the write data would be launched on one gate and captured by macros on the other. The common clock path would then end above both gates, and the two gates' subtrees could differ by as much as the tree's skew. The first layout of the derivative, built that way, needed 2,066 hold-buffer stages on the 768 upper write-data pins against 576 on the 768 lower ones.
 
 No pipeline stage is added or removed. The row update keeps its edges (read address at edge 0, read data at edge 2, sum at edge 3, write at edge 4), so a row's read to its write-back is still 4 cycles, and the averager control still asserts it in simulation. The estimate keeps its 51,597 cycles with two engines, 403 under the limit.
 
 Floorplan
 ~~~~~~~~~
 
-The three pairs stand in one row along the top edge, flush with the core's right edge, each set A macro mirrored (MY) so that both macros' pins face the channel between them, as in release 1.3. The channel width follows from what faces it and what must sit in it. Release 1.3's channel was 11.95 um wide, faced 534 pins at a pitch of 0.288 um and held one slice, of which the read data, write data and control registers (about 400 flip-flops) stand beside the pins; placement filled 30 to 49% of the channel's area. A channel of the derivative faces 1,046 pins at half that pitch on the same 84 um and holds two slices, so its pin count, its M4 stubs and the registers that must sit at the pins all double. It is therefore 24 um wide, which keeps release 1.3's channel width per pin and per register. The pairs' backs keep the 2 um gap.
+The three pairs stand in one row along the top edge, flush with the core's right edge, each set A macro mirrored (MY) so that both macros' pins face the channel between them, as in release 1.3. The channel width follows from what faces it and what must sit in it. Release 1.3's channel was 12 um wide (11.95 um between the macros on the site grid), faced 534 pins at a pitch of 0.288 um and held one slice, of which the read data, write data and control registers (about 400 flip-flops) stand beside the pins; placement filled 30 to 49% of the channel's area. A channel of the derivative faces 1,046 pins at half that pitch on the same 84 um and holds two slices, so its pin count, its M4 stubs and the registers that must sit at the pins all double. It is therefore 24 um wide, which keeps release 1.3's channel width per pin and per register. The pairs' backs keep the 2 um gap.
 
 .. list-table::
    :header-rows: 1
@@ -622,21 +624,21 @@ The three pairs stand in one row along the top edge, flush with the core's right
      - 26.51 um
      - 33.65 um
 
-The row's left end moves 7.1 um to the right, which widens the top-left corner of the ring node and register file. The ring pins above it stay where release 1.3 has them. The channels' centres are at about 79, 172 and 264 um, against six at 49 to 286 um before. The channel of pair 1 ends 2 um left of the notch's left face, and that of pair 2 stands over the notch, as slices 4 and 5 did in release 1.3. The band between the memories and the notch keeps its 27.8 um, still too low for the 28 um FFT memory, which stays beside the notch's left face.
+The row's left end moves 7.1 um to the right, which widens the top-left corner of the ring node and register file. The ring pins above it stay where release 1.3 has them. The channels' centres are at 78.9, 171.4 and 263.9 um, against six at 49 to 286 um before. The channel of pair 1 ends 2.7 um left of the notch's left face, and that of pair 2 stands over the notch, as the channels of slices 3 to 5 did in release 1.3. The band between the memories and the notch keeps its 27.8 um, still too low for the 28 um FFT memory, which stays beside the notch's left face.
 
 The row bus is the averager control word and each slice's row data, which leave the rotation in the left arm through one pipeline copy per slice (``u_avg_band0`` to ``u_avg_band5``). Each copy is placed along the way to its slice, so the bus to the right-hand channel runs up the left arm and along the band above the notch. Its longest route is now to the channel at 264 um rather than 286 um. The partial sums run the other way, from the channels down to the final adders in the band.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is release 1.3's. The M5 straps at a pitch of 5.4 um cross each macro and drop onto its M4 supply rails, which the 256x256 has at the same pitch as the 256x128, 109 for VDD and 110 for VSS. At 12 mW the wide macro draws 4.3 uW per um2, as a 256x128 at 6 mW, and the six draw 72 mW as the twelve did. The static drop is therefore expected near release 1.3's 0.75%, with the worst point beside the macros of the right-hand pair, which lie furthest from the M7 supply pins' feed in the left arm.
+The grid is release 1.3's. The specification's figure for the derivative is 12 mW per 256x256 macro, the power of the bits of two 256x128 macros at the same row rate, and the sign-off's static drop analysis applies it to each macro instance. The kit's view of the macro is typical only and would give about a quarter of that. The M5 straps at a pitch of 5.4 um cross each macro and drop onto its M4 supply rails, which the 256x256 has at the same pitch as the 256x128, 109 for VDD and 110 for VSS. At 12 mW the wide macro draws 4.3 uW per um2, as a 256x128 at 6 mW, and the six draw 72 mW as the twelve did. The static drop is therefore expected near release 1.3's 0.75%, with the worst point beside the macros of the right-hand pair, which lie furthest from the M7 supply pins' feed in the left arm.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built as in release 1.3, with the seven macro clock pins taken off before it is built and hung one level above their nearest leaf afterwards. Both macros of pair k hang on slice 2k's gated clock. Insertion from either word-clock pin must stay under 350 ps and the skew of all sinks, the seven macro clock pins included, under 80 ps at the slow corner in both rate modes.
+The tree is built as in release 1.3, with the seven macro clock pins taken off before it is built and hung one level above their nearest leaf afterwards. Both macros of pair k hang on the pair's gated clock, with both slices of the channel. Insertion from either word-clock pin must stay under 350 ps and the skew of all sinks, the seven macro clock pins included, under 80 ps at the slow corner in both rate modes.
 
 Size
 ~~~~
 
-The synthesized netlist of the derivative has 8,521 um2 of standard cells (release 1.4's RTL: 8,600 um2) and 13,885 flip-flops. The scan swap adds 13,885 x 0.0729 = 1,012 um2, which gives 9,533 um2. The six 256x256 macros and the 64x64 one take 6 x 2,793.0 + 234.1 = 16,992 um2, against 17,088 um2 for release 1.3's thirteen. In the fixed L-shaped core of 51,408 um2 the starting utilization is (9,533 + 16,992) / 51,408 = 51.6%, and 51.9% with the spares. The outline is release 1.3's and is not derived again, since the top places the derivative in release 1.3's footprint. The spare plan is derived again from the derivative's rows (flow/spare_plan_wide_sram.txt), with the clock trunks of the released layouts kept clear.
+The synthesized netlist of the derivative has 8,521 um2 of standard cells (release 1.4's RTL: 8,600 um2) and 13,885 flip-flops. The scan swap adds 13,885 x 0.0729 = 1,012 um2, which gives 9,533 um2. The six 256x256 macros and the 64x64 one take 6 x 2,793.0 + 234.1 = 16,992 um2, against 17,088 um2 for release 1.3's thirteen. In the fixed L-shaped core of 51,408 um2 the starting utilization is (9,533 + 16,992) / 51,408 = 51.6%, and 51.9% with the 175 um2 of the derivative's 53 spare clusters. The floorplan check holds the placed utilization, after the placer's buffers, to the specification's 52% within 2 points, as for the earlier releases. The outline is release 1.3's and is not derived again, since the top places the derivative in release 1.3's footprint. The spare plan is derived again from the derivative's rows (flow/spare_plan_wide_sram.txt), with the clock trunks of the released layouts kept clear.
