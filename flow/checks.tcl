@@ -55,8 +55,9 @@ foreach first $macros {
     }
   }
 }
-if { [llength $macros] != 13 } {
-  lappend failures "[llength $macros] macros, 13 expected"
+set expected [expr { 2 * [lindex [sram_row_masters] 1] + 1 }]
+if { [llength $macros] != $expected } {
+  lappend failures "[llength $macros] macros, $expected expected"
 }
 
 # supplies: each supply pin on its net, each net's grid in one piece (cells are not on rows yet)

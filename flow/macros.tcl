@@ -46,21 +46,22 @@ proc pin_row { y master core_ly row_height } {
   error "no row puts the pins of [$master getName] on M4 tracks"
 }
 
-# averager SRAMs by master and instance name: set A mirrored, set B as drawn
+# averager SRAMs by instance name: set A mirrored, set B as drawn
+lassign [sram_row_masters] sram_master pairs
 set sram_a {}
 set sram_b {}
 set fft_ram {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if { $master eq "fakeram_256x128" && [regexp {avg_ram_([ab])([0-5])\M} $name -> set slice] } {
+  if { $master eq [$sram_master getName] && [regexp {avg_ram_([ab])([0-9]+)\M} $name -> set slice] } {
     dict set sram_$set $slice $inst
   } elseif { $master eq "fakeregfile_64x64" && [string match *fft_ram* $name] } {
     lappend fft_ram $inst
   }
 }
-if { [dict size $sram_a] != 6 || [dict size $sram_b] != 6 || [llength $fft_ram] != 1 } {
-  error "expected averager SRAMs a0-a5, b0-b5 and one FFT memory, found\
+if { [dict size $sram_a] != $pairs || [dict size $sram_b] != $pairs || [llength $fft_ram] != 1 } {
+  error "expected averager SRAMs a0-a[expr { $pairs - 1 }], b0-b[expr { $pairs - 1 }] and one FFT memory, found\
     [dict keys $sram_a] / [dict keys $sram_b] / [llength $fft_ram]"
 }
 
@@ -72,7 +73,7 @@ set back_gap [dbu $::env(SRAM_BACK_GAP)]
 lassign [sram_row_span] row_left row_right
 set y [pin_row [expr { $core_uy - $sram_height }] [[dict get $sram_a 0] getMaster] $core_ly $row_height]
 set x [on_grid $row_left $core_lx $site_width]
-for { set slice 0 } { $slice < 6 } { incr slice } {
+for { set slice 0 } { $slice < $pairs } { incr slice } {
   place_macro -macro_name [[dict get $sram_a $slice] getName] -location [list [um $x] [um $y]] -orientation MY -exact
   set x_b [on_grid [expr { $x + $sram_width + $channel }] $core_lx $site_width]
   place_macro -macro_name [[dict get $sram_b $slice] getName] -location [list [um $x_b] [um $y]] -orientation R0 -exact

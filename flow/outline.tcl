@@ -30,12 +30,26 @@ proc dbu { um } {
   return [expr { round($um * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
+# averager SRAMs: their master and the number of facing pairs, found by instance name
+proc sram_row_masters { } {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {avg_ram_[ab][0-9]+\M} [$inst getName]] && [[$inst getMaster] isBlock] } {
+      dict incr masters [[$inst getMaster] getName]
+    }
+  }
+  if { [dict size $masters] != 1 || [lindex $masters 1] % 2 != 0 } {
+    error "the averager SRAMs must be facing pairs of one master, found $masters"
+  }
+  return [list [[ord::get_db] findMaster [lindex $masters 0]] [expr { [lindex $masters 1] / 2 }]]
+}
+
 # left and right ends of the averager SRAM row, which is flush with the core's right edge
 proc sram_row_span { } {
-  set master [[ord::get_db] findMaster fakeram_256x128]
+  lassign [sram_row_masters] master pairs
   set width [$master getWidth]
   set pair [expr { 2 * $width + [dbu $::env(SRAM_CHANNEL)] }]
-  set span [expr { 6 * $pair + 5 * [dbu $::env(SRAM_BACK_GAP)] }]
+  set span [expr { $pairs * $pair + ($pairs - 1) * [dbu $::env(SRAM_BACK_GAP)] }]
   set right [dict get [outline] core_ux]
   return [list [expr { $right - $span }] $right]
 }

@@ -18,6 +18,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # the M5 straps cross each memory and drop onto its M4 supply pins
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend memories [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memories] \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid memories -layers {M4 M5}

@@ -82,8 +82,13 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
 lappend pins "" ring_rst_n
 spread $pins M4 [expr { [um $die_ly] + 2 }] [expr { [um $die_uy] - 2 }] left [um $die_lx]
 
-# top edge, above the ring node left of the SRAM row
-lassign [sram_row_span] row_left row_right
+# top edge, above the ring node left of the SRAM row; a layout in an earlier release's footprint
+# keeps that release's ring pins (RING_PINS_RIGHT)
+if { [info exists ::env(RING_PINS_RIGHT)] } {
+  set row_left [dbu [expr { $::env(RING_PINS_RIGHT) + 2 }]]
+} else {
+  lassign [sram_row_span] row_left row_right
+}
 set pins [concat ring_in_valid [bus ring_in_data 0 7] clk_ring [bus ring_out_data 0 7] ring_out_valid]
 spread $pins M5 [expr { [um $die_lx] + 2 }] [expr { [um $row_left] - 2 }] top [um $die_uy]
 

@@ -4,8 +4,13 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt { R L SL } {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+set memories { fakeram_256x128 fakeregfile_64x64 }
+if { [info exists ::env(IMAGE_MEMORIES)] } {
+  set memories $::env(IMAGE_MEMORIES)
+}
+foreach memory $memories {
+  read_lef $platform/lef/$memory.lef
+}
 read_def $::env(FLOW_DEF)
 
 set resolution 0.25

@@ -17,8 +17,11 @@ LEFS = [
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/fakeram_256x128.lef",
+    "lef/fakeram7_256x256.lef",
     "lef/fakeregfile_64x64.lef",
 ]
+# facing pairs of averager SRAMs that the block plan gives for each macro
+SRAM_PAIRS = {"fakeram_256x128": 6, "fakeram7_256x256": 3}
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # pins by interface: the edge that each must lie on
@@ -59,6 +62,10 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"^\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -321,6 +328,7 @@ class Checker:
         _, low = self.core_area()
         site, row_height = 54, 270
         rams = {}
+        masters = set()
         fft = []
         for name, (master, location) in self.layout.components.items():
             if not master.startswith("fake"):
@@ -334,8 +342,9 @@ class Checker:
             if (x - low[0]) % site or (y - low[1]) % row_height:
                 self.fail("macros: %s at (%.3f, %.3f) is off the placement grid" % (name, self.um(x), self.um(y)))
             match = re.search(r"avg_ram_([ab])(\d)/", name)
-            if master == "fakeram_256x128" and match:
+            if master in SRAM_PAIRS and match:
                 rams[(match.group(1), int(match.group(2)))] = (name, self.box_of(name), orient)
+                masters.add(master)
             elif master == "fakeregfile_64x64":
                 fft.append((name, self.box_of(name)))
         boxes = [self.box_of(name) for name, (master, _) in self.layout.components.items() if master.startswith("fake")]
@@ -345,21 +354,26 @@ class Checker:
             for other in boxes[index + 1:]:
                 if box and other and overlaps(box, other):
                     self.fail("macros: two macros overlap")
-        if len(rams) != 12:
-            self.fail("macros: %d averager SRAMs found by name, 12 expected" % len(rams))
+        if len(masters) != 1:
+            self.fail("macros: the averager SRAMs are of %d masters, not one" % len(masters))
             return None
+        pairs = SRAM_PAIRS[masters.pop()]
+        if len(rams) != 2 * pairs:
+            self.fail("macros: %d averager SRAMs found by name, %d expected" % (len(rams), 2 * pairs))
+            return None
+        channel_target = float(self.settings.get("SRAM_CHANNEL", 12.0))
         tops = {box[3] for _, box, _ in rams.values()}
         if len(tops) != 1 or self.die[3] - max(tops) > 3.5 * self.units:
             self.fail("macros: the averager SRAMs do not stand in one row along the top edge")
         previous_right = None
-        for slice_index in range(6):
+        for slice_index in range(pairs):
             a_name, a_box, a_orient = rams[("a", slice_index)]
             b_name, b_box, b_orient = rams[("b", slice_index)]
             if a_orient != "FN" or b_orient != "N":
                 self.fail("macros: pair %d is not set A mirrored (MY) beside set B (R0)" % slice_index)
             channel = self.um(b_box[0] - a_box[2])
-            if not 10.0 <= channel <= 14.0:
-                self.fail("macros: channel of pair %d is %.2f um, not about 12" % (slice_index, channel))
+            if abs(channel - channel_target) > 2.0:
+                self.fail("macros: channel of pair %d is %.2f um, not about %g" % (slice_index, channel, channel_target))
             if previous_right is not None:
                 gap = self.um(a_box[0] - previous_right)
                 if not 1.5 <= gap <= 2.5:

@@ -238,6 +238,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="a routed DEF with the floorplan's rows")
     parser.add_argument("--trunk-def", action="append", default=[], help="a routed DEF whose clock trunk the spares keep clear of")
+    parser.add_argument("--unrouted", action="store_true",
+                        help="--def is a floorplan without wires, so only the --trunk-def layouts give the trunk")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     options = parser.parse_args()
@@ -245,6 +247,8 @@ def main():
     text, units, rows, die = read_def(options.def_path)
     chain, trunk = [], []
     for path in [options.def_path] + options.trunk_def:
+        if path == options.def_path and options.unrouted:
+            continue
         trunk_text = text if path == options.def_path else open(path).read()
         nets, boxes = trunk_boxes(trunk_text, units)
         chain += [net for net in nets if net not in chain]
