@@ -19,6 +19,7 @@ include tools/spares.mk
 include tools/handoff.mk
 include tools/power.mk
 include tools/flags.mk
+include tools/wide_sram.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 

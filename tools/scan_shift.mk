@@ -15,8 +15,9 @@ SCAN_SHIFT_THREADS ?= 4
 
 # kit cell models read in place, the macros' behavioural models, and shells for the
 # low and super-low threshold cells, which the kit models only in their regular form
+SCAN_SHIFT_MODELS ?= $(sort $(wildcard $(SCAN_SHIFT_ROOT)/rtl/models/*.sv))
 SCAN_SHIFT_SOURCES := \
-  $(sort $(wildcard $(SCAN_SHIFT_ROOT)/rtl/models/*.sv)) \
+  $(SCAN_SHIFT_MODELS) \
   $(SCAN_SHIFT_ROOT)/tests/scan_shift/tb.sv
 SCAN_SHIFT_LIBRARIES := \
   $(addprefix -v $(SCAN_SHIFT_KIT_MODELS)/,\
@@ -33,7 +34,7 @@ scan-shift-sim:
 	@test -f $(CHAINS) || { echo "scan-shift-sim: FAIL, no chain file $(CHAINS)"; exit 1; }
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@python3 $(SCAN_SHIFT_ROOT)/tests/scan_shift/prepare.py $(SCAN_SHIFT_NETLIST) $(CHAINS) \
-	  $(SCAN_SHIFT_KIT_MODELS) $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_ROOT)/rtl/models/*.sv
+	  $(SCAN_SHIFT_KIT_MODELS) $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_MODELS)
 	@echo "scan shift of $(SCAN_SHIFT_NETLIST) with $(CHAINS)"
 	@poppy sim $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_SOURCES) $(SCAN_SHIFT_LIBRARIES) \
 	  -I $(SCAN_SHIFT_DIR) -nospecify --timescale 1ps/1fs --threads $(SCAN_SHIFT_THREADS) \
