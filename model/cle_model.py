@@ -389,7 +389,8 @@ def ctle_code(nyquist, rate_hi):
 
 
 # seed range by release, from 1.1 that of the equalizer's 13-bit tap register
-SEED_RANGES = {"1.0": (-8192, 8191), "1.1": (-4096, 4095), "1.4": (-4096, 4095)}
+SEED_RANGES = {"1.0": (-8192, 8191), "1.1": (-4096, 4095), "1.4": (-4096, 4095),
+               "1.5": (-4096, 4095)}
 RELEASE = "1.0"
 CLAMP_FLAGS_FROM = "1.4"
 
