@@ -2,7 +2,8 @@
 
 # release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's,
 # HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's, HANDOFF_RELEASE=1.3 for the layout with spares or
-# HANDOFF_RELEASE=1.4 for the clamp flags' metal-only ECO on it
+# HANDOFF_RELEASE=1.4 for the clamp flags' metal-only ECO on it, HANDOFF_RELEASE=1.5 for the derivative on
+# 256x256 SRAMs
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
 HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
@@ -30,6 +31,13 @@ HANDOFF_DB  := $(abspath build/eco/clamp_flags/flow)/orfs/results/asap7/$(DESIGN
 HANDOFF_DEF := build/eco/clamp_flags/final/$(DESIGN).def
 HANDOFF_GDS := build/eco/clamp_flags/final/$(DESIGN).gds
 HANDOFF_PARASITICS := build/signoff/$(DESIGN)_clamp_flags/parasitics
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.5)
+HANDOFF_DB  := $(abspath build/wide_sram/flow)/orfs/results/asap7/$(DESIGN)/wide_sram/6_final.odb
+HANDOFF_DEF := build/wide_sram/final/$(DESIGN).def
+HANDOFF_GDS := build/wide_sram/final/$(DESIGN).gds
+HANDOFF_SDC := constraints/$(DESIGN)_wide_sram.sdc
+HANDOFF_PARASITICS := build/signoff/$(DESIGN)_wide_sram/parasitics
+MACRO_LIBS  := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
 else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
 HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
 HANDOFF_DEF := $(FINAL_DIR)/$(DESIGN).def

@@ -11,14 +11,17 @@ POWER_KIT     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 POWER_SDC     ?= $(POWER_ROOT)/constraints/gabbro_cle.sdc
 POWER_LAYPNR  ?= $(or $(LAYPNR),laypnr)
 
-# typical corner, as the sign-off's power check
+# typical corner, as the sign-off's power check; a layout on other macros names them
+# (POWER_MACROS, and their behavioural models in POWER_SIM_MODELS)
+POWER_MACROS     ?= fakeram_256x128 fakeregfile_64x64
+POWER_SIM_MODELS ?= rtl/models/*.sv
 POWER_LIBS := $(foreach vt,RVT LVT SLVT, \
                 $(POWER_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
                 $(POWER_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
                 $(POWER_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
                 $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
                 $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
-              $(POWER_KIT)/lib/NLDM/fakeram_256x128.lib $(POWER_KIT)/lib/NLDM/fakeregfile_64x64.lib
+              $(addprefix $(POWER_KIT)/lib/NLDM/,$(addsuffix .lib,$(POWER_MACROS)))
 
 # plusargs added to every bench run, for example a speed grade's clk_hi: POWER_PLUSARGS=+period_hi_ns=0.857142
 POWER_PLUSARGS ?=
@@ -84,7 +87,7 @@ $(POWER_DIR)/%/activity.saif: $(POWER_LAYOUT)/6_final.v $(POWER_ROOT)/tests/powe
 	@mkdir -p $(@D)
 	@rm -f $@ $@.tmp
 	@echo "power $*: simulating $(POWER_LAYOUT)/6_final.v"
-	@cd $(POWER_ROOT) && poppy sim $(abspath $<) rtl/models/*.sv tests/power/power_tb.sv \
+	@cd $(POWER_ROOT) && poppy sim $(abspath $<) $(POWER_SIM_MODELS) tests/power/power_tb.sv \
 	  $(addprefix -v ,$(POWER_MODELS) $(abspath $(POWER_VT_MODELS))) \
 	  -nospecify --timescale 1ns/1ps -initreg random:$(POWER_SEED) --threads $(POWER_THREADS) \
 	  --top power_tb +case=$(POWER_CASE) $(POWER_BENCH_$*) $(POWER_PLUSARGS) \

@@ -77,3 +77,35 @@ wide-own-checks: wide-src
 	  FOUR_STATE_RTL="$$(ls $(abspath $(WIDE_SRC))/rtl/*.sv | sort | tr '\n' ' ') $(WIDE_SIM_MODELS)"
 	$(MAKE) --no-print-directory clock-mux-sim
 	$(MAKE) --no-print-directory wide-spare-plan-check wide-spare-check
+
+# The routed database that a metal-only ECO of release 1.5 starts from, with its netlist, constraints,
+# parasitics, the plan and the spares' dont_touch report, and a trial of the ECO stage on it with an
+# edit that leaves the function unchanged
+WIDE_ECO_START := $(WIDE_DIR)/eco_start
+.PHONY: wide-eco-start wide-spare-eco-test
+wide-eco-start: wide-spare-check
+	rm -rf $(WIDE_ECO_START) && mkdir -p $(WIDE_ECO_START)
+	cp $(WIDE_RESULTS)/6_final.odb $(WIDE_RESULTS)/6_final.v $(WIDE_RESULTS)/6_final.spef \
+	  $(WIDE_RESULTS)/6_1_fill.sdc $(WIDE_FINAL_DEF) $(WIDE_DIR)/final/$(DESIGN).gds \
+	  $(WIDE_SPARE_PLAN) $(WIDE_DONT_TOUCH) $(WIDE_CHAINS) $(WIDE_ECO_START)/
+	( cd $(WIDE_ECO_START) && sha256sum * > SHA256SUMS )
+	@echo "wide-eco-start: $(WIDE_ECO_START) holds $$(ls $(WIDE_ECO_START) | wc -l) files"
+
+wide-spare-eco-test: wide-src wide-eco-start
+	$(WIDE_MAKE) spare-eco-run SPARES_ECO_START=$(WIDE_ECO_START) SPARE_ECO_EDITS=tests/spare_eco/edits_wide_sram.tcl
+
+# CI: the cases, the lock, design and bench checks, and the flow through global placement
+.PHONY: wide-cases-check wide-function
+wide-cases-check: wide-src
+	$(PYTHON) -m model.gen_cases --check --release 1.5 --dir $(WIDE_SRC)/tests/cases
+
+wide-function: wide-src
+	signoff run $(WIDE_CONFIG) --only lock,design,bench --out build/signoff/function_$(WIDE)
+
+# power of release 1.5's routed layout, on the workload and idle after training, as power-6 on release 1.4's
+.PHONY: wide-power
+wide-power:
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(WIDE_RESULTS) POWER_DIR=build/power-$(WIDE) \
+	  POWER_MACROS="fakeram7_256x256 fakeregfile_64x64" \
+	  POWER_SIM_MODELS="rtl/models/fakeregfile_64x64.sv $(WIDE_MODELS)/fakeram7_256x256.sv" \
+	  POWER_LIMITS=$(abspath signoff/$(DESIGN)_$(WIDE).limits.toml) POWER_SDC=$(abspath $(WIDE_SDC))
