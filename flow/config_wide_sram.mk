@@ -11,6 +11,10 @@ export SRAM_CHANNEL = 24.0
 # the ring pins stand where release 1.3 has them
 export RING_PINS_RIGHT = 24.51
 
+# electrical repair of the scan enable's nets, which every mode holds constant (grt_post.tcl): without
+# it, branches of the scan enable in the channels came out up to 12% over the 320 ps slew limit
+export REPAIR_SCAN_ENABLE = 1
+
 # spares join after the scan chains are stitched, so that no chain takes one
 export SPARE_PLAN            = $(FLOW_SCRIPTS)/spare_plan_wide_sram.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post_spares.tcl
