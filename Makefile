@@ -150,7 +150,7 @@ own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
 	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final-$(FLOW_VARIANT)
 
 ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early spares-function spares-early flags-cases-check flags-function wide-cases-check wide-function wide-ci-place
-	@echo "ci: 17 passed, 0 failed"
+	@echo "ci: 20 passed, 0 failed"
 
 # release 1.1's cases, and the lock, design and bench checks of its configuration on the patched copy
 .PHONY: eco-cases-check eco-function
@@ -242,3 +242,10 @@ doc/images/routed-spares.png: $(SPARES_FINAL_DEF) flow/placed_image.tcl
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(SPARES_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(SPARES_DIR)/routed_image.log 2>&1
+
+# release 1.5's routed layout
+doc/images/routed-wide_sram.png: $(WIDE_FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(WIDE_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  IMAGE_MEMORIES="fakeram7_256x256 fakeregfile_64x64" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(WIDE_DIR)/routed_image.log 2>&1

@@ -69,3 +69,17 @@ gabbro_cle_spares,setup_slack_ns,0.0441
 gabbro_cle_spares,synth_cells,59004
 gabbro_cle_spares,timed_endpoints,89398
 gabbro_cle_spares,wire_length_um,485516
+gabbro_cle_wide_sram,bench_estimate_cycles,51597
+gabbro_cle_wide_sram,cell_area_um2,10735.3
+gabbro_cle_wide_sram,core_area_um2,63049.6
+gabbro_cle_wide_sram,die_area_um2,64161.8
+gabbro_cle_wide_sram,excepted_endpoints,862
+gabbro_cle_wide_sram,exceptions,22
+gabbro_cle_wide_sram,hold_slack_ns,0.010753
+gabbro_cle_wide_sram,max_delays_ns,14.5998
+gabbro_cle_wide_sram,period_ns,0.90353
+gabbro_cle_wide_sram,power_mw,108.894
+gabbro_cle_wide_sram,setup_slack_ns,0.048703
+gabbro_cle_wide_sram,synth_cells,59065
+gabbro_cle_wide_sram,timed_endpoints,88501
+gabbro_cle_wide_sram,wire_length_um,522913
