@@ -146,6 +146,46 @@ For the top, release 1.4 changes the following:
 
 The top keeps every mask above M5 and below V1, and orders the eight masks listed. It takes release 1.4's netlist, SPEF, GDS, timing views and constraints, and keeps release 1.3's abstract, which release 1.4's equals.
 
+Release 1.5, 256x256 SRAMs
+--------------------------
+
+Release 1.5 is the block for a retimer top that takes fewer, larger memories. It has release 1.4's function, register map, clocks, modes and constraints, with the averager's two sets of six 256x128 SRAMs replaced by two sets of three ``fakeram7_256x256`` (block plan, section Derivative on 256x256 SRAMs; run record Release 1.5: the averager on 256x256 SRAMs). It is a new layout in release 1.3's footprint: the sign-off's frozen check found ports, pins, pin order and outline unchanged from release 1.3's routed DEF (wide-signoff-3), and the LEF abstract equals release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (views-6). ``make handoff HANDOFF_RELEASE=1.5`` builds its views into build/handoff-1.5, with the same list of files.
+
+For the top, release 1.5 changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 and 1.4
+     - Release 1.5
+   * - GDS, netlists, SPEF, timing views and released constraints
+     - build/handoff-1.3 or build/handoff-1.4
+     - build/handoff-1.5, on the sign-off's extraction of each corner
+   * - Macro instances (each ``u_macro`` inside the named wrapper)
+     - u_front/u_avg_ram_a0 to a5 and b0 to b5 (fakeram_256x128), u_back/u_fft/u_fft_ram (fakeregfile_64x64)
+     - u_front/u_avg_ram_a0 to a2 and b0 to b2 (fakeram7_256x256), u_back/u_fft/u_fft_ram (fakeregfile_64x64)
+   * - Macro power for the top's IR budget
+     - 6 mW each 256x128, 2 mW the 64x64 (74 mW)
+     - 12 mW each 256x256, 2 mW the 64x64 (74 mW)
+   * - Memory test: collars and words
+     - 12 of 256 words x 128 bits, one of 64 x 64
+     - 6 of 256 words x 256 bits, one of 64 x 64
+   * - SRAM row (die coordinates)
+     - x = 26.46 to 308.91 um, y = 120.96 to 204.96 um
+     - x = 33.64 to 309.14 um, y = 120.96 to 204.96 um, three facing pairs with 24 um channels
+   * - Scan chains: ports, lengths
+     - same ports; 15 chains of 919 or 920 flops on clk_core, one of 171 on clk_ring
+     - same ports; 15 chains of 911 or 912 flops on clk_core (the clamp flags included), one of 171 on clk_ring
+   * - clk_core insertion from clk_hi / clk_lo, slow corner, sign-off's extraction
+     - 322.9 / 323.7 ps
+     - 313.2 / 315.8 ps
+   * - Power on the high-rate workload, sign-off (typical corner, macros at the figures above)
+     - 119.43 / 119.33 mW
+     - 108.89 mW
+
+The macros' supply pins are reached by the block's own grid, and the block's supply pins on M7 are release 1.3's, so the top's grid and its IR budget see the same 74 mW of macro power in the same area of the die. The static drop inside the block is 0.75% on VDD and 0.74% on VSS (wide-signoff-3). Each view's port slack with the constraints' input drivers agrees with the sign-off's own within 2 ps on all 192 bus checks where the view is the more optimistic, and no compared port has a negative slack (views-6). The top's clock tree must be balanced to release 1.5's insertion, 8 to 10 ps earlier than release 1.3's, and its hold at the sample bus must be checked with release 1.5's views. The memory test and any repair or BIST insertion at the top must address the three 256x256 macros of each set by the names above. Everything else is release 1.3's: the outline, the notch, the pins and their order, the supply pins, the clocks, their uncertainties and port budgets.
+
 Outline
 -------
 

@@ -606,7 +606,57 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,520, 10,520, 10,564, 10,720, 10,720
      - signoff.rst
+   * - wide-1
+     - uncommitted first form of 6ecdf65 (a clock gate per slice)
+     - make wide-gds, routed; its sign-off wide-signoff-1 failed frozen (start DEF unreadable) and record only
+     - +46.1 (sign-off)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 10,731
+     - wide_sram.rst
+   * - wide-2, wide-signoff-2
+     - 6ecdf65 (a clock gate per channel), f925e10
+     - make wide-gds; sign-off failed electrical only (scan enable slew, 30 pins)
+     - +47.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 10,733
+     - wide_sram.rst
+   * - wide-3, wide-signoff-3
+     - a7004e0
+     - make wide-gds with the scan enable's repair; signoff run --record: SIGNOFF PASS (30 checks)
+     - +48.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,735
+     - wide_sram.rst
+   * - power-7, views-6
+     - c73d423 tools, layout of wide-3
+     - make wide-power; make handoff views-check HANDOFF_RELEASE=1.5, views-signoff-ports
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst, handoff.rst
+   * - rebuild-1
+     - c73d423, clean checkout
+     - make gds eco-gds grade-gds spares-gds flags-gds and release-def-check: releases 1.0 to 1.4's DEFs equal to the recorded ones (25 minutes, four threads)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), and release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst).

@@ -137,3 +137,8 @@ No view is optimistic against the sign-off by more than 0.4 ps (adc_data hold, f
 ``python3 scripts/compare_abstracts.py build/handoff-1.3/gabbro_cle.lef build/handoff-1.4/gabbro_cle.lef`` found release 1.4's abstract equal to release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles. Release 1.3's LEF was rebuilt for it by ``make build/handoff-1.3/gabbro_cle.lef HANDOFF_RELEASE=1.3`` from spares-4's database. The ECO's wires stay inside the core on M2 to M5, and the abstract's obstructions cover M1 to M7 over the whole L, so no wire of the change could show in it.
 
 Release 1.3's timing views were not rebuilt in this run, so the views of the two releases were not compared port by port; the comparison of the two layouts' timing is the sign-off's and flags-report's (clamp_flags.rst).
+
+Release 1.5 (views-6)
+---------------------
+
+views-6 ran ``make handoff views-check HANDOFF_RELEASE=1.5`` on wide-3's routed database, with the SS and FF views and SPEF files from wide-signoff-3's own extraction (build/signoff/gabbro_cle_wide_sram/parasitics), and then ``make views-signoff-ports HANDOFF_RELEASE=1.5 SIGNOFF_RUN=build/signoff/gabbro_cle_wide_sram``. The views check passed with 11,471 items. All 192 bus checks are within 2 ps where the view is the more optimistic (worst +0.4 ps), and no compared port has a negative slack (lowest +17.5 ps). The abstract equals release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (scripts/compare_abstracts.py), so the top keeps release 1.3's footprint. The details are in the record of release 1.5.

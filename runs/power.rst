@@ -440,3 +440,42 @@ What the change costs lies below these figures' last digit, so release 1.3's fun
      - 0.244 uW
 
 The spare flip-flops hang on leaves of the select unit's gated clock (u_back/u_select/u_gate), which runs only while the select unit works on an estimate. On the workload their clock pins and the longer leaf wires add about 7 nW, and the new logic's switching as much again; after training the gate is shut, so the flip-flops and the leaves draw leakage only, as in release 1.3. The rest of the difference of the sums, at most 10 nW a cell, is spread over cells that the change does not reach (a hold buffer and some front-end registers) and comes from the random start of the flip-flops, whose draw shifts with the five extra flip-flops in the netlist. The sign-off's power check measured 119.33 mW on release 1.4 (flags-signoff-2, release-5), against 119.43 mW for release 1.3 (spares-signoff-1); that difference lies in the sign-off's own activity run and was not traced.
+
+Release 1.5, 256x256 SRAMs (power-7)
+------------------------------------
+
+power-7 measured release 1.5's routed layout (wide-3) with ``make wide-power``, into build/power-wide_sram, on three threads beside a sign-off, with the same bench runs, seed and allowance as power-6, the derivative's constraints, and the 256x256 macro's view and model. Every run annotated 100% of the pins and passed its bench checks. In mW, without and with the 74.0 mW allowance for the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 (power-6)
+     - Release 1.5 (power-7)
+     - Of which the macros' views, 1.4 / 1.5
+   * - func_hi workload
+     - 45.13 / 119.13
+     - 34.66 / 108.66
+     - 21.34 / 10.80
+   * - func_lo workload
+     - 28.03 / 102.03
+     - 21.20 / 95.20
+     - 13.92 / 7.06
+   * - func_hi idle, bus streaming
+     - 7.15 / 81.15
+     - 6.44 / 80.44
+     - 1.68 / 0.90
+   * - func_lo idle, bus streaming
+     - 4.42 / 78.42
+     - 3.66 / 77.66
+     - 1.68 / 0.90
+   * - func_hi idle, bus held
+     - 3.93 / 77.93
+     - 3.11 / 77.11
+     - 1.68 / 0.90
+   * - func_lo idle, bus held
+     - 2.85 / 76.85
+     - 2.05 / 76.05
+     - 1.68 / 0.90
+
+The difference lies in the macros' own views. The kit gives the 256x256 the same clock energy and leakage as the 256x128, so six macros draw half of what twelve drew. Without them the block draws 23.86 mW on the high-rate workload against 23.79 mW, and its clock tree 4.19 against 4.30 mW, with three slice gates in place of six. The sign-off's power check measured 108.89 mW on the same layout (wide-signoff-3), against 119.33 mW for release 1.4.

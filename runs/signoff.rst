@@ -359,3 +359,20 @@ signoff-8, eco-5, grade-5, spares-signoff-3 and flags-signoff-3 are one ``make s
 Each sign-off's record check passed all 16 items against runs/signoff.csv, and its setup and hold equal those of the run it repeats: +62.1 and +11.3 ps for releases 1.0 and 1.1, +36.9 and +12.2 ps for release 1.2, +44.1 and +10.6 ps for releases 1.3 and 1.4. Release 1.4's ECO stage, rebuilt from release 1.3's rebuilt database in the clone, gave the same routed DEF byte for byte. Its own checks gave the insertion and skew of eco-flags-3 again (319.2 / 320.3 ps and 35.3 ps on the flow's extraction, 322.9 / 323.7 ps and 35.0 ps on the sign-off's), 16 chains shifting 984 bits without error on the routed netlist, four-state and clock mux switching passing, and the routing comparison and the spare check with the used spares passing. In the clone, release 1.3's layout took 4.5 minutes (18:00:49 to 18:05:14) and release 1.4's ECO stage about 4, which is why CI, at 22 minutes, leaves both out. The clone lies outside the project's usual place, so the lock check had nothing to compare there.
 
 A first ``make signoff`` in a clean clone of commit 73f33b1 was stopped during release 1.0's sign-off, because it overlapped release-5; it is not counted.
+
+Release 1.5 (wide-signoff-3, release-6) and the rebuild of releases 1.0 to 1.4 (rebuild-1)
+------------------------------------------------------------------------------------------
+
+wide-signoff-3 is the sign-off of release 1.5 with --record, SIGNOFF PASS with 30 checks (runs/wide_sram.rst). Its configuration names the 256x128 macro as well, with no instance of it in the layout, only so that the frozen check can read its start, release 1.3's routed DEF; without it that check could not read the DEF (wide-signoff-1).
+
+The flow's scripts now find the averager SRAMs' master and pair count by query (flow/outline.tcl, macros.tcl, pins.tcl, pdn.tcl, checks.tcl). rebuild-1 ran ``make gds eco-gds grade-gds spares-gds NUM_CORES=4``, ``make flags-gds`` and ``make release-def-check`` in a fresh clone of commit c73d423 with an empty build folder, in 25 minutes, and found all five routed DEFs equal to the recorded ones:
+
+.. code-block:: text
+
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce...)
+   release-def-check: PASS, build/eco/seed_clamp/final/gabbro_cle.def is release 1.1's (a517e6159533...)
+   release-def-check: PASS, build/grade_112g/final/gabbro_cle.def is release 1.2's (a550f96c008f...)
+   release-def-check: PASS, build/spares/final/gabbro_cle.def is release 1.3's (03e9cf24f85d...)
+   release-def-check: PASS, build/eco/clamp_flags/final/gabbro_cle.def is release 1.4's (14f728120afe...)
+
+It ran no sign-off. flow/grt_post.tcl changed after that commit, in a branch that only release 1.5's settings take. ``make release-def-check`` now covers release 1.5 too, and fails when release 1.3's DEF stands in release 1.5's place. ``make signoff`` with release 1.5 has not yet run from a clean checkout.

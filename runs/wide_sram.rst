@@ -65,3 +65,106 @@ ECO start
 ---------
 
 ``make wide-eco-start`` saves wide-3's routed database with its netlist, constraints, parasitics, DEF, GDS, spare plan, chains and the spares' dont_touch report, with their SHA-256, as ``make spares-eco-start`` does for release 1.3. ``make wide-spare-eco-test`` ran the spare ECO stage on it with a harmless edit (tests/spare_eco/edits_wide_sram.tcl, spare_c18_buf_0's input moved onto a register output 16 um away): 1 pin moved, 2 nets rerouted, the router ended with no violation, and every one of the 196,064 cells stood as in the release.
+
+Sign-off
+--------
+
+wide-signoff-3 ran ``signoff run signoff/gabbro_cle_wide_sram.toml -j 8 --record`` on wide-3 (layout inputs of commit a7004e0) in about 50 minutes beside the project's own checks, a power run and CI, and wrote the derivative's figures into runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS gabbro_cle_wide_sram: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check compared ports, pins, pin order and outline with release 1.3's routed DEF and found no change. The IR drop is 0.75% on VDD (5.27 mV) and 0.74% on VSS, both worst at the FFT memory beside the notch, with 12 mW on each 256x256 macro and 2 mW on the 64x64, as the derivative's limits give them. The mutation check caught 27 of 30 and 17 of 20 (control). Its six survivors (cle_front.sv:54, cle_estimate_ctrl.sv:88, cle_loss_leading_one.sv:24, cle_fft.sv:314, cle_fit.sv:399, cle_avg_ctrl.sv:230) are mutants of lines that release 1.5 does not change, and each is, by file and line, one of the survivors analysed in the record of mutants; none lies in the wrapper or in the lines of cle_front that the patch rewires. Line and branch coverage are 99.3% and 98.9%. The three fault entries failed the bench as they must: the swapped column groups in the workload's preset word, release 1.3's logic at 0x09 of case reflection, release 1.0's clamp in reflection's preset word. The drc check ran on 135 of the die's 672 windows and does not judge the 71,539 markers in the 14 rules that stock blocks break too; lvs traced metal and vias to the cells' pins without device extraction; paths through the SRAMs and their power rest on typical-only views.
+
+wide-signoff-2 (on wide-2) had passed every other check the same way and failed only electrical, which wide-3 fixed (Layouts above). The worst hold of wide-3, +10.8 ps at the fast corner, is at a macro input (u_front/u_avg_slice0/ram_wd[27] to u_avg_ram_b0's wd_in[27]).
+
+Against release 1.3
+-------------------
+
+Release 1.3's figures are those of spares-4, spares-signoff-1 and power-5 (its record and the README); release 1.4's power (power-6) is given where it is the nearer reference for the same function. Release 1.5's are wide-3's, wide-signoff-3's and power-7's (``make wide-power``, commit a7004e0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.5
+   * - Macros, their area
+     - 13 (12 of 16.72 x 84 um and the 64x64), 17,088 um2
+     - 7 (6 of 33.25 x 84 um and the 64x64), 16,992 um2
+   * - Standard-cell area placed, utilization over the L (with spares, without)
+     - 53.3%, 52.9%
+     - 10,735 um2 routed; 53.1%, 52.7% placed
+   * - Cells after synthesis, placed and routed
+     - 59,004; 68,274
+     - 59,065; 68,723
+   * - Hold buffers: SRAM inputs, sample bus, the rest (synchronizers and scan included)
+     - 1,336; 1,869; 901 (4,106)
+     - 1,776; 1,441; 833 (4,050)
+   * - Wire length M2 / M3 / M4 / M5 / M6 / M7, total (um)
+     - 68,892 / 129,453 / 106,032 / 84,354 / 64,193 / 32,589; 485,515
+     - 73,559 / 132,247 / 119,501 / 85,651 / 79,076 / 32,879; 522,913
+   * - Global route overflow, first routes and final; router violations, first pass and final
+     - 2,025 tracks, 0; 4,947, 0
+     - 6,340 tracks, 0; 4,673, 0
+   * - Setup, func_hi, slow / fast
+     - +44.1 / +255.8 ps
+     - +48.7 / +252.1 ps
+   * - Setup, func_lo, slow / fast
+     - +293.3 / +360.5 ps
+     - +297.3 / +363.4 ps
+   * - Setup, scan_shift, slow / fast
+     - +288.8 / +360.1 ps
+     - +297.3 / +353.5 ps
+   * - Worst hold, fast / slow corner
+     - +10.6 / +22.6 ps
+     - +10.8 / +34.6 ps
+   * - clk_core insertion from clk_hi / clk_lo, flow's and sign-off's extraction
+     - 319.2 / 320.3 ps; 322.9 / 323.7 ps
+     - 309.0 / 312.4 ps; 313.2 / 315.8 ps
+   * - clk_core skew, flow's and sign-off's extraction
+     - 35.3 ps; 35.0 ps
+     - 22.6 ps; 24.4 ps
+   * - Static IR drop, VDD / VSS
+     - 0.75% / 0.74%
+     - 0.75% / 0.74%
+   * - Power, high-rate workload: sign-off; own measurement with the macros' views, plus the 74.0 mW allowance
+     - 119.43 mW; 45.13 mW (release 1.4: 45.13 mW)
+     - 108.89 mW; 34.66 mW
+   * - Power idle after training, bus streaming / held, high and low rate (own, with the allowance)
+     - 81.2, 78.4 / 77.9, 76.9 mW
+     - 80.4, 77.7 / 77.1, 76.0 mW
+   * - Spares, worst distance to a spare of each kind
+     - 1,062 in 59 clusters; 28.2 um (mux2)
+     - 954 in 53 clusters; 28.1 um (buf)
+
+What the wider macros cost or saved, from these reports:
+
+- Area and power of the macros. The six 256x256 take 96 um2 less than the twelve 256x128. The specification's allowance is the same 74.0 mW. All of the 10.5 mW by which both power figures fall lies in the macros' own views: the kit gives the 256x256 the same energy a clock edge and the same leakage as the 256x128, so half as many macros draw half of it (10.80 against 21.34 mW on the workload, 0.90 against 1.68 mW idle). Without the macros the block draws 23.86 mW on the workload against release 1.4's 23.79 mW, and the clock tree 4.19 against 4.30 mW. The view's figures are the kit's estimate, and the saving is only as real as they are.
+- Routing. The channels face twice the pins at half the pitch, and wire length rose 7.7%, most of it on M4 (+13.5 mm) and M6 (+14.9 mm), the layers that run across the channels and along the band. The first global routes overflowed three times as much, all of which the router cleared, and the tightest area stayed the notch's corner.
+- Hold. Buffers on the SRAM inputs rose by 440, while those at the sample bus fell by 428, so the total is about the same. Both slices of a channel now write one macro, and the upper write-data half still takes about twice the lower half's buffer stages.
+- Clock. Seven macro clock pins and three slice gates in place of thirteen and six gave 10 ps less insertion and 11 to 13 ps less skew.
+- Timing, IR drop and spares are within a few picoseconds or percent of release 1.3's.
+
+Hand-off
+--------
+
+views-6 ran ``make handoff views-check HANDOFF_RELEASE=1.5`` on wide-3 with the SS and FF views and SPEF files from wide-signoff-3's own extraction, and ``make views-signoff-ports HANDOFF_RELEASE=1.5 SIGNOFF_RUN=build/signoff/gabbro_cle_wide_sram``. The views check passed with 11,471 items. All 192 bus checks of the views' port slack are within the 2 ps tolerance of the sign-off's where the view is optimistic (worst +0.4 ps, adc_data hold at SS in func_lo), and no compared port has a negative slack (lowest +17.5 ps, train_rate_hi hold at FF). Where the view is more pessimistic than the sign-off (preset outputs 27 ps, preset_ready setup in func_lo 149 ps), the view's budgets are counted from another reference register, as the report notes. ``python3 scripts/compare_abstracts.py build/handoff-1.3/gabbro_cle.lef build/handoff-1.5/gabbro_cle.lef`` found the abstract equal to release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles.
+
+Weaknesses and what is open
+---------------------------
+
+- ``make signoff`` from a clean checkout has not yet built and signed off releases 1.0 to 1.5 together. A clean clone of commit c73d423 rebuilt releases 1.0 to 1.4's layouts in 25 minutes on four threads, each routed DEF equal to its recorded SHA-256, after the flow's scripts were changed to find the macro row by query; grt_post.tcl changed after that commit, in a branch that the earlier releases do not take.
+- The upper write-data half of each macro still needs about twice the hold-buffer stages of the lower half, and the cause was not traced.
+- The scan enable's nets are repaired in a pass of their own because every mode holds scan_en constant; the flow's own timing reports still show no slew on them, so only the sign-off judges them.
+- The power saving of the fewer macros rests on the kit's views, which give both macros the same energy an access.
+- The specification's sentence on a seed that lies at the limit by itself reads as if -4,096 could be unflagged; the design and the model flag it, and the sentence is unchanged.
+- No case reaches a quotient of exactly -4,095, the unflagged value beside the negative limit; a case that reached it saturated the fit's coefficients and was left out. "Where the division saturates" has no case.
+- The stronger flags check of the rate-switch sweep has not been seen to fail on a design with that fault.
+- The six mutation survivors are release 1.0's, with the analysis of the record of mutants; no formal proof was run for them.

@@ -2,25 +2,58 @@
 
 gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC-based 106.25 Gb/s or 112 Gb/s PAM4 receiver lane. During link training it locks a PRBS13 replica to the far end's training pattern, averages the received pattern into 8,191 bins, correlates the average with the replica to get the pulse response, takes its FFT and the loss in dB up to Nyquist, fits the loss to constant, skin and dielectric terms, and hands the lane's DSP equalizer a CTLE peaking code and three DFE seeds. It is one flat block, `gabbro_cle`, in the ASAP7 kit with 13 SRAM macros, clocked at 1,106.77 MHz at high rate (1,166.67 MHz in the 112 Gb/s grade) and 537.11 MHz at low rate.
 
-![routed layout, release 1.4](doc/images/routed-clamp_flags.png)
+![routed layout, release 1.5](doc/images/routed-wide_sram.png)
 
-This is release 1.4, a metal-only ECO of release 1.3 that adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that the lane's firmware can tell a clamped seed from one at the limit by itself. The change is the patch in eco/clamp_flags on release 1.1's sources (`make flags-src`), with its testbench and cases. The layout is release 1.3's routed database with 16 spare cells wired into the logic (eco/clamp_flags/spare_edits.tcl): two scan flip-flops keep the clamp of dfe1 and dfe2, three more publish the flags with the preset word, and AO22, AOI21 and AOI22 spares add index 9 to the result mux. No cell was added, removed, moved or resized, and every base layer, M1 and M6 and above are unchanged; V1 to V4 and M2 to M5 differ (runs/clamp_flags.rst). `make flags-gds` builds it from release 1.3's saved database, and signoff/gabbro_cle_clamp_flags.toml is its configuration. The first picture is release 1.4's routed layout (eco-flags-3, `make doc/images/routed-clamp_flags.png`); it looks as release 1.3's, since the change is 31 short nets. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
+This is release 1.5, a derivative for a retimer top that takes fewer and larger memories: release 1.4's function with the averager's two sets of six 256x128 SRAMs replaced by two sets of three 256x256 (`fakeram7_256x256`), so the block holds 7 macros instead of 13, in release 1.3's footprint (outline, notch, ports, pins and pin order), so that the top places it where release 1.3 stood. The plan and its review are doc/plan.rst, section Derivative on 256x256 SRAMs, and rows 23 to 30 of doc/design_review.rst. The sources are release 1.4's with the patch in eco/wide_sram (`make wide-src`): the wrapper `cle_sram_256x256`, two unchanged 8-bin slices to each macro pair on one clock gate, and two test cases at the DFE seed clamp's edges. `make wide-gds` builds the layout (flow variant wide_sram in build/wide_sram, flow/config_wide_sram.mk), and signoff/gabbro_cle_wide_sram.toml, with the locked limits of signoff/gabbro_cle_wide_sram.limits.toml, is its configuration. The picture is its routed layout (wide-3, `make doc/images/routed-wide_sram.png`): the six macros along the top edge in three facing pairs with 24 um channels, the FFT memory beside the notch, and the notch in purple. The runs are recorded in runs/wide_sram.rst.
+
+Release 1.4 is a metal-only ECO of release 1.3 that adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that the lane's firmware can tell a clamped seed from one at the limit by itself. The change is the patch in eco/clamp_flags on release 1.1's sources (`make flags-src`), with its testbench and cases. The layout is release 1.3's routed database with 16 spare cells wired into the logic (eco/clamp_flags/spare_edits.tcl): two scan flip-flops keep the clamp of dfe1 and dfe2, three more publish the flags with the preset word, and AO22, AOI21 and AOI22 spares add index 9 to the result mux. No cell was added, removed, moved or resized, and every base layer, M1 and M6 and above are unchanged; V1 to V4 and M2 to M5 differ (runs/clamp_flags.rst). `make flags-gds` builds it from release 1.3's saved database, and signoff/gabbro_cle_clamp_flags.toml is its configuration. Release 1.4's routed layout (eco-flags-3) is doc/images/routed-clamp_flags.png (`make doc/images/routed-clamp_flags.png`); it looks as release 1.3's, since the change is 31 short nets. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
 ![nets of the ECO, release 1.4](doc/images/eco-clamp_flags.png)
 
-The second picture shows the ECO's corner of the same layout with only the wires of the 31 nets that the ECO rerouted, framed by the 16 spares that it used in clusters c20, c22 and c25 (`make doc/images/eco-clamp_flags.png`). The clock leaves and the scan enable net that the new flip-flops joined are drawn whole, so their older branches run out of the frame.
+The second picture shows release 1.4's ECO corner of the same layout with only the wires of the 31 nets that the ECO rerouted, framed by the 16 spares that it used in clusters c20, c22 and c25 (`make doc/images/eco-clamp_flags.png`). The clock leaves and the scan enable net that the new flip-flops joined are drawn whole, so their older branches run out of the frame.
 
 Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.1's function and is a new layout of release 1.1's sources, in release 1.1's footprint (the same outline, notch, pins, pin order, macro places and power grid), with 59 clusters of spare cells so that a later logic change costs metal masks only. Each cluster holds 18 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, an AO22 for a 2:1 mux, two scan flip-flops, a flip-flop with asynchronous set and reset and a falling-edge one) and their two tie cells. The plan, its derivation and how a metal-only ECO uses the spares are in doc/plan.rst, section Spare cells. Release 1.3's routed layout (spares-4) is doc/images/routed-spares.png, made by `make doc/images/routed-spares.png`.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all five routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout (releases 1.0 to 1.4 in 193 minutes on eight sign-off threads in the last run, signoff-8 to flags-signoff-3), and `make signoff-1.0` to `make signoff-1.4` do one release each. `make handoff HANDOFF_RELEASE=1.4` builds release 1.4's views (HANDOFF_RELEASE=1.3 release 1.3's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all six routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout, now releases 1.0 to 1.5 (its last run, before release 1.5, did releases 1.0 to 1.4 in 193 minutes on eight sign-off threads, signoff-8 to flags-signoff-3; with release 1.5 it has not yet run), and `make signoff-1.0` to `make signoff-1.5` do one release each. `make handoff HANDOFF_RELEASE=1.5` builds release 1.5's views (HANDOFF_RELEASE=1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
 ![spare clusters](doc/images/spares-placed.png)
 
 The third picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
+
+## Targets and results, release 1.5 (averager on 256x256 SRAMs)
+
+Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml --record`, layout and configuration of commit a7004e0) on the layout of wide-3 (`make wide-gds`, commit a7004e0), and from the project's own checks (`make wide-own-checks` and its parts) on the same layout, unless a row names another run. power-7 (`make wide-power`) and views-6 (`make handoff views-check HANDOFF_RELEASE=1.5`, `make views-signoff-ports`) ran on the same layout at commit a7004e0 with the tools of commit c73d423. Release 1.3's figures are those of its table below. The runs are recorded in runs/wide_sram.rst, with a table of every figure against release 1.3. Open: `make signoff` from a clean checkout has not yet rebuilt and signed off releases 1.0 to 1.5 together, and the release has no tag.
+
+| Target (specification) | Result | Run | State |
+|---|---|---|---|
+| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners | +48.7 ps slow, +252.1 ps fast (release 1.3: +44.1, +255.8) | wide-signoff-3 | met |
+| Setup at 537.11 MHz (1,861.82 ps), func_lo | +297.3 ps slow, +363.4 ps fast | wide-signoff-3 | met |
+| Setup at 100 MHz, scan_shift | +297.3 ps slow, +353.5 ps fast | wide-signoff-3 | met |
+| Hold with 8 ps uncertainty, every mode, slow and fast corners | +10.8 ps worst at fast (a macro's write data), +34.6 ps at slow | wide-signoff-3 | met |
+| Sample bus, presets, training port budgets | all port checks pass; views within 2 ps of the sign-off where optimistic (worst +0.4 ps), no compared port negative | wide-signoff-3, views-6 | met |
+| clk_core insertion under 350 ps from either word-clock pin, both rate modes | 309.0 / 312.4 ps (flow's extraction), 313.2 / 315.8 ps (sign-off's), slow corner | own checks | met, 34 ps to spare |
+| clk_core skew under 80 ps, the 7 SRAM clock pins included, both rate modes | 22.6 ps (flow's), 24.4 ps (sign-off's extraction) | own checks | met |
+| Ports, pins, pin order and outline as release 1.3; die area at most 64,162 um2 | no change (frozen check against release 1.3's DEF); abstract equal to release 1.3's; 64,161.8 um2 | wide-signoff-3, views-6 | met |
+| Macros | 7: six fakeram7_256x256 in three facing pairs and the 64x64, 16,992 um2 (release 1.3: 13, 17,088 um2) | floorplan check | as planned |
+| Starting utilization 52% over the L | 52.7% placed without the spares, 53.1% with them | floorplan check | met |
+| About 50,000 cells | 59,065 after synthesis, 68,723 placed and routed with the spares | wide-signoff-3, spare check | 18% over without the spares, as release 1.3 |
+| SLVT at most 25% of instances | 3.2% of 68,723 | own checks | met |
+| Static IR drop within 3% per rail, 12 mW per 256x256 and 2 mW for the 64x64 | 0.75% on VDD (5.27 mV), 0.74% on VSS | wide-signoff-3 | met |
+| Estimate within 52,000 cycles | 51,597 cycles | wide-signoff-3 | met, 403 to spare |
+| Power on the workload, high rate | 108.89 mW (sign-off); own measurement 34.66 mW plus 74.0 mW for the SRAMs; without the macros' views 23.86 mW (release 1.4: 23.79) | wide-signoff-3, power-7 | measured; the 10.5 mW less than release 1.4 lies in the kit's macro views |
+| Power at low rate and idle after training | 95.20 mW on the workload at low rate; idle 80.44 and 77.66 mW with the bus streaming, 77.11 and 76.05 mW with it held | power-7 | measured |
+| Spares: 1% to 3% of instances, every point within 30 um of each kind | 954 in 53 clusters, 1.39%; worst 28.05 um (buf); the spare ECO stage routed a harmless edit with every cell unchanged | spare check, wide-spare-eco-test | met |
+| Function: release 1.4's, with cases at the clamp's edges (4,095, 4,096, -4,096, -4,097) at 0x01 to 0x04 and 0x09 | bench, gate-level simulation, equivalence and RTL checks pass; release 1.0's clamp, release 1.3's logic and swapped column groups fail the bench as fault entries | wide-signoff-3 | met |
+| Mutants and coverage on the derivative's RTL | 27 of 30 and 17 of 20 caught, all six survivors the ones analysed in runs/mutants.rst; 99.3% lines, 98.9% branches | wide-signoff-3 | met |
+| Own checks: floorplan, scan shift through all 16 chains on the routed netlist (clamp flags in chains), four-state, clock mux, spare plan and spare check | all pass | own checks | met |
+| DRC, LVS, routing, crossings, power grid, electrical | all pass (electrical after the scan enable's repair, runs/wide_sram.rst) | wide-signoff-3 | met |
+| Hand-off views | 11,471 items pass | views-6 | met |
+| Release run (`--release`) | running at this commit's landing: see runs/signoff.rst | release-6 | open |
+| Rebuilt and signed off from a clean checkout together with releases 1.0 to 1.4 (`make signoff`) | not yet run with release 1.5; a clean clone of c73d423 rebuilt the layouts of releases 1.0 to 1.4 with their recorded DEFs in 25 minutes | | open |
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
@@ -139,10 +172,16 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 ## Known weaknesses
 
-Release 1.4 adds the first seven, release 1.3 the five after them, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
+Release 1.5 adds the first six, release 1.4 the seven after them, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
 
+- Release 1.5's upper write-data half of each macro takes about twice the hold-buffer stages of the lower half (1,208 against 624), and the cause was not traced.
+- Every mode holds scan_en constant, so the flow's timer gives the scan enable's nets no slew; release 1.5 repairs them in a pass of their own after global routing, and only the sign-off judges them afterwards.
+- Release 1.5's power falls 10.5 mW against release 1.4's only because the kit's views give a 256x256 the energy and leakage of a 256x128; the specification's allowance is the same 74 mW.
+- The interface specification's sentence on a seed at the limit by itself reads as if -4,096 could be unflagged, while its rule flags it, as the design does; the sentence is unchanged.
+- No case reaches a DFE quotient of exactly -4,095 (a case that did saturated the fit's coefficients), and no case saturates the divider.
+- The rate-switch sweep's flags check, strengthened in release 1.5, has not been seen to fail on a design with that fault.
 - Release 1.4's change took M4, V3, M5 and V4 besides the plan's M2 and M3: two joins of the read-out gates reach an M3 stub through M4 where M2 and M3 are full beside cluster c20, and the router's mend after the splice moved parts of two old nets of the edit list on M4 and M5 (runs/clamp_flags.rst). Every layer above M5 held.
-- No test case reaches a DFE seed quotient of exactly -4,096, which the model and the RTL flag as clamped (magnitude 4,096 or more, as the interface specification says).
+- Release 1.4's bench had no case with a DFE seed quotient of exactly -4,096; release 1.5's case dfe123clamp has one.
 - Release 1.4's five new flip-flops are outside the scan chains, so about 30 stuck-at faults of the 16 used spares are not tested by scan.
 - After release 1.4, seven spare kinds have points beyond 30 um of a free spare around cluster c20 (worst 44.6 um for an inverter), so a later change there takes spares from further away.
 - The 0x09 checks of the testbench were written from the interface specification by a writer who had seen the RTL patch; the bench's model follows the specification, and release 1.3's logic fails it.
