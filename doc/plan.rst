@@ -641,4 +641,4 @@ The tree is built as in release 1.3, with the seven macro clock pins taken off b
 Size
 ~~~~
 
-The synthesized netlist of the derivative has 8,521 um2 of standard cells (release 1.4's RTL: 8,600 um2) and 13,885 flip-flops. The scan swap adds 13,885 x 0.0729 = 1,012 um2, which gives 9,533 um2. The six 256x256 macros and the 64x64 one take 6 x 2,793.0 + 234.1 = 16,992 um2, against 17,088 um2 for release 1.3's thirteen. In the fixed L-shaped core of 51,408 um2 the starting utilization is (9,533 + 16,992) / 51,408 = 51.6%, and 51.9% with the 175 um2 of the derivative's 53 spare clusters. The floorplan check holds the placed utilization, after the placer's buffers, to the specification's 52% within 2 points, as for the earlier releases. The outline is release 1.3's and is not derived again, since the top places the derivative in release 1.3's footprint. The spare plan is derived again from the derivative's rows (flow/spare_plan_wide_sram.txt), with the clock trunks of the released layouts kept clear.
+The synthesized netlist of the derivative has 8,551 um2 of standard cells (release 1.4's RTL: 8,600 um2) and 13,882 flip-flops. The scan swap adds 13,882 x 0.0729 = 1,012 um2, which gives 9,563 um2. The six 256x256 macros and the 64x64 one take 6 x 2,793.0 + 234.1 = 16,992 um2, against 17,088 um2 for release 1.3's thirteen. In the fixed L-shaped core of 51,408 um2 the starting utilization is (9,563 + 16,992) / 51,408 = 51.7%, and 52.0% with the 175 um2 of the derivative's 53 spare clusters. The first form of the RTL, with a clock gate per slice, gave 8,521 um2, 13,885 flip-flops and 51.6%. The floorplan check holds the placed utilization, after the placer's buffers, to the specification's 52% within 2 points, as for the earlier releases. The outline is release 1.3's and is not derived again, since the top places the derivative in release 1.3's footprint. The spare plan is derived again from the derivative's rows (flow/spare_plan_wide_sram.txt), with the clock trunks of the released layouts kept clear.
