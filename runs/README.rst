@@ -636,6 +636,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,735
      - wide_sram.rst
+   * - release-6
+     - bdd9153, layout of wide-3
+     - signoff run signoff/gabbro_cle_wide_sram.toml --release: SIGNOFF PASS (31 checks, 48 minutes)
+     - +48.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,735
+     - signoff.rst
    * - power-7, views-6
      - c73d423 tools, layout of wide-3
      - make wide-power; make handoff views-check HANDOFF_RELEASE=1.5, views-signoff-ports

@@ -363,7 +363,14 @@ A first ``make signoff`` in a clean clone of commit 73f33b1 was stopped during r
 Release 1.5 (wide-signoff-3, release-6) and the rebuild of releases 1.0 to 1.4 (rebuild-1)
 ------------------------------------------------------------------------------------------
 
-wide-signoff-3 is the sign-off of release 1.5 with --record, SIGNOFF PASS with 30 checks (runs/wide_sram.rst). Its configuration names the 256x128 macro as well, with no instance of it in the layout, only so that the frozen check can read its start, release 1.3's routed DEF; without it that check could not read the DEF (wide-signoff-1).
+wide-signoff-3 is the sign-off of release 1.5 with --record, SIGNOFF PASS with 30 checks (runs/wide_sram.rst). release-6 then ran ``signoff run signoff/gabbro_cle_wide_sram.toml --release -j 8 --out build/signoff/release-1.5`` on the same layout at commit bdd9153, in 48 minutes beside CI and the own checks:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gabbro_cle_wide_sram: 31 passed; not applicable: antenna, rebuilt, levels
+
+CI at the same commit (a fresh clone, empty HOME, ``.ci/run``) passed its 20 targets, release 1.5's cases, function and placement among them, in 24 minutes beside that run. Its configuration names the 256x128 macro as well, with no instance of it in the layout, only so that the frozen check can read its start, release 1.3's routed DEF; without it that check could not read the DEF (wide-signoff-1).
 
 The flow's scripts now find the averager SRAMs' master and pair count by query (flow/outline.tcl, macros.tcl, pins.tcl, pdn.tcl, checks.tcl). rebuild-1 ran ``make gds eco-gds grade-gds spares-gds NUM_CORES=4``, ``make flags-gds`` and ``make release-def-check`` in a fresh clone of commit c73d423 with an empty build folder, in 25 minutes, and found all five routed DEFs equal to the recorded ones:
 

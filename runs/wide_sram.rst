@@ -82,6 +82,8 @@ wide-signoff-3 ran ``signoff run signoff/gabbro_cle_wide_sram.toml -j 8 --record
 
 The frozen check compared ports, pins, pin order and outline with release 1.3's routed DEF and found no change. The IR drop is 0.75% on VDD (5.27 mV) and 0.74% on VSS, both worst at the FFT memory beside the notch, with 12 mW on each 256x256 macro and 2 mW on the 64x64, as the derivative's limits give them. The mutation check caught 27 of 30 and 17 of 20 (control). Its six survivors (cle_front.sv:54, cle_estimate_ctrl.sv:88, cle_loss_leading_one.sv:24, cle_fft.sv:314, cle_fit.sv:399, cle_avg_ctrl.sv:230) are mutants of lines that release 1.5 does not change, and each is, by file and line, one of the survivors analysed in the record of mutants; none lies in the wrapper or in the lines of cle_front that the patch rewires. Line and branch coverage are 99.3% and 98.9%. The three fault entries failed the bench as they must: the swapped column groups in the workload's preset word, release 1.3's logic at 0x09 of case reflection, release 1.0's clamp in reflection's preset word. The drc check ran on 135 of the die's 672 windows and does not judge the 71,539 markers in the 14 rules that stock blocks break too; lvs traced metal and vias to the cells' pins without device extraction; paths through the SRAMs and their power rest on typical-only views.
 
+release-6 ran the same configuration with --release on the same layout at commit bdd9153: SIGNOFF PASS with 31 checks, its record check 16 of 16 against wide-signoff-3's figures.
+
 wide-signoff-2 (on wide-2) had passed every other check the same way and failed only electrical, which wide-3 fixed (Layouts above). The worst hold of wide-3, +10.8 ps at the fast corner, is at a macro input (u_front/u_avg_slice0/ram_wd[27] to u_avg_ram_b0's wd_in[27]).
 
 Against release 1.3
