@@ -646,6 +646,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,735
      - signoff.rst
+   * - wide-signoff-4
+     - 0730afa, clean checkout
+     - make signoff-1.5: releases 1.0 to 1.3's layouts, release 1.5's layout, DEF check, sign-off (SIGNOFF PASS) and own checks (46 minutes)
+     - +48.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,735
+     - signoff.rst
    * - power-7, views-6
      - c73d423 tools, layout of wide-3
      - make wide-power; make handoff views-check HANDOFF_RELEASE=1.5, views-signoff-ports

@@ -383,3 +383,15 @@ The flow's scripts now find the averager SRAMs' master and pair count by query (
    release-def-check: PASS, build/eco/clamp_flags/final/gabbro_cle.def is release 1.4's (14f728120afe...)
 
 It ran no sign-off. flow/grt_post.tcl changed after that commit, in a branch that only release 1.5's settings take. ``make release-def-check`` now covers release 1.5 too, and fails when release 1.3's DEF stands in release 1.5's place. ``make signoff`` with release 1.5 has not yet run from a clean checkout.
+
+wide-signoff-4 is ``make signoff-1.5 SIGNOFF_FLAGS="-j 12"`` in a fresh clone of commit 0730afa with an empty build folder, in 46 minutes with nothing beside it. It rebuilt the layouts of releases 1.0 to 1.3 that release 1.5 starts from, then release 1.5's (synthesis, floorplan, spare plan, placement, tree, routing with the scan enable's repair, GDS), showed its routed DEF to be the released one, signed it off and ran its own checks:
+
+.. code-block:: text
+
+   release-def-check: PASS, build/wide_sram/final/gabbro_cle.def is release 1.5's (17b1c9400b0e...)
+   SIGNOFF PASS gabbro_cle_wide_sram: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   floorplan checks passed
+   scan-shift-sim: PASS, 16 chains
+   PASS spare check: 0 of 6 items fail
+
+Its figures equal wide-signoff-3's, and the record check passed. The clone lies outside the project's usual place, so the lock check had nothing to compare there (N/A); it passes in the project and in CI. The whole ``make signoff`` of releases 1.0 to 1.5 in one run has not been made yet.

@@ -26,7 +26,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, release 1.5 (averager on 256x256 SRAMs)
 
-Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml --record`, layout and configuration of commit a7004e0) on the layout of wide-3 (`make wide-gds`, commit a7004e0), and from the project's own checks (`make wide-own-checks` and its parts) on the same layout, unless a row names another run. power-7 (`make wide-power`) and views-6 (`make handoff views-check HANDOFF_RELEASE=1.5`, `make views-signoff-ports`) ran on the same layout at commit a7004e0 with the tools of commit c73d423. Release 1.3's figures are those of its table below. The runs are recorded in runs/wide_sram.rst, with a table of every figure against release 1.3. `signoff run signoff/gabbro_cle_wide_sram.toml --release` passed on the same layout (release-6, commit bdd9153), SIGNOFF PASS with 31 checks. CI at commit bdd9153 passed its 20 targets in 24 minutes beside a sign-off. Open: `make signoff` from a clean checkout has not yet rebuilt and signed off releases 1.0 to 1.5 together, and the release has no tag.
+Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml --record`, layout and configuration of commit a7004e0) on the layout of wide-3 (`make wide-gds`, commit a7004e0), and from the project's own checks (`make wide-own-checks` and its parts) on the same layout, unless a row names another run. power-7 (`make wide-power`) and views-6 (`make handoff views-check HANDOFF_RELEASE=1.5`, `make views-signoff-ports`) ran on the same layout at commit a7004e0 with the tools of commit c73d423. Release 1.3's figures are those of its table below. The runs are recorded in runs/wide_sram.rst, with a table of every figure against release 1.3. `signoff run signoff/gabbro_cle_wide_sram.toml --release` passed on the same layout (release-6, commit bdd9153), SIGNOFF PASS with 31 checks. CI at commit bdd9153 passed its 20 targets in 24 minutes beside a sign-off. `make signoff-1.5` from a clean checkout rebuilt and signed off release 1.5 with its own checks (wide-signoff-4). Open: `make signoff` has not yet rebuilt and signed off releases 1.0 to 1.5 together in one run, and the release has no tag.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml
 | DRC, LVS, routing, crossings, power grid, electrical | all pass (electrical after the scan enable's repair, runs/wide_sram.rst) | wide-signoff-3 | met |
 | Hand-off views | 11,471 items pass | views-6 | met |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record check 16 of 16 against wide-signoff-3's figures | release-6 (commit bdd9153) | met |
-| Rebuilt and signed off from a clean checkout together with releases 1.0 to 1.4 (`make signoff`) | not yet run with release 1.5; a clean clone of c73d423 rebuilt the layouts of releases 1.0 to 1.4 with their recorded DEFs in 25 minutes | | open |
+| Rebuilt and signed off from a clean checkout | `make signoff-1.5` from a clean checkout of 0730afa rebuilt releases 1.0 to 1.3's layouts and release 1.5's, its DEF equal to the recorded one, SIGNOFF PASS and own checks passing, in 46 minutes; `make signoff` of releases 1.0 to 1.5 in one run not yet made (a clean clone of c73d423 rebuilt releases 1.0 to 1.4's layouts with their recorded DEFs) | wide-signoff-4, rebuild-1 | met for release 1.5 alone; the whole run open |
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
