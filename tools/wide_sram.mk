@@ -109,3 +109,21 @@ wide-power:
 	  POWER_MACROS="fakeram7_256x256 fakeregfile_64x64" \
 	  POWER_SIM_MODELS="rtl/models/fakeregfile_64x64.sv $(WIDE_MODELS)/fakeram7_256x256.sv" \
 	  POWER_LIMITS=$(abspath signoff/$(DESIGN)_$(WIDE).limits.toml) POWER_SDC=$(abspath $(WIDE_SDC))
+
+# the rate-switch sweep's flags check against a design with that fault: eco/wide_sram/faults/flags_apart.diff
+# writes the clamp flags at every finish, aborted or not, while the preset word keeps the abort's rule;
+# the target passes only where the simulator ran the sweep and the bench failed it on the flags
+WIDE_SWEEP_FAULT := eco/$(WIDE)/faults/flags_apart.diff
+WIDE_SWEEP_DIR   := $(WIDE_DIR)/sweep_fault
+.PHONY: wide-sweep-fault
+wide-sweep-fault: wide-src
+	rm -rf $(WIDE_SWEEP_DIR) && mkdir -p $(WIDE_SWEEP_DIR) && cp -r $(WIDE_SRC) $(WIDE_SWEEP_DIR)/src
+	patch -s -p1 --no-backup-if-mismatch -d $(WIDE_SWEEP_DIR)/src < $(WIDE_SWEEP_FAULT)
+	cd $(WIDE_SWEEP_DIR) && poppy sim $$(ls src/rtl/*.sv | sort) $(WIDE_SIM_MODELS) src/tb/gabbro_cle_tb.sv \
+	  $(POPPY_CELL_OPTIONS) --top gabbro_cle_tb --seed 1 +test=abort_end +cases=src/tests/cases/ \
+	  > sim.log 2>&1; echo "simulator exit $$?" >> sim.log
+	@if grep -q "^BENCH FAIL abort_end: clamp flags" $(WIDE_SWEEP_DIR)/sim.log && \
+	    ! grep -q "^BENCH PASS" $(WIDE_SWEEP_DIR)/sim.log; then \
+	  grep "^BENCH FAIL" $(WIDE_SWEEP_DIR)/sim.log; \
+	  echo "wide-sweep-fault: PASS (the bench fails the rate-switch sweep on the fault)"; \
+	else tail -n 20 $(WIDE_SWEEP_DIR)/sim.log; echo "wide-sweep-fault: FAIL (the fault was not caught, or the simulation did not run)"; exit 1; fi
