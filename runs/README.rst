@@ -676,6 +676,26 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - signoff.rst
+   * - sweep-fault-1
+     - 6172fa6
+     - make wide-sweep-fault: the rate-switch sweep on release 1.5's RTL with the flags-apart fault fails on the clamp flags, as it must; release 1.4's bench passes the same fault
+     -
+     -
+     -
+     -
+     -
+     -
+     - wide_sram.rst
+   * - hold-trace-1
+     - the commit that adds this row, layout and extraction of wide-signoff-3
+     - flow/review/wd_hold_trace.tcl and scripts/review/wd_hold_summary.py: hold buffers on each write-data path of the six macros, 1.87 a pin on the upper half against 1.38 on the lower, registers 35 against 57 um from their pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - wide_sram.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

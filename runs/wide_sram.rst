@@ -34,7 +34,7 @@ A quotient of 4,095 needs h[0] of 4,096 or more, since 4095 h[0] <= 4096 h[j] < 
 The checks of index 0x09 were read again against the interface specification, section Results, and the paragraph on clamping before it, by a reader who had not read the RTL patch of release 1.4. The reading found the model, the expected files and the checks in agreement with the specification for every quotient that the cases reach, and changed the following:
 
 - The specification calls a seed clamped where its quotient is 4,096 or more in magnitude, so a quotient of exactly -4,096 is flagged although the clamp leaves its value. Its sentence that a clamped seed reads -4,096 "like one that lies at the limit by itself" suggests an unflagged -4,096, which the rule never gives. The model and release 1.4 follow the rule, and dfe123clamp now holds that behaviour. The specification is not changed in this release.
-- The rate-switch sweep of abort_end compared the flags read beside the preset word, but both words that it used had flags 0. The held word now comes from dfe123clamp (flags 0b111), so flags written apart from their word would show. The stronger check passes on release 1.4's RTL and on the derivative's; it was not run against a design with that fault.
+- The rate-switch sweep of abort_end compared the flags read beside the preset word, but both words that it used had flags 0. The held word now comes from dfe123clamp (flags 0b111), so flags written apart from their word would show. The stronger check passes on release 1.4's RTL and on the derivative's. sweep-fault-1 (``make wide-sweep-fault``) ran the sweep on the derivative's RTL with eco/wide_sram/faults/flags_apart.diff, in which the select unit writes the clamp flags at an aborted finish while the preset word keeps the abort's rule: the bench failed with "clamp flags (result 0x09) 0x0000 beside preset word 0xc000fffc003a1b20 after a switch at T0 + 8585". Release 1.4's bench, whose held word has flags 0, passed the same faulty RTL, so the fault shows only with the stronger check. The target passes only where the bench fails the sweep on the flags, and was seen to fail when a harmless edit stood in for the fault. It runs in CI.
 - Before this release no case reached a quotient of exactly 4,095 or -4,096, so a flag set one step inside the positive limit, or left clear at -4,096, could not be seen.
 
 The bench passes on the derivative's RTL and netlists. Release 1.0's clamp, release 1.3's logic (0x09 reads 0) and a fault of the derivative, the wrapper writing the two column groups of every word swapped (eco/wide_sram/faults/swapped_groups.patch), each fail it as a fault entry of the sign-off.
@@ -46,7 +46,25 @@ Each layout ran ``make wide-gds`` on eight threads in about 5 minutes, with the 
 
 wide-1 (the first form of the patch, never committed, with a clock gate per slice as in release 1.4) placed 53.0% over the L, with setup at -0.2 ps on ideal clocks and a trial global route whose overflow cleared in four iterations. The tightest area was the notch's corner, 92% of what detailed routing can fill, as in release 1.3; the channels were not the limit. It routed with no violation and passed every sign-off check but the frozen check, which could not read release 1.3's DEF without the 256x128's LEF, and the record (wide-signoff-1). The configuration now names that macro for the frozen check only.
 
-Hold at the macro inputs cost more than in release 1.3: 1,983 hold buffers on SRAM inputs against 1,336. Traced pin by pin (each buffer stage counted at every macro pin behind it), the upper write-data half, which slice 2k + 1 launched on a gate other than the macros', took 2,066 stages on its 768 pins, and the lower half 576. This is the review's row 26. wide-2 puts both slices of a channel and its two macros on one gate (commit 6ecdf65): SRAM-input hold buffers fell to 1,776 and the upper half's stages to 1,208 (lower half 624). The halves still differ by about two to one; the cause was not traced.
+Hold at the macro inputs cost more than in release 1.3: 1,983 hold buffers on SRAM inputs against 1,336. Traced pin by pin (each buffer stage counted at every macro pin behind it), the upper write-data half, which slice 2k + 1 launched on a gate other than the macros', took 2,066 stages on its 768 pins, and the lower half 576. This is the review's row 26. wide-2 puts both slices of a channel and its two macros on one gate (commit 6ecdf65): SRAM-input hold buffers fell to 1,776 and the upper half's stages to 1,208 (lower half 624). The halves still differ by about two to one; that count's script was not kept.
+
+hold-trace-1 traced the released layout (wide-3) again, on wide-signoff-3's own layout database and fast-corner extraction in func_hi, with ``flow/review/wd_hold_trace.tcl`` (OpenROAD) and ``scripts/review/wd_hold_summary.py``, added in the commit of this record. For each of the 1,536 write-data pins it follows the pin's own path back to the launching flip-flop, counting the hold buffers on it (a buffer that feeds both macros of a pair counts at each) and passing the one inverter that every path has behind the scan flip-flop's QN. It gives 1,438 buffers on the upper half's 768 paths (1.87 a pin) and 1,056 on the lower half's (1.38 a pin). It counts otherwise than the wide-2 figures above, which cannot be compared with it; both show the upper half costing more:
+
+.. code-block:: text
+
+   half   macro pins holds a_pin dist_um src_y_um pin_y_um launch_ck_ps slack_ps
+   lower  all    768  1056  1.38    57.4    125.3    169.9        163.8     32.2
+   upper  all    768  1438  1.87    35.1    165.2    188.3        165.5     27.4
+
+   distance_um  lower_pins holds_a_pin  upper_pins holds_a_pin
+    10-20               7        2.29         124        1.99
+    20-30              15        2.00         132        1.94
+    30-40              20        1.95         228        1.92
+    40-50             135        1.36         156        1.86
+    50-60             296        1.38          82        1.63
+    60-70             185        1.16          24        1.50
+
+The cause is mostly where the launching flip-flops stand. Both halves launch on the same gated clock (mean arrival 163.8 and 165.5 ps) into the same macro clock pin, and the arrival does not follow the buffer count (correlation 0.08). But slice 2k + 1's write-data registers stand 40 um higher in the channel than slice 2k's (mean y 165.2 against 125.3 um), near the upper write pins, which lie 18 um above the lower ones on the macro's edge; slice 2k's registers sit level with its read pins and the band below. The upper half's paths are thus 35 um long against 57 um (Manhattan, register to pin), and 484 of its 768 pins lie within 40 um of their register, against 42 of the lower half's. Below 40 um every path takes about two buffers, in either half. At 40 to 70 um the upper half still takes 0.3 to 0.5 buffers a pin more than the lower half at the same distance; that part was not traced (the routed wire may differ from the Manhattan distance). Nothing was changed in the layout for it: hold is met (+10.8 ps worst at FF), and moving the registers further from their pins would cost setup on the read-modify-write path.
 
 wide-2's sign-off (wide-signoff-2) failed the electrical check alone: 30 pins over the 320 ps slew limit at the slow corner, all on branches of the scan enable in the channel of pair 0, worst 357.6 ps at u_front/u_avg_slice1/join_q[6]/SE behind the INVx1 rebuffer589, which drives nine scan enables over some 60 um. The flow's own route report on its extraction showed no electrical violator. Every mode holds scan_en constant (func_hi and func_lo at 0, scan_shift at 1), so the flow's timer gives those nets no slew and repair never sees them, while the sign-off times their slew all the same. A trial with a 20% slew margin on repair changed nothing on those nets (51 pins over, worst 374 ps). wide-3 (commit a7004e0) adds one electrical repair after global routing with scan_en free in every mode (flow/grt_post.tcl, REPAIR_SCAN_ENABLE): it found 7 slew violations, resized 20 cells and added 28 buffers on 19 nets, and the sign-off's electrical check then passed. Release 1.3's layout met the limit on the same nets without it.
 
@@ -150,7 +168,7 @@ What the wider macros cost or saved, from these reports:
 
 - Area and power of the macros. The six 256x256 take 96 um2 less than the twelve 256x128. The specification's allowance is the same 74.0 mW. All of the 10.5 mW by which both power figures fall lies in the macros' own views: the kit gives the 256x256 the same energy a clock edge and the same leakage as the 256x128, so half as many macros draw half of it (10.80 against 21.34 mW on the workload, 0.90 against 1.68 mW idle). Without the macros the block draws 23.86 mW on the workload against release 1.4's 23.79 mW, and the clock tree 4.19 against 4.30 mW. The view's figures are the kit's estimate, and the saving is only as real as they are.
 - Routing. The channels face twice the pins at half the pitch, and wire length rose 7.7%, most of it on M4 (+13.5 mm) and M6 (+14.9 mm), the layers that run across the channels and along the band. The first global routes overflowed three times as much, all of which the router cleared, and the tightest area stayed the notch's corner.
-- Hold. Buffers on the SRAM inputs rose by 440, while those at the sample bus fell by 428, so the total is about the same. Both slices of a channel now write one macro, and the upper write-data half still takes about twice the lower half's buffer stages.
+- Hold. Buffers on the SRAM inputs rose by 440, while those at the sample bus fell by 428, so the total is about the same. Both slices of a channel now write one macro, and the upper write-data half still takes more buffers than the lower half, mostly because its registers stand nearer their pins (hold-trace-1).
 - Clock. Seven macro clock pins and three slice gates in place of thirteen and six gave 10 ps less insertion and 11 to 13 ps less skew.
 - Timing, IR drop and spares are within a few picoseconds or percent of release 1.3's.
 
@@ -163,10 +181,9 @@ Weaknesses and what is open
 ---------------------------
 
 - ``make signoff`` from a clean checkout has not yet built and signed off releases 1.0 to 1.5 together in one run. ``make signoff-1.5`` from a clean checkout of 0730afa did release 1.5 with its own checks (wide-signoff-4, runs/signoff.rst). A clean clone of commit c73d423 rebuilt releases 1.0 to 1.4's layouts in 25 minutes on four threads, each routed DEF equal to its recorded SHA-256, after the flow's scripts were changed to find the macro row by query; grt_post.tcl changed after that commit, in a branch that the earlier releases do not take.
-- The upper write-data half of each macro still needs about twice the hold-buffer stages of the lower half, and the cause was not traced.
+- The upper write-data half of each macro needs more hold buffers than the lower half (1.87 against 1.38 a pin in hold-trace-1), mostly because its launching registers stand nearer their pins (35 against 57 um); at equal distance of 40 to 70 um it still takes 0.3 to 0.5 buffers a pin more, and that part was not traced.
 - The scan enable's nets are repaired in a pass of their own because every mode holds scan_en constant; the flow's own timing reports still show no slew on them, so only the sign-off judges them.
 - The power saving of the fewer macros rests on the kit's views, which give both macros the same energy an access.
 - The specification's sentence on a seed that lies at the limit by itself reads as if -4,096 could be unflagged; the design and the model flag it, and the sentence is unchanged.
 - No case reaches a quotient of exactly -4,095, the unflagged value beside the negative limit; a case that reached it saturated the fit's coefficients and was left out. "Where the division saturates" has no case.
-- The stronger flags check of the rate-switch sweep has not been seen to fail on a design with that fault.
 - The six mutation survivors are release 1.0's, with the analysis of the record of mutants; no formal proof was run for them.

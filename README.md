@@ -172,14 +172,13 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 ## Known weaknesses
 
-Release 1.5 adds the first six, release 1.4 the seven after them, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
+Release 1.5 adds the first five, release 1.4 the seven after them, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
 
-- Release 1.5's upper write-data half of each macro takes about twice the hold-buffer stages of the lower half (1,208 against 624), and the cause was not traced.
+- Release 1.5's upper write-data half of each macro takes more hold buffers than the lower half (1.87 against 1.38 a pin, hold-trace-1), mostly because its launching registers stand nearer their pins (35 against 57 um); at equal distances of 40 to 70 um it still takes 0.3 to 0.5 a pin more, which was not traced (runs/wide_sram.rst).
 - Every mode holds scan_en constant, so the flow's timer gives the scan enable's nets no slew; release 1.5 repairs them in a pass of their own after global routing, and only the sign-off judges them afterwards.
 - Release 1.5's power falls 10.5 mW against release 1.4's only because the kit's views give a 256x256 the energy and leakage of a 256x128; the specification's allowance is the same 74 mW.
 - The interface specification's sentence on a seed at the limit by itself reads as if -4,096 could be unflagged, while its rule flags it, as the design does; the sentence is unchanged.
 - No case reaches a DFE quotient of exactly -4,095 (a case that did saturated the fit's coefficients), and no case saturates the divider.
-- The rate-switch sweep's flags check, strengthened in release 1.5, has not been seen to fail on a design with that fault.
 - Release 1.4's change took M4, V3, M5 and V4 besides the plan's M2 and M3: two joins of the read-out gates reach an M3 stub through M4 where M2 and M3 are full beside cluster c20, and the router's mend after the splice moved parts of two old nets of the edit list on M4 and M5 (runs/clamp_flags.rst). Every layer above M5 held.
 - Release 1.4's bench had no case with a DFE seed quotient of exactly -4,096; release 1.5's case dfe123clamp has one.
 - Release 1.4's five new flip-flops are outside the scan chains, so about 30 stuck-at faults of the 16 used spares are not tested by scan.
