@@ -686,6 +686,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - wide_sram.rst
+   * - signoff-9, eco-6, grade-6, spares-signoff-4, flags-signoff-4, wide-signoff-5
+     - e87ad3a, clean checkout
+     - make signoff SIGNOFF_FLAGS="-j 12": releases 1.0 to 1.5 rebuilt, DEFs equal to the recorded ones, each SIGNOFF PASS with record 16 of 16 and its own checks (166 minutes)
+     - +48.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,735
+     - signoff.rst
    * - hold-trace-1
      - the commit that adds this row, layout and extraction of wide-signoff-3
      - flow/review/wd_hold_trace.tcl and scripts/review/wd_hold_summary.py: hold buffers on each write-data path of the six macros, 1.87 a pin on the upper half against 1.38 on the lower, registers 35 against 57 um from their pins

@@ -394,4 +394,35 @@ wide-signoff-4 is ``make signoff-1.5 SIGNOFF_FLAGS="-j 12"`` in a fresh clone of
    scan-shift-sim: PASS, 16 chains
    PASS spare check: 0 of 6 items fail
 
-Its figures equal wide-signoff-3's, and the record check passed. The clone lies outside the project's usual place, so the lock check had nothing to compare there (N/A); it passes in the project and in CI. The whole ``make signoff`` of releases 1.0 to 1.5 in one run has not been made yet.
+Its figures equal wide-signoff-3's, and the record check passed. The clone lies outside the project's usual place, so the lock check had nothing to compare there (N/A); it passes in the project and in CI. The whole ``make signoff`` of releases 1.0 to 1.5 in one run followed (wide-signoff-5, below).
+
+make signoff with release 1.5 (signoff-9, eco-6, grade-6, spares-signoff-4, flags-signoff-4, wide-signoff-5)
+------------------------------------------------------------------------------------------------------------
+
+signoff-9, eco-6, grade-6, spares-signoff-4, flags-signoff-4 and wide-signoff-5 are one ``make signoff SIGNOFF_FLAGS="-j 12"`` in a fresh clone of commit e87ad3a with an empty build folder and HOME, in 166 minutes (CI ran beside it for its first 24 minutes). It rebuilt the layouts of releases 1.0 to 1.5 in turn, showed each routed DEF to be the released one, and signed off each with its own checks:
+
+.. code-block:: text
+
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d)
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release-def-check: PASS, build/eco/seed_clamp/final/gabbro_cle.def is release 1.1's (a517e6159533f5796b0d58f23c6e184c3cf0f4bfaee0fc1383cb6dd1d7be8892)
+   SIGNOFF PASS gabbro_cle_seed_clamp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/grade_112g/final/gabbro_cle.def is release 1.2's (a550f96c008f2aece519c389a3aaed2febe0e17a0a835f5dcb969fde3f17f5ba)
+   SIGNOFF PASS gabbro_cle_112g: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/spares/final/gabbro_cle.def is release 1.3's (03e9cf24f85d4e6c572bf539148827baa3131f30bb129f93acd7a8396b90995e)
+   SIGNOFF PASS gabbro_cle_spares: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS spare check: 0 of 6 items fail
+   release-def-check: PASS, build/eco/clamp_flags/final/gabbro_cle.def is release 1.4's (14f728120afea4dbd6f41eb9a1169217be0cb99fb8587c1ca83717298c2cedfc)
+   SIGNOFF PASS gabbro_cle_clamp_flags: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS spare check: 0 of 7 items fail
+   release-def-check: PASS, build/wide_sram/final/gabbro_cle.def is release 1.5's (17b1c9400b0e83b236512e0bc6f0e946b7656503fabe2f346fd4a6089893c707)
+   SIGNOFF PASS gabbro_cle_wide_sram: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS SLVT 3.2% of 68723 instances, limit 25%
+   scan-shift-sim: PASS, 16 chains
+   PASS spare check: 0 of 6 items fail
+   make signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 signed off in 166 minutes
+
+Each sign-off's record check passed all 16 items against runs/signoff.csv. Release 1.5's figures equal wide-signoff-3's: setup +48.7 ps, hold +10.8 ps, power 108.89 mW, 59,065 cells after synthesis, estimate 51,597 cycles; its own checks gave insertion 309.0 / 312.4 ps and skew 22.6 ps on the flow's extraction, 313.2 / 315.8 ps and 24.4 ps on the sign-off's, the floorplan checks, the scan shift through 16 chains on the routed netlist, four-state and clock mux switching, and the spare check passing. The spare check's own fault copies failed as expected in release 1.3's own checks. Twelve sign-off threads and nothing but CI beside it made the run shorter than the 193 minutes of release 1.4's five (signoff-8 to flags-signoff-3 on eight threads). The clone lies outside the project's usual place, so the lock check had nothing to compare there (N/A); it passes in the project and in CI.
+
+CI (``.ci/run`` in a fresh clone of commit 8d2f85a, empty HOME and build folder) ended 'ci: 21 passed, 0 failed' in 24 minutes beside that run, with ``make wide-sweep-fault`` among its targets. Commit 8d2f85a differs from e87ad3a in that target, its fault, two review scripts and records, none of which is an input of a sign-off.
+

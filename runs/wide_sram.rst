@@ -180,7 +180,6 @@ views-6 ran ``make handoff views-check HANDOFF_RELEASE=1.5`` on wide-3 with the 
 Weaknesses and what is open
 ---------------------------
 
-- ``make signoff`` from a clean checkout has not yet built and signed off releases 1.0 to 1.5 together in one run. ``make signoff-1.5`` from a clean checkout of 0730afa did release 1.5 with its own checks (wide-signoff-4, runs/signoff.rst). A clean clone of commit c73d423 rebuilt releases 1.0 to 1.4's layouts in 25 minutes on four threads, each routed DEF equal to its recorded SHA-256, after the flow's scripts were changed to find the macro row by query; grt_post.tcl changed after that commit, in a branch that the earlier releases do not take.
 - The upper write-data half of each macro needs more hold buffers than the lower half (1.87 against 1.38 a pin in hold-trace-1), mostly because its launching registers stand nearer their pins (35 against 57 um); at equal distance of 40 to 70 um it still takes 0.3 to 0.5 buffers a pin more, and that part was not traced.
 - The scan enable's nets are repaired in a pass of their own because every mode holds scan_en constant; the flow's own timing reports still show no slew on them, so only the sign-off judges them.
 - The power saving of the fewer macros rests on the kit's views, which give both macros the same energy an access.

@@ -16,7 +16,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all six routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts from a clean checkout, now releases 1.0 to 1.5 (its last run, before release 1.5, did releases 1.0 to 1.4 in 193 minutes on eight sign-off threads, signoff-8 to flags-signoff-3; with release 1.5 it has not yet run), and `make signoff-1.0` to `make signoff-1.5` do one release each. `make handoff HANDOFF_RELEASE=1.5` builds release 1.5's views (HANDOFF_RELEASE=1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all six routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.5 from a clean checkout (its last run, of commit e87ad3a, took 166 minutes on twelve sign-off threads, signoff-9 to wide-signoff-5), and `make signoff-1.0` to `make signoff-1.5` do one release each. `make handoff HANDOFF_RELEASE=1.5` builds release 1.5's views (HANDOFF_RELEASE=1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -26,7 +26,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, release 1.5 (averager on 256x256 SRAMs)
 
-Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml --record`, layout and configuration of commit a7004e0) on the layout of wide-3 (`make wide-gds`, commit a7004e0), and from the project's own checks (`make wide-own-checks` and its parts) on the same layout, unless a row names another run. power-7 (`make wide-power`) and views-6 (`make handoff views-check HANDOFF_RELEASE=1.5`, `make views-signoff-ports`) ran on the same layout at commit a7004e0 with the tools of commit c73d423. Release 1.3's figures are those of its table below. The runs are recorded in runs/wide_sram.rst, with a table of every figure against release 1.3. `signoff run signoff/gabbro_cle_wide_sram.toml --release` passed on the same layout (release-6, commit bdd9153), SIGNOFF PASS with 31 checks. CI at commit bdd9153 passed its 20 targets in 24 minutes beside a sign-off. `make signoff-1.5` from a clean checkout rebuilt and signed off release 1.5 with its own checks (wide-signoff-4). Open: `make signoff` has not yet rebuilt and signed off releases 1.0 to 1.5 together in one run, and the release has no tag.
+Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml --record`, layout and configuration of commit a7004e0) on the layout of wide-3 (`make wide-gds`, commit a7004e0), and from the project's own checks (`make wide-own-checks` and its parts) on the same layout, unless a row names another run. power-7 (`make wide-power`) and views-6 (`make handoff views-check HANDOFF_RELEASE=1.5`, `make views-signoff-ports`) ran on the same layout at commit a7004e0 with the tools of commit c73d423. Release 1.3's figures are those of its table below. The runs are recorded in runs/wide_sram.rst, with a table of every figure against release 1.3. `signoff run signoff/gabbro_cle_wide_sram.toml --release` passed on the same layout (release-6, commit bdd9153), SIGNOFF PASS with 31 checks. CI at commit bdd9153 passed its 20 targets in 24 minutes beside a sign-off, and at commit 8d2f85a its 21 targets (the rate-switch sweep's fault added) in 24 minutes beside `make signoff`. `make signoff` from a clean checkout of commit e87ad3a rebuilt releases 1.0 to 1.5 in one run of 166 minutes, each routed DEF equal to the recorded one, and signed each off again with the same figures and its own checks passing (wide-signoff-5 for release 1.5, runs/signoff.rst). The release is tagged v1.5. Nothing of release 1.5 is open; its weaknesses are listed under Known weaknesses.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Figures come from wide-signoff-3 (`signoff run signoff/gabbro_cle_wide_sram.toml
 | DRC, LVS, routing, crossings, power grid, electrical | all pass (electrical after the scan enable's repair, runs/wide_sram.rst) | wide-signoff-3 | met |
 | Hand-off views | 11,471 items pass | views-6 | met |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record check 16 of 16 against wide-signoff-3's figures | release-6 (commit bdd9153) | met |
-| Rebuilt and signed off from a clean checkout | `make signoff-1.5` from a clean checkout of 0730afa rebuilt releases 1.0 to 1.3's layouts and release 1.5's, its DEF equal to the recorded one, SIGNOFF PASS and own checks passing, in 46 minutes; `make signoff` of releases 1.0 to 1.5 in one run not yet made (a clean clone of c73d423 rebuilt releases 1.0 to 1.4's layouts with their recorded DEFs) | wide-signoff-4, rebuild-1 | met for release 1.5 alone; the whole run open |
+| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.4 | routed DEF equal to release-1.5.def.sha256; SIGNOFF PASS, record check 16 of 16; own checks pass; 166 minutes for all six releases (`make signoff-1.5` alone: 46 minutes) | wide-signoff-5 (commit e87ad3a), wide-signoff-4 | met |
 
 ## Targets and results, release 1.4 (clamp flags, metal-only ECO of release 1.3)
 
@@ -232,7 +232,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.4` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
+| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.5` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
 | `make grade-gds`, `make grade-own-checks`, `make grade-power` | the 112 Gb/s grade's layout, its own checks and its power (any flow target runs for the grade as grade-TARGET) |
 | `make spares-gds`, `make spares-own-checks`, `make spares-power` | release 1.3's layout with spare cells, its own checks with the spare checks, and its power (any flow target runs for it as spares-TARGET) |
 | `make spare-plan`, `make spare-plan-check`, `make spare-check`, `make spare-check-faults` | the spare plan from release 1.1's rows and the released clock trunks, written or compared; the spare check on release 1.3's routed DEF and netlist, and on the bad copies it must fail |
