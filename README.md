@@ -228,7 +228,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, and release 1.4's cases and its configuration's lock, design and bench checks. Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
+| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, release 1.4's cases and its configuration's lock, design and bench checks, and release 1.5's cases, its configuration's lock, design and bench checks, the rate-switch sweep on the flags-apart fault (`make wide-sweep-fault`, which passes only where the bench fails) and its flow through global placement. Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
