@@ -642,3 +642,143 @@ Size
 ~~~~
 
 The synthesized netlist of the derivative has 8,551 um2 of standard cells (release 1.4's RTL: 8,600 um2) and 13,882 flip-flops. The scan swap adds 13,882 x 0.0729 = 1,012 um2, which gives 9,563 um2. The six 256x256 macros and the 64x64 one take 6 x 2,793.0 + 234.1 = 16,992 um2, against 17,088 um2 for release 1.3's thirteen. In the fixed L-shaped core of 51,408 um2 the starting utilization is (9,563 + 16,992) / 51,408 = 51.7%, and 52.0% with the 175 um2 of the derivative's 53 spare clusters. The first form of the RTL, with a clock gate per slice, gave 8,521 um2, 13,885 flip-flops and 51.6%. The floorplan check holds the placed utilization, after the placer's buffers, to the specification's 52% within 2 points, as for the earlier releases. The outline is release 1.3's and is not derived again, since the top places the derivative in release 1.3's footprint. The spare plan is derived again from the derivative's rows (flow/spare_plan_wide_sram.txt), with the clock trunks of the released layouts kept clear.
+
+Idle power
+----------
+
+Each lane of the retimer runs its estimator only during training and retraining, and for the rest of the time the block idles with the ADC streaming on the sample bus. Release 1.6 is release 1.5's derivative with the idle power recovered. Its function at the ports is release 1.5's, and its layout is new, in release 1.3's footprint. The figures below are each the block's own power at the typical corner, without the macros' views, from the power runs of release 1.5's layout (power-7) summed by instance class with ``flow/review/idle_classes.tcl`` and ``scripts/review/idle_breakdown.py``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.5, idle after training, mW
+   :header-rows: 1
+
+   * - Class
+     - High rate, streaming
+     - High rate, held
+     - Low rate, streaming
+     - Low rate, held
+   * - Capture registers (674, clock not gated)
+     - 1.709
+     - 0.905
+     - 0.830
+     - 0.439
+   * - Logic and repair buffers, nearly all behind the capture
+     - 1.650
+     - 0.035
+     - 0.819
+     - 0.035
+   * - Clock tree above the gates (81 buffers)
+     - 0.795
+     - 0.795
+     - 0.387
+     - 0.387
+   * - Hold buffers behind the sample bus pins (1,441)
+     - 0.564
+     - 0.000
+     - 0.274
+     - 0.000
+   * - Port buffers of the sample bus (337)
+     - 0.238
+     - 0.000
+     - 0.115
+     - 0.000
+   * - Other registers on the ungated clock (260: settings, results, preset word, training port, gate enables)
+     - 0.351
+     - 0.351
+     - 0.170
+     - 0.170
+   * - Clock tree below the gates, the gates, the ring and word-clock domains
+     - 0.107
+     - 0.107
+     - 0.099
+     - 0.099
+   * - The rest (inputs of gated registers, other hold buffers, spares, fill)
+     - 0.119
+     - 0.014
+     - 0.065
+     - 0.014
+   * - Block without the macros
+     - 5.535
+     - 2.208
+     - 2.759
+     - 1.145
+
+The capture registers (both stages of the 336 data bits and the valid bit) take every edge whether an estimate runs or not, as releases 1.0 to 1.5 specified. With the bus streaming, their outputs also toggle the logic that reads them, which is idle otherwise. The hold buffers and the port buffers toggle with the pins. The clock tree above the gates runs at all times and reaches the nine unit gates and the 934 registers on the ungated clock, of which the capture is 674. The input nets of the sample bus themselves, from the pin to the first cell, draw under 1 uW. Leakage is 0.077 mW of each idle figure, spread over the classes.
+
+Measures
+~~~~~~~~
+
+Two measures are taken, both in the capture (``cle_capture``).
+
+1. The capture's clock is gated. Two integrated clock gates, ``u_icg_low`` for words 0 to 23 (bits 167:0) and ``u_icg_high`` for words 24 to 47 and the valid bit, run the two stages only while an estimate needs the bus. Their enable is ``front_start | start_q | lock_busy | avg_busy`` of the front end, registered once (``open_q``) as the other gates' enables are, and forced on in reset.
+2. The sample bus is isolated at the pins. Each of the 337 pins drives one AND2 whose other input is ``open_q``, so while the capture is shut the bus behind the AND cells holds 0. The AND cells take the place of the placer's port buffers, which are removed, and each stands at its pin in the bottom row, so that the hold buffers and every other cell behind it are still while the capture is shut.
+
+.. list-table:: Expected saving and cost
+   :header-rows: 1
+
+   * - Measure
+     - Saving idle, high / low rate, streaming
+     - Timing
+     - Area and cells
+     - Cycles
+   * - Capture clock gates
+     - about 3.4 / 1.7 mW (capture registers, the logic behind them, the capture's share of the tree)
+     - clock path: one ICG in place of a tree buffer, at the root
+     - 2 gates, 1 register (1.2 um2)
+     - none
+   * - Isolation at the pins
+     - about 0.8 / 0.4 mW (hold and port buffers)
+     - one AND2 in the sample bus's path, which adds to hold slack and takes about 15 ps of setup slack at the slow corner, against a budget of about 700 ps
+     - 337 AND2 (29.5 um2) in place of 337 port buffers (27.6 um2), 1 enable net of 337 loads
+     - none
+
+With both, the idle figure at high rate is expected near 1.4 mW streaming and held alike (0.35 mW of ungated registers, the tree above the gates, the rest and leakage), and near 0.7 mW at low rate. On the workload the capture is shut for the last 7,884 cycles of the estimate and through every fetch, which saves about 1.3 mW at high rate, so the workload's power falls.
+
+Two further measures were weighed and are not taken. Gates on the ungated enable registers (preset word, settings copies, main cursor and fetch select, 184 registers) would save about 0.2 mW at high rate, at the cost of five more gates whose enables are combinational and arrive late at leaf level. Moving the nine unit gates to the root would shorten the always-on tree, whose share after measure 1 is judged from the first layout. The targets are met without either, so both stay out unless the first layout misses a target.
+
+Wake-up and latency
+~~~~~~~~~~~~~~~~~~~
+
+An estimate that starts at edge T0 sets ``front_start`` at T0, ``open_q`` rises at T0 + 1 and the gates pass edge T0 + 2, at which stage 1 takes word 2 with the isolation already open. Words 0 and 1 are not taken, and the first word that the lock uses is its first seed candidate, word 4, two edges later. No cycle is added, so the estimate keeps its 51,597 cycles. The capture shuts two edges after the lock and the averager are both idle, that is 43,713 cycles after T0 in the workload case, and the correlator, FFT, fit and select run without it.
+
+.. list-table:: What wakes the block
+   :header-rows: 1
+
+   * - Event
+     - Capture
+     - Other gates
+   * - Training start (edge T0)
+     - open from edge T0 + 2 until the averager's last word
+     - as in release 1.5
+   * - Ring access, settings copy, result fetch
+     - stays shut, since neither reads the bus
+     - the result gate opens for a fetch, as in release 1.5
+   * - Rate change or clock mux switch
+     - stays shut; the mux stops and restarts the core clock behind the gates as before
+     - as in release 1.5
+   * - Core reset (``rst_n``)
+     - open for the reset, so both stages load the pins, and shut after it
+     - forced on, as in release 1.5
+   * - Ring reset (``ring_rst_n``)
+     - no change, since the capture is in the core domain
+     - no change
+   * - Scan (``scan_en``)
+     - both gates pass the clock on SE, as every gate does, and ``open_q`` is a scan register
+     - as in release 1.5
+
+Test
+~~~~
+
+The gates take ``scan_en`` on their SE input, so scan shift clocks both stages. The AND cells lie in the functional path to stage 1, not in the scan path, and ``open_q`` is in a chain, so the test pattern generator controls the isolation like any other logic. No test mode forces the capture open.
+
+Clock tree
+~~~~~~~~~~
+
+The two gates and ``open_q`` stand in the second row at the word-clock pins, beside the clock mux that is the root (placed by ``flow/cts_pre.tcl`` from this plan, not by the placer). The tree builder then builds one subtree under each gate over its stage registers along the bottom edge, where release 1.5 had that part of the tree on the ungated clock. The gate replaces the first buffer level of that part, so insertion and skew are expected within a few ps of release 1.5's 309 / 312 ps and 23 ps, against the limits of 350 and 80 ps in both rate modes.
+
+Hold at the sample bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sample bus arrives at least 250 ps after the word clock's edge at the pin, and the capture registers' clock arrives about 300 ps after it, so each path needs about 60 ps of delay at the fast corner with the 8 ps of uncertainty and the flow's 15 ps margin. The AND cell at the pin gives part of that, and the rest is hold buffers behind it, which are isolated with the rest of the bus.
