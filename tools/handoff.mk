@@ -3,7 +3,7 @@
 # release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's,
 # HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's, HANDOFF_RELEASE=1.3 for the layout with spares or
 # HANDOFF_RELEASE=1.4 for the clamp flags' metal-only ECO on it, HANDOFF_RELEASE=1.5 for the derivative on
-# 256x256 SRAMs
+# 256x256 SRAMs, HANDOFF_RELEASE=1.6 for its layout with the idle power recovered
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
 HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
@@ -37,6 +37,13 @@ HANDOFF_DEF := build/wide_sram/final/$(DESIGN).def
 HANDOFF_GDS := build/wide_sram/final/$(DESIGN).gds
 HANDOFF_SDC := constraints/$(DESIGN)_wide_sram.sdc
 HANDOFF_PARASITICS := build/signoff/$(DESIGN)_wide_sram/parasitics
+MACRO_LIBS  := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.6)
+HANDOFF_DB  := $(abspath build/low_power/flow)/orfs/results/asap7/$(DESIGN)/low_power/6_final.odb
+HANDOFF_DEF := build/low_power/final/$(DESIGN).def
+HANDOFF_GDS := build/low_power/final/$(DESIGN).gds
+HANDOFF_SDC := constraints/$(DESIGN)_wide_sram.sdc
+HANDOFF_PARASITICS := build/signoff/$(DESIGN)_low_power/parasitics
 MACRO_LIBS  := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
 else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.0)
 HANDOFF_DB  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base/6_final.odb
