@@ -20,6 +20,7 @@ include tools/handoff.mk
 include tools/power.mk
 include tools/flags.mk
 include tools/wide_sram.mk
+include tools/low_power.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -58,18 +59,18 @@ vt-share:
 
 # The whole sign-off from a clean checkout: each released layout rebuilt, signed off, held to the routed
 # DEF that runs/ records for it, and given the project's own checks. Each release has its own target
-# (signoff-1.0 to signoff-1.5); release 1.1 is an ECO on release 1.0's database, releases 1.2 and 1.3
-# compare their macros with release 1.1's, release 1.4 is an ECO on release 1.3's database, and release
-# 1.5's spare plan keeps clear of the trunks of releases 1.1 to 1.3 and its frozen start is release 1.3's
-# DEF, so those targets build what they start from.
+# (signoff-1.0 to signoff-1.6); release 1.1 is an ECO on release 1.0's database, releases 1.2 and 1.3
+# compare their macros with release 1.1's, release 1.4 is an ECO on release 1.3's database, and the spare
+# plans of releases 1.5 and 1.6 keep clear of the trunks of releases 1.1 to 1.3 and their frozen start is
+# release 1.3's DEF, so those targets build what they start from.
 SIGNOFF_FLAGS ?=
 ECO_CONFIG    := signoff/$(DESIGN)_$(ECO).toml
 FINAL_NETLIST := $(RESULTS)/6_final.v
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 signoff:
 	@mkdir -p build && date +%s > build/signoff.start
-	$(MAKE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
-	@echo "make signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
+	$(MAKE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
+	@echo "make signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
 
 signoff-1.0:
 	$(MAKE) gds
@@ -122,14 +123,25 @@ signoff-1.5:
 	signoff run $(WIDE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(WIDE)
 	$(MAKE) wide-own-checks
 
+signoff-1.6:
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) grade-gds
+	$(MAKE) spares-gds
+	$(MAKE) lp-gds
+	$(MAKE) release-def-check RELEASES=1.6
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(LP)
+	$(MAKE) lp-own-checks
+
 # the rebuilt routed DEFs of the releases against the SHA-256 that runs/ records for each
-RELEASES        ?= 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASES        ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 RELEASE_DEF_1.0 ?= build/final/$(DESIGN).def
 RELEASE_DEF_1.1 ?= $(ECO_FINAL_DEF)
 RELEASE_DEF_1.2 ?= $(GRADE_FINAL_DEF)
 RELEASE_DEF_1.3 ?= $(SPARES_FINAL_DEF)
 RELEASE_DEF_1.4 ?= $(FLAGS_FINAL_DEF)
 RELEASE_DEF_1.5 ?= $(WIDE_FINAL_DEF)
+RELEASE_DEF_1.6 ?= $(LP_FINAL_DEF)
 .PHONY: release-def-check
 release-def-check:
 	@status=0; for pair in $(foreach release,$(RELEASES),$(release):$(RELEASE_DEF_$(release))); do \
@@ -149,8 +161,8 @@ clock-report-signoff:
 own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
 	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final-$(FLOW_VARIANT)
 
-ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early spares-function spares-early flags-cases-check flags-function wide-cases-check wide-function wide-sweep-fault wide-ci-place
-	@echo "ci: 21 passed, 0 failed"
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early spares-function spares-early flags-cases-check flags-function wide-cases-check wide-function wide-sweep-fault wide-ci-place lp-cases-check lp-function lp-ci-place
+	@echo "ci: 24 passed, 0 failed"
 
 # release 1.1's cases, and the lock, design and bench checks of its configuration on the patched copy
 .PHONY: eco-cases-check eco-function
@@ -249,3 +261,11 @@ doc/images/routed-wide_sram.png: $(WIDE_FINAL_DEF) flow/placed_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(WIDE_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
 	  IMAGE_MEMORIES="fakeram7_256x256 fakeregfile_64x64" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(WIDE_DIR)/routed_image.log 2>&1
+
+
+# picture of release 1.6's routed layout
+doc/images/routed-low_power.png: $(LP_FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(LP_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  IMAGE_MEMORIES="fakeram7_256x256 fakeregfile_64x64" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(LP_DIR)/routed_image.log 2>&1

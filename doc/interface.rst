@@ -151,14 +151,14 @@ Presets
 
 The DFE seeds are clamped to one main cursor from release 1.1 on, because the lane's equalizer takes the low 13 bits of each field. Release 1.0 clamped them to -8,192 to 8,191.
 
-A seed is clamped where its quotient is 4,096 or more in magnitude, or where the division saturates, and a clamped seed reads 4,095 or -4,096 like one that lies at the limit by itself. From release 1.4 on, result index 0x09 tells them apart: it holds the clamp flags of the last preset word (see Results below). A clamped seed means post-cursor interference beyond the equalizer's DFE range, so firmware that sees a flag set retrains at the low rate or reports the lane.
+A seed is clamped where its quotient is 4,096 or more in magnitude, or where the division saturates, and a clamped seed reads 4,095 or -4,096. A quotient of -4,096 is therefore clamped, to the value that it has, and only a quotient of exactly 4,095 reads as a limit without being clamped. From release 1.4 on, result index 0x09 tells a clamped seed from that one: it holds the clamp flags of the last preset word (see Results below), and a seed that reads -4,096 always has its flag set. A clamped seed means post-cursor interference beyond the equalizer's DFE range, so firmware that sees a flag set retrains at the low rate or reports the lane.
 
 A new estimate cannot start while a preset waits, since ``train_busy`` stays 1 until the preset is taken.
 
 Sample bus
 ----------
 
-The sample bus is registered at every core clock edge, valid or not. The word sampled at edge T0 + d is word d of the estimate. An invalid word advances the pattern phase by 48 UI like any other, counts as 48 zero samples in the average and is left out of the lock's mismatch counts. The averager never stalls. The sample bus is referred to the word clock at the pin: input delay 45% of the period at most (407 ps at high rate in the 106.25 Gb/s grade, 386 ps in the 112 Gb/s grade, 838 ps at low rate), and the hold-side arrival at least 250 ps after the edge.
+The sample bus is registered at every core clock edge while an estimate needs it, valid or not. The word sampled at edge T0 + d is word d of the estimate. Up to release 1.5 the bus is registered at every edge, also between estimates. From release 1.6 on, the capture takes every edge from T0 + 2 until the lock and the averager have taken their last word, and every edge while the core is in reset. Words 0 and 1 are therefore not taken, which the estimate never needs, since the lock's first seed candidate is word 4. Between estimates the capture's clock is stopped and the bus is isolated at the pins, so each pin drives the input of one gate and nothing behind it switches, whether the ADC streams or not. An invalid word advances the pattern phase by 48 UI like any other, counts as 48 zero samples in the average and is left out of the lock's mismatch counts. The averager never stalls. The sample bus is referred to the word clock at the pin: input delay 45% of the period at most (407 ps at high rate in the 106.25 Gb/s grade, 386 ps in the 112 Gb/s grade, 838 ps at low rate), and the hold-side arrival at least 250 ps after the edge.
 
 Speed grades
 ------------

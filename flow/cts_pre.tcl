@@ -25,6 +25,29 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   }
 }
+# release 1.6: the capture's two clock gates and their enable register stand beside the root, in the row
+# above the test mux, the lower half's gate to the left of the word-clock pins and the upper half's to the
+# right, so that the ungated tree reaches them in a few microns (doc/plan.rst, section Idle power)
+if { [info exists ::env(CAPTURE_GATES_AT_ROOT)] && $::env(CAPTURE_GATES_AT_ROOT) } {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr { [$core yMin] + $row_height }]
+  set root_x [[lindex [[$block findBTerm clk_hi] getBPins] 0] getBBox]
+  set root_x [$root_x xMin]
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [regexp {u_capture/(u_icg_low|u_icg_high|open_q)} $name -> key] } { dict set found $key $inst }
+  }
+  if { [dict size $found] != 3 } { error "cts_pre: the capture's gates and enable register not found ([dict keys $found])" }
+  set low [dict get $found u_icg_low]
+  set high [dict get $found u_icg_high]
+  set open [dict get $found open_q]
+  $low setLocation [expr { $root_x - [[$low getMaster] getWidth] - [[$open getMaster] getWidth] / 2 }] $y
+  $open setLocation [expr { $root_x - [[$open getMaster] getWidth] / 2 }] $y
+  $high setLocation [expr { $root_x + [[$open getMaster] getWidth] / 2 }] $y
+  puts "cts_pre: capture gates and enable register placed at x [expr { $root_x / 1000.0 }] um, row 2"
+}
+
 detailed_placement
 
 # SRAM clock pins leave the tree builder's macro tree; cts_post.tcl hangs them on the register tree
