@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below comes with the case that fails, and the plan was fixed before the RTL was written. A second reading of the plan added rows 18 to 22. Rows 23 to 30 come from a review of the plan's section on the derivative on 256x256 SRAMs (release 1.5), by a reviewer who had no part in it and read only the requirements and the plan, before that release's RTL was written. The last column names the test or run that shows the fix, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below comes with the case that fails, and the plan was fixed before the RTL was written. A second reading of the plan added rows 18 to 22. Rows 23 to 30 come from a review of the plan's section on the derivative on 256x256 SRAMs (release 1.5), by a reviewer who had no part in it and read only the requirements and the plan, before that release's RTL was written. Rows 31 to 41 come from a review of the plan's section Idle power (release 1.6) by a reviewer who had no part in it and read only the requirements and the plan. The first form of that release's RTL had been written and simulated by then, and the fixes went into the plan, the layout's scripts, the checks and the tests. The last column names the test or run that shows the fix, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -161,4 +161,59 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The rest of the plan still describes the 256x128 organization, and the plan did not say whether a 112 Gb/s grade is built on the 256x256 macros
      - minor
      - The derivative's section says that the sections before it describe releases 1.0 to 1.4 and that no 112 Gb/s grade is built on 256x256
+     - None needed
+   * - 31
+     - The capture's enable terms were not defined, so a gap between the lock's busy flag and the averager's at the hand-off from lock to averaging could skip an edge: one word averaged twice and the next dropped, with no error
+     - moderate
+     - None needed in the RTL: the lock's busy flag stays 1 through averaging, in which it checks for loss of lock, and the averager's is 1 from the same start, so the two overlap from T0 + 2. The plan now defines the terms and the rule
+     - Bench: every case compares every correlation with the model, the lock cases with failed windows and lock loss among them, on the RTL and the netlists (lp-signoff)
+   * - 32
+     - The hold budget at the sample bus pins was derived at the fast corner with the slow corner's clock arrival, and the arithmetic did not give the 60 ps quoted. The slow corner sets the pins' hold, and the new gate's clock delay adds to it
+     - moderate
+     - The plan derives the need per corner from release 1.5's measured arrivals and names the slow corner
+     - ``flow/review/sample_hold.tcl`` on both layouts, both corners, func_hi and func_lo (sample-hold-1, runs/low_power.rst)
+   * - 33
+     - Nothing kept the flow from putting cells on a pin's net ahead of its AND cell, where they would switch with the bus while the capture is shut
+     - moderate
+     - The pins' nets are dont_touch from global placement on (``flow/isolation.tcl``), and a check holds every pin to one load, its AND cell, within 5 um. The check failed on the second layout, where hold repair had put a buffer ahead of the AND cell on two pins, and on release 1.5's layout
+     - ``make lp-isolation-check`` in ``make lp-own-checks``
+   * - 34
+     - The section named no idle target, and its expected figures did not add up: the capture's saving left nothing for the tree's share, the residual did not follow from the held classes, and the workload saving was not derived
+     - moderate
+     - The section states the release's targets and derives the residual from the held classes and the workload saving from the run's shut fraction
+     - Power runs on the release's layout (power-8, runs/low_power.rst)
+   * - 35
+     - An AND cell's enable input stuck at 1 cannot be observed by scan, since ``open_q`` at 0 also shuts the capture's gates
+     - moderate
+     - None in the design: such a defect costs the isolation's idle saving only and leaves the function intact. The plan's section Test says that these 337 faults are untestable, and the README lists it
+     - None
+   * - 36
+     - The isolation is open for the whole core reset, which costs power while the clock runs in reset
+     - minor
+     - None: the capture's gate is forced on in reset like every gate, a reset is short and rare, and the idle targets are after training
+     - None needed
+   * - 37
+     - One register drives both gates and 337 AND cells, and the plan did not say where its clock comes from
+     - minor
+     - The plan says that ``open_q`` is a balanced sink of the always-on tree and drives the ENA pins beside it and the AND cells through a buffer tree of its own
+     - Clock report (``make lp-clock-report``): all sinks within the skew limit; setup and hold of every mode in the sign-off
+   * - 38
+     - A rate switch during an estimate was not covered: the capture can stay open into the first edges of the new clock
+     - minor
+     - The plan's wake-up table says so, and that no word taken then is read
+     - Bench: ``ratechange`` and ``abort_end`` compare the next estimate with the model
+   * - 39
+     - The cycle margin was quoted for the workload case only
+     - minor
+     - The plan says that every case keeps its count and that the worst case of the section Estimate stands
+     - Bench: the estimate's cycle count of every case
+   * - 40
+     - The wake-up table and the text disagreed on when the capture shuts, and the early ends of an estimate were missing
+     - minor
+     - The plan gives the first edge not passed and the early ends
+     - Bench: ``lock``, ``abort_end`` and the idle tests
+   * - 41
+     - Wording: words and samples, the mux ahead of the gates, and the new gates' names (``u_icg_*``) against the units' (``u_cg_*``)
+     - minor
+     - Wording fixed. The names stay, because every script finds gates by their cell (ICG), and the flow finds the capture's by their own names
      - None needed

@@ -646,7 +646,7 @@ The synthesized netlist of the derivative has 8,551 um2 of standard cells (relea
 Idle power
 ----------
 
-Each lane of the retimer runs its estimator only during training and retraining, and for the rest of the time the block idles with the ADC streaming on the sample bus. Release 1.6 is release 1.5's derivative with the idle power recovered. Its function at the ports is release 1.5's, and its layout is new, in release 1.3's footprint. The figures below are each the block's own power at the typical corner, without the macros' views, from the power runs of release 1.5's layout (power-7) summed by instance class with ``flow/review/idle_classes.tcl`` and ``scripts/review/idle_breakdown.py``.
+Each lane of the retimer runs its estimator only during training and retraining, and for the rest of the time the block idles with the ADC streaming on the sample bus. Release 1.6 is release 1.5's derivative with the idle power recovered. Its function at the ports is release 1.5's, and its layout is new, in release 1.3's footprint. Its targets, each the block's own figure at the typical corner with power-7's harness, runs and windows, are at most 2.0 mW idle at high rate and 1.0 mW at low rate with the bus streaming (release 1.5: 5.54 and 2.76 mW), no more than release 1.5 with the bus held (2.21 and 1.15 mW), and no more on the workload (23.86 mW at high rate, and the sign-off's figure at most 108.9 mW). The figures below are each the block's own power at the typical corner, without the macros' views, from the power runs of release 1.5's layout (power-7) summed by instance class with ``flow/review/idle_classes.tcl`` and ``scripts/review/idle_breakdown.py``.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -712,8 +712,8 @@ Measures
 
 Two measures are taken, both in the capture (``cle_capture``).
 
-1. The capture's clock is gated. Two integrated clock gates, ``u_icg_low`` for words 0 to 23 (bits 167:0) and ``u_icg_high`` for words 24 to 47 and the valid bit, run the two stages only while an estimate needs the bus. Their enable is ``front_start | start_q | lock_busy | avg_busy`` of the front end, registered once (``open_q``) as the other gates' enables are, and forced on in reset.
-2. The sample bus is isolated at the pins. Each of the 337 pins drives one AND2 whose other input is ``open_q``, so while the capture is shut the bus behind the AND cells holds 0. The AND cells take the place of the placer's port buffers, which are removed, and each stands at its pin in the bottom row, so that the hold buffers and every other cell behind it are still while the capture is shut.
+1. The capture's clock is gated. Two integrated clock gates, ``u_icg_low`` for samples 0 to 23 of each word (bits 167:0) and ``u_icg_high`` for samples 24 to 47 and the valid bit, run the two stages only while an estimate needs the bus. Their enable is ``front_start | start_q | lock_busy | avg_busy`` of the front end, registered once (``open_q``) as the other gates' enables are, and forced on in reset. ``front_start`` is 1 for the cycle after T0 and ``start_q`` for the cycle after that. The lock's busy flag is 1 from its start through the seed search, the windows and the whole of averaging, in which it checks for loss of lock, and the averager's busy flag is 1 from the same start until its last row update has left the pipeline. The two overlap from T0 + 2 on, so the enable has no gap from the start to the averager's last word, whatever the number of failed windows.
+2. The sample bus is isolated at the pins. Each of the 337 pins drives one AND2 whose other input is ``open_q``, so while the capture is shut the bus behind the AND cells holds 0. The AND cells take the place of the placer's port buffers, which are removed, and each stands at its pin in the bottom row, so that the hold buffers and every other cell behind it are still while the capture is shut. The pins' nets are dont_touch from then on, because a repair buffer ahead of an AND cell would switch with the bus. A check on the routed layout holds every pin to one load, its AND cell, within 5 um.
 
 .. list-table:: Expected saving and cost
    :header-rows: 1
@@ -734,14 +734,14 @@ Two measures are taken, both in the capture (``cle_capture``).
      - 337 AND2 (29.5 um2) in place of 337 port buffers (27.6 um2), 1 enable net of 337 loads
      - none
 
-With both, the idle figure at high rate is expected near 1.4 mW streaming and held alike (0.35 mW of ungated registers, the tree above the gates, the rest and leakage), and near 0.7 mW at low rate. On the workload the capture is shut for the last 7,884 cycles of the estimate and through every fetch, which saves about 1.3 mW at high rate, so the workload's power falls.
+With both, what is left idle at high rate is the held figure less the capture's clock pins, 2.21 - 0.91 = 1.30 mW, less the part of the always-on tree that served the capture and now lies behind its gates. The tree's 0.80 mW reaches 934 registers and 9 gates, of which the capture is 674 registers, so the idle figure is expected between about 0.7 and 1.3 mW at high rate, streaming and held alike, and between about 0.4 and 0.7 mW at low rate. On the workload the capture is shut for the last 7,884 cycles of the estimate and through the fetch that follows it, 52% of the workload run's 81.6 us, and there it saves what it saves idle, 3.4 to 4.1 mW, so the workload's figure is expected about 2 mW lower at high rate.
 
 Two further measures were weighed and are not taken. Gates on the ungated enable registers (preset word, settings copies, main cursor and fetch select, 184 registers) would save about 0.2 mW at high rate, at the cost of five more gates whose enables are combinational and arrive late at leaf level. Moving the nine unit gates to the root would shorten the always-on tree, whose share after measure 1 is judged from the first layout. The targets are met without either, so both stay out unless the first layout misses a target.
 
 Wake-up and latency
 ~~~~~~~~~~~~~~~~~~~
 
-An estimate that starts at edge T0 sets ``front_start`` at T0, ``open_q`` rises at T0 + 1 and the gates pass edge T0 + 2, at which stage 1 takes word 2 with the isolation already open. Words 0 and 1 are not taken, and the first word that the lock uses is its first seed candidate, word 4, two edges later. No cycle is added, so the estimate keeps its 51,597 cycles. The capture shuts two edges after the lock and the averager are both idle, that is 43,713 cycles after T0 in the workload case, and the correlator, FFT, fit and select run without it.
+An estimate that starts at edge T0 sets ``front_start`` at T0, ``open_q`` rises at T0 + 1 and the gates pass edge T0 + 2, at which stage 1 takes word 2 with the isolation already open. Words 0 and 1 are not taken, and the first word that the lock uses is its first seed candidate, word 4, two edges later, so the capture could open two edges later than it does before a port would show it. No cycle is added, so every case keeps its cycle count (51,597 in the workload case) and the worst case of the section Estimate stays as it was. The enable falls when the lock and the averager are both idle, and the gates pass one more edge after that. In the workload case the first edge not passed is T0 + 43,713, three edges after the averager's last word. An estimate that ends early (lock timeout, lock lost, or a rate switch that aborts it) shuts the capture the same way, two edges after the lock and the averager stop, and a new start in any of those edges opens it again at its own T0 + 2 at the latest.
 
 .. list-table:: What wakes the block
    :header-rows: 1
@@ -753,13 +753,16 @@ An estimate that starts at edge T0 sets ``front_start`` at T0, ``open_q`` rises 
      - open from edge T0 + 2 until the averager's last word
      - as in release 1.5
    * - Ring access, settings copy, result fetch
-     - stays shut, since neither reads the bus
+     - stays shut, since none of them reads the bus
      - the result gate opens for a fetch, as in release 1.5
-   * - Rate change or clock mux switch
-     - stays shut; the mux stops and restarts the core clock behind the gates as before
+   * - Rate change or clock mux switch while idle
+     - stays shut; the mux stops and restarts the core clock ahead of the gates as before
+     - as in release 1.5
+   * - Rate switch during an estimate
+     - the estimate ends with error code 3 and the capture shuts two edges after the lock and averager stop, which can be after the mux has restarted the clock; any word taken then is never read
      - as in release 1.5
    * - Core reset (``rst_n``)
-     - open for the reset, so both stages load the pins, and shut after it
+     - open for the reset like every gate, so both stages and the isolation follow the pins while the core clock runs in reset, and shut after it
      - forced on, as in release 1.5
    * - Ring reset (``ring_rst_n``)
      - no change, since the capture is in the core domain
@@ -771,14 +774,14 @@ An estimate that starts at edge T0 sets ``front_start`` at T0, ``open_q`` rises 
 Test
 ~~~~
 
-The gates take ``scan_en`` on their SE input, so scan shift clocks both stages. The AND cells lie in the functional path to stage 1, not in the scan path, and ``open_q`` is in a chain, so the test pattern generator controls the isolation like any other logic. No test mode forces the capture open.
+The gates take ``scan_en`` on their SE input, so scan shift clocks both stages. The AND cells lie in the functional path to stage 1, not in the scan path, and ``open_q`` is in a chain, so the test pattern generator controls the isolation like any other logic. No test mode forces the capture open. An AND cell's enable input stuck at 1 cannot be observed, because ``open_q`` at 0 also shuts the gates, so stage 1 takes no edge in capture. Such a defect leaves the function intact and costs the lane the isolation's idle saving only, and these 337 faults are untestable by scan.
 
 Clock tree
 ~~~~~~~~~~
 
-The two gates and ``open_q`` stand in the second row at the word-clock pins, beside the clock mux that is the root (placed by ``flow/cts_pre.tcl`` from this plan, not by the placer). The tree builder then builds one subtree under each gate over its stage registers along the bottom edge, where release 1.5 had that part of the tree on the ungated clock. The gate replaces the first buffer level of that part, so insertion and skew are expected within a few ps of release 1.5's 309 / 312 ps and 23 ps, against the limits of 350 and 80 ps in both rate modes.
+The two gates and ``open_q`` stand in the second row at the word-clock pins, beside the clock mux that is the root, placed by ``flow/cts_pre.tcl`` from this plan and fixed there, because the tree builder moves gates that are merely placed. ``open_q`` is a sink of the always-on tree like the other enable registers and is balanced with them, and it drives the two ENA pins beside it and, through a buffer tree of its own, the 337 AND cells. The tree builder then builds one subtree under each gate over its stage registers along the bottom edge, where release 1.5 had that part of the tree on the ungated clock. An ICG's clock-to-output delay is longer than a buffer's, so insertion and skew are expected within about 10 ps of release 1.5's 309 / 312 ps and 23 ps, against the limits of 350 and 80 ps in both rate modes.
 
 Hold at the sample bus
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sample bus arrives at least 250 ps after the word clock's edge at the pin, and the capture registers' clock arrives about 300 ps after it, so each path needs about 60 ps of delay at the fast corner with the 8 ps of uncertainty and the flow's 15 ps margin. The AND cell at the pin gives part of that, and the rest is hold buffers behind it, which are isolated with the rest of the bus.
+The sample bus arrives at least 250 ps after the word clock's edge at the pin, at every corner, while the capture registers' clock arrives later at the slow corner than at the fast one. In release 1.5 the first stage's clock arrives 247 to 255 ps after the pin's edge at the slow corner and 149 to 158 ps after it at the fast corner (early arrivals, func_hi), so the slow corner sets the pins' hold. There each path needs about 5 ps of delay plus the register's hold time, the 8 ps of uncertainty and the flow's 15 ps margin, while at the fast corner it has about 90 ps to spare. Release 1.5 nevertheless carries 5.28 cells a pin between pin and register, the port buffer included, with a hold slack of +43 ps at the slow corner. The AND cell takes the port buffer's place with a similar delay, so it changes the need by little, and any delay that the capture's gate adds to its clock adds to the need one for one. All of the pins' hold buffers lie behind the AND cells, so they are still while the capture is shut, and they cost power only on the workload.
