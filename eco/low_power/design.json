@@ -91,6 +91,8 @@
       "+test=cases,flags_error4 +cases=build/low_power/src/tests/cases/",
       "+test=wrap,ring +cases=build/low_power/src/tests/cases/",
       "+test=abort_end,fetch_switch +cases=build/low_power/src/tests/cases/",
+      "+test=idle_start,idle_retrain +cases=build/low_power/src/tests/cases/",
+      "+test=idle_resets,idle_fetch,idle_gate +cases=build/low_power/src/tests/cases/",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+9 +cases=build/low_power/src/tests/cases/",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+10 +cases=build/low_power/src/tests/cases/",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13 +cases=build/low_power/src/tests/cases/",
