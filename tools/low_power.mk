@@ -69,9 +69,20 @@ lp-spare-check:
 	$(PYTHON) scripts/check_spares.py --def $(LP_FINAL_DEF) --netlist $(LP_RESULTS)/6_final.v \
 	  --plan $(LP_SPARE_PLAN) --chains $(LP_CHAINS) --dont-touch $(LP_DONT_TOUCH)
 
-# the project's own checks on the release's layout, as on release 1.5's
+# every sample bus pin with one load, its isolation cell, at the pin (ISOLATION_LAYOUT: another layout's
+# results folder)
+ISOLATION_LAYOUT ?= $(LP_RESULTS)
+.PHONY: lp-isolation-check
+lp-isolation-check:
+	ISOLATION_DB=$(ISOLATION_LAYOUT)/6_final.odb ISOLATION_MAX_UM=5 \
+	  $(LAYPNR) -exit -no_splash flow/isolation_check.tcl > $(LP_DIR)/isolation_check.log 2>&1; status=$$?; \
+	grep '^isolation check' $(LP_DIR)/isolation_check.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^isolation check: PASS' $(LP_DIR)/isolation_check.log; then exit 1; fi
+
+# the project's own checks on the release's layout, as on release 1.5's, and the isolation check
 .PHONY: lp-own-checks
 lp-own-checks: lp-src
+	$(MAKE) --no-print-directory lp-isolation-check
 	$(LP_MAKE) floorplan-check FLOORPLAN_FLAGS="--config $(LP_FLOW_CONFIG)"
 	$(LP_MAKE) clock-report CLOCK_TAG=_$(LP)
 	$(LP_MAKE) clock-report CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(LP)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(LP)
@@ -121,3 +132,14 @@ idle-breakdown:
 	  || { tail -20 $(CLASS_DIR)/classes.log; exit 1; }
 	$(PYTHON) scripts/review/idle_breakdown.py --classes $(CLASS_DIR)/classes.tsv --power-dir $(CLASS_POWER) \
 	  --runs $(CLASS_RUNS) --out $(CLASS_DIR)/breakdown.tsv
+
+# leakage at the slow and fast corners of release 1.5's and release 1.6's layouts, from each one's
+# power runs (wide-power, lp-power)
+LP_POWER_VARS = POWER_MACROS="fakeram7_256x256 fakeregfile_64x64" \
+  POWER_LIMITS=$(abspath signoff/$(DESIGN)_$(LP).limits.toml) POWER_SDC=$(abspath $(LP_SDC))
+.PHONY: lp-leakage wide-leakage
+lp-leakage:
+	$(MAKE) --no-print-directory leakage-corners POWER_LAYOUT=$(LP_RESULTS) POWER_DIR=$(LP_POWER_DIR) $(LP_POWER_VARS)
+
+wide-leakage:
+	$(MAKE) --no-print-directory leakage-corners POWER_LAYOUT=$(WIDE_RESULTS) POWER_DIR=build/power-$(WIDE) $(LP_POWER_VARS)

@@ -15,12 +15,13 @@ POWER_LAYPNR  ?= $(or $(LAYPNR),laypnr)
 # (POWER_MACROS, and their behavioural models in POWER_SIM_MODELS)
 POWER_MACROS     ?= fakeram_256x128 fakeregfile_64x64
 POWER_SIM_MODELS ?= rtl/models/*.sv
-POWER_LIBS := $(foreach vt,RVT LVT SLVT, \
-                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
-                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+POWER_CORNER ?= TT
+POWER_LIBS = $(foreach vt,RVT LVT SLVT, \
+                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz \
+                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(POWER_CORNER)_nldm_220122.lib.gz \
+                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz \
+                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(POWER_CORNER)_nldm_220123.lib \
+                $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz) \
               $(addprefix $(POWER_KIT)/lib/NLDM/,$(addsuffix .lib,$(POWER_MACROS)))
 
 # plusargs added to every bench run, for example a speed grade's clk_hi: POWER_PLUSARGS=+period_hi_ns=0.857142
@@ -123,3 +124,27 @@ power-report: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/figures.tsv)
 	@for file in $^; do tail -n +2 $$file; done >> $(POWER_DIR)/figures.tsv
 	@echo "power of $(POWER_LAYOUT), typical corner, in mW ($(POWER_DIR)/figures.tsv)"
 	@column -t $(POWER_DIR)/figures.tsv
+
+# leakage of the routed layout at the slow and fast corners, from a typical run's activity (the idle run
+# with the bus held), one session a corner; the macros' views are typical only
+POWER_LEAKAGE_RUN ?= func_hi_idle_held
+.PHONY: leakage-corners
+leakage-corners:
+	@for corner in SS FF; do \
+	  mkdir -p $(POWER_DIR)/leakage_$$corner; \
+	  window=$$(sed -n 's/^power bench: window from \([0-9.]*\) ns to \([0-9.]*\) ns.*/\1 \2/p' $(POWER_DIR)/$(POWER_LEAKAGE_RUN)/sim.log | \
+	    awk 'NF == 2 { print $$2 - $$1 }'); \
+	  POWER_RUN=$(POWER_LEAKAGE_RUN)_$$corner POWER_OUT=$(abspath $(POWER_DIR))/leakage_$$corner \
+	  POWER_SAIF=$(abspath $(POWER_DIR))/$(POWER_LEAKAGE_RUN)/activity.saif POWER_SCOPE=power_tb/dut \
+	  POWER_WINDOW_NS="$$window" POWER_MODE=$(POWER_MODE_$(POWER_LEAKAGE_RUN)) POWER_GATES_SHUT=1 \
+	  POWER_LIBS="$$($(MAKE) --no-print-directory -s power-libs POWER_CORNER=$$corner)" \
+	  POWER_DB=$(abspath $(POWER_LAYOUT))/6_final.odb POWER_SPEF=$(abspath $(POWER_LAYOUT))/6_final.spef \
+	  POWER_SDC=$(POWER_SDC) POWER_MIN_ANNOTATED=95 POWER_MACRO_MW="$(POWER_MACRO_MW)" \
+	    $(POWER_LAYPNR) -threads $(POWER_THREADS) -exit -no_splash $(POWER_ROOT)/flow/power_report.tcl \
+	    > $(POWER_DIR)/leakage_$$corner/power.log 2>&1 || { tail -5 $(POWER_DIR)/leakage_$$corner/power.log; exit 1; }; \
+	  grep '^power ' $(POWER_DIR)/leakage_$$corner/power.log | tail -1; \
+	done
+
+.PHONY: power-libs
+power-libs:
+	@echo $(POWER_LIBS)
