@@ -175,7 +175,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 33
      - Nothing kept the flow from putting cells on a pin's net ahead of its AND cell, where they would switch with the bus while the capture is shut
      - moderate
-     - The pins' nets are dont_touch from global placement on (``flow/isolation.tcl``), and a check holds every pin to one load, its AND cell, within 5 um. The check failed on the second layout, where hold repair had put a buffer ahead of the AND cell on two pins, and on release 1.5's layout
+     - The nets ahead of each AND cell are dont_touch from global placement on (``flow/isolation.tcl``), and a check holds every pin to its port buffer and one AND cell behind it, within 5 um. A first form of the check, on layouts without port buffers, failed on the second layout, where hold repair had put a buffer ahead of the AND cell on two pins, and the check fails on release 1.5's layout, whose port buffers drive hold buffers
      - ``make lp-isolation-check`` in ``make lp-own-checks``
    * - 34
      - The section named no idle target, and its expected figures did not add up: the capture's saving left nothing for the tree's share, the residual did not follow from the held classes, and the workload saving was not derived

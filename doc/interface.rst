@@ -158,7 +158,7 @@ A new estimate cannot start while a preset waits, since ``train_busy`` stays 1 u
 Sample bus
 ----------
 
-The sample bus is registered at every core clock edge while an estimate needs it, valid or not. The word sampled at edge T0 + d is word d of the estimate. Up to release 1.5 the bus is registered at every edge, also between estimates. From release 1.6 on, the capture takes every edge from T0 + 2 until the lock and the averager have taken their last word, and every edge while the core is in reset. Words 0 and 1 are therefore not taken, which the estimate never needs, since the lock's first seed candidate is word 4. Between estimates the capture's clock is stopped and the bus is isolated at the pins, so each pin drives the input of one gate and nothing behind it switches, whether the ADC streams or not. An invalid word advances the pattern phase by 48 UI like any other, counts as 48 zero samples in the average and is left out of the lock's mismatch counts. The averager never stalls. The sample bus is referred to the word clock at the pin: input delay 45% of the period at most (407 ps at high rate in the 106.25 Gb/s grade, 386 ps in the 112 Gb/s grade, 838 ps at low rate), and the hold-side arrival at least 250 ps after the edge.
+The sample bus is registered at every core clock edge while an estimate needs it, valid or not. The word sampled at edge T0 + d is word d of the estimate. Up to release 1.5 the bus is registered at every edge, also between estimates. From release 1.6 on, the capture takes every edge from T0 + 2 until the lock and the averager have taken their last word, and every edge while the core is in reset. Words 0 and 1 are therefore not taken, which the estimate never needs, since the lock's first seed candidate is word 4. Between estimates the capture's clock is stopped and the bus is isolated at the pins, so each pin drives one buffer input, as before, and nothing behind the buffer's isolation gate switches, whether the ADC streams or not. An invalid word advances the pattern phase by 48 UI like any other, counts as 48 zero samples in the average and is left out of the lock's mismatch counts. The averager never stalls. The sample bus is referred to the word clock at the pin: input delay 45% of the period at most (407 ps at high rate in the 106.25 Gb/s grade, 386 ps in the 112 Gb/s grade, 838 ps at low rate), and the hold-side arrival at least 250 ps after the edge.
 
 Speed grades
 ------------

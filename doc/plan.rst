@@ -713,7 +713,7 @@ Measures
 Two measures are taken, both in the capture (``cle_capture``).
 
 1. The capture's clock is gated. Two integrated clock gates, ``u_icg_low`` for samples 0 to 23 of each word (bits 167:0) and ``u_icg_high`` for samples 24 to 47 and the valid bit, run the two stages only while an estimate needs the bus. Their enable is ``front_start | start_q | lock_busy | avg_busy`` of the front end, registered once (``open_q``) as the other gates' enables are, and forced on in reset. ``front_start`` is 1 for the cycle after T0 and ``start_q`` for the cycle after that. The lock's busy flag is 1 from its start through the seed search, the windows and the whole of averaging, in which it checks for loss of lock, and the averager's busy flag is 1 from the same start until its last row update has left the pipeline. The two overlap from T0 + 2 on, so the enable has no gap from the start to the averager's last word, whatever the number of failed windows.
-2. The sample bus is isolated at the pins. Each of the 337 pins drives one AND2 whose other input is ``open_q``, so while the capture is shut the bus behind the AND cells holds 0. The AND cells take the place of the placer's port buffers, which are removed, and each stands at its pin in the bottom row, so that the hold buffers and every other cell behind it are still while the capture is shut. The pins' nets are dont_touch from then on, because a repair buffer ahead of an AND cell would switch with the bus. A check on the routed layout holds every pin to one load, its AND cell, within 5 um.
+2. The sample bus is isolated at the pins. Each of the 337 pins drives its port buffer, which the sign-off requires at every port that switches, and the buffer drives one AND2 whose other input is ``open_q``, so while the capture is shut the bus behind the AND cells holds 0. Each port buffer stands at its pin in the bottom row and its AND cell in the row above, so that the hold buffers and every other cell behind it are still while the capture is shut. The two nets ahead of each AND cell are dont_touch from global placement on, because a repair buffer there would switch with the bus. A check on the routed layout holds every pin to one port buffer and one AND cell behind it, both within 5 um of the pin.
 
 .. list-table:: Expected saving and cost
    :header-rows: 1
@@ -729,12 +729,12 @@ Two measures are taken, both in the capture (``cle_capture``).
      - 2 gates, 1 register (1.2 um2)
      - none
    * - Isolation at the pins
-     - about 0.8 / 0.4 mW (hold and port buffers)
+     - about 0.56 / 0.27 mW (hold buffers); the port buffers still switch (0.24 / 0.12 mW)
      - one AND2 in the sample bus's path, which adds to hold slack and takes about 15 ps of setup slack at the slow corner, against a budget of about 700 ps
-     - 337 AND2 (29.5 um2) in place of 337 port buffers (27.6 um2), 1 enable net of 337 loads
+     - 337 AND2 (29.5 um2), 1 enable net of 337 loads
      - none
 
-With both, what is left idle at high rate is the held figure less the capture's clock pins, 2.21 - 0.91 = 1.30 mW, less the part of the always-on tree that served the capture and now lies behind its gates. The tree's 0.80 mW reaches 934 registers and 9 gates, of which the capture is 674 registers, so the idle figure is expected between about 0.7 and 1.3 mW at high rate, streaming and held alike, and between about 0.4 and 0.7 mW at low rate. On the workload the capture is shut for the last 7,884 cycles of the estimate and through the fetch that follows it, 52% of the workload run's 81.6 us, and there it saves what it saves idle, 3.4 to 4.1 mW, so the workload's figure is expected about 2 mW lower at high rate.
+With both, what is left idle at high rate is the held figure less the capture's clock pins, 2.21 - 0.91 = 1.30 mW, less the part of the always-on tree that served the capture and now lies behind its gates. The tree's 0.80 mW reaches 934 registers and 9 gates, of which the capture is 674 registers, so the idle figure is expected between about 0.7 and 1.3 mW at high rate with the bus held, and between about 0.4 and 0.7 mW at low rate. With the bus streaming the port buffers add 0.24 and 0.12 mW. On the workload the capture is shut for the last 7,884 cycles of the estimate and through the fetch that follows it, 52% of the workload run's 81.6 us, and there it saves what it saves idle, 3.4 to 4.1 mW, so the workload's figure is expected about 2 mW lower at high rate.
 
 Two further measures were weighed and are not taken. Gates on the ungated enable registers (preset word, settings copies, main cursor and fetch select, 184 registers) would save about 0.2 mW at high rate, at the cost of five more gates whose enables are combinational and arrive late at leaf level. Moving the nine unit gates to the root would shorten the always-on tree, whose share after measure 1 is judged from the first layout. The targets are met without either, so both stay out unless the first layout misses a target.
 
@@ -784,4 +784,4 @@ The two gates and ``open_q`` stand in the second row at the word-clock pins, bes
 Hold at the sample bus
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sample bus arrives at least 250 ps after the word clock's edge at the pin, at every corner, while the capture registers' clock arrives later at the slow corner than at the fast one. In release 1.5 the first stage's clock arrives 247 to 255 ps after the pin's edge at the slow corner and 149 to 158 ps after it at the fast corner (early arrivals, func_hi), so the slow corner sets the pins' hold. There each path needs about 5 ps of delay plus the register's hold time, the 8 ps of uncertainty and the flow's 15 ps margin, while at the fast corner it has about 90 ps to spare. Release 1.5 nevertheless carries 5.28 cells a pin between pin and register, the port buffer included, with a hold slack of +43 ps at the slow corner. The AND cell takes the port buffer's place with a similar delay, so it changes the need by little, and any delay that the capture's gate adds to its clock adds to the need one for one. All of the pins' hold buffers lie behind the AND cells, so they are still while the capture is shut, and they cost power only on the workload.
+The sample bus arrives at least 250 ps after the word clock's edge at the pin, at every corner, while the capture registers' clock arrives later at the slow corner than at the fast one. In release 1.5 the first stage's clock arrives 247 to 255 ps after the pin's edge at the slow corner and 149 to 158 ps after it at the fast corner (early arrivals, func_hi), so the slow corner sets the pins' hold. There each path needs about 5 ps of delay plus the register's hold time, the 8 ps of uncertainty and the flow's 15 ps margin, while at the fast corner it has about 90 ps to spare. Release 1.5 nevertheless carries 5.28 cells a pin between pin and register, the port buffer included, with a hold slack of +43 ps at the slow corner. The AND cell adds about 10 to 15 ps to each path, and any delay that the capture's gate adds to its clock adds to the need one for one. All of the pins' hold buffers lie behind the AND cells, so they are still while the capture is shut, and they cost power only on the workload.

@@ -3,7 +3,7 @@
 # constraints come from tools/low_power.mk.
 include $(dir $(lastword $(MAKEFILE_LIST)))config_wide_sram.mk
 
-# the isolation cells stand at the sample bus pins in place of the port buffers, and the capture's two
+# the isolation cells stand behind the sample bus pins' port buffers, and the capture's two
 # clock gates and their enable register beside the clock root (isolation.tcl, cts_pre.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post_low_power.tcl
 export CAPTURE_GATES_AT_ROOT = 1

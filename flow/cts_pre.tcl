@@ -29,10 +29,14 @@ foreach inst [$block getInsts] {
 # above the test mux, the lower half's gate to the left of the word-clock pins and the upper half's to the
 # right, so that the ungated tree reaches them in a few microns (doc/plan.rst, section Idle power)
 if { [info exists ::env(CAPTURE_GATES_AT_ROOT)] && $::env(CAPTURE_GATES_AT_ROOT) } {
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set y [expr { [$core yMin] + $row_height }]
   set root_x [[lindex [[$block findBTerm clk_hi] getBPins] 0] getBBox]
   set root_x [$root_x xMin]
+  set rows {}
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if { [$bbox xMin] <= $root_x && $root_x < [$bbox xMax] } { lappend rows [list [$bbox yMin] $row] }
+  }
+  set row [lindex [lsort -integer -index 0 $rows] 1 1]
   set found {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -42,9 +46,19 @@ if { [info exists ::env(CAPTURE_GATES_AT_ROOT)] && $::env(CAPTURE_GATES_AT_ROOT)
   set low [dict get $found u_icg_low]
   set high [dict get $found u_icg_high]
   set open [dict get $found open_q]
-  $low setLocation [expr { $root_x - [[$low getMaster] getWidth] - [[$open getMaster] getWidth] / 2 }] $y
-  $open setLocation [expr { $root_x - [[$open getMaster] getWidth] / 2 }] $y
-  $high setLocation [expr { $root_x + [[$open getMaster] getWidth] / 2 }] $y
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set y [lindex [$row getOrigin] 1]
+  set x [expr { $origin + round(($root_x - $origin) / double($site)) * $site }]
+  set open_sites [expr { int(ceil([[$open getMaster] getWidth] / double($site))) }]
+  set low_sites [expr { int(ceil([[$low getMaster] getWidth] / double($site))) }]
+  set x_open [expr { $x - ($open_sites / 2) * $site }]
+  foreach inst [list $low $open $high] { $inst setOrient [$row getOrient] }
+  $low setLocation [expr { $x_open - $low_sites * $site }] $y
+  $open setLocation $x_open $y
+  $high setLocation [expr { $x_open + $open_sites * $site }] $y
+  # the tree builder moves gates that are merely placed
+  foreach inst [list $low $open $high] { $inst setPlacementStatus FIRM }
   puts "cts_pre: capture gates and enable register placed at x [expr { $root_x / 1000.0 }] um, row 2"
 }
 
