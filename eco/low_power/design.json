@@ -85,14 +85,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/low_power/src/tests/cases/",
-      "+test=lowrate,ratechange +cases=build/low_power/src/tests/cases/",
-      "+test=core_reset,ring_reset +cases=build/low_power/src/tests/cases/",
-      "+test=gaps_ready,lock +cases=build/low_power/src/tests/cases/",
+      "+test=lowrate,ratechange,idle_retrain +cases=build/low_power/src/tests/cases/",
+      "+test=core_reset,ring_reset,idle_resets +cases=build/low_power/src/tests/cases/",
+      "+test=gaps_ready,lock,idle_gate +cases=build/low_power/src/tests/cases/",
       "+test=cases,flags_error4 +cases=build/low_power/src/tests/cases/",
-      "+test=wrap,ring +cases=build/low_power/src/tests/cases/",
-      "+test=abort_end,fetch_switch +cases=build/low_power/src/tests/cases/",
-      "+test=idle_start,idle_retrain +cases=build/low_power/src/tests/cases/",
-      "+test=idle_resets,idle_fetch,idle_gate +cases=build/low_power/src/tests/cases/",
+      "+test=wrap,ring,idle_start +cases=build/low_power/src/tests/cases/",
+      "+test=abort_end,fetch_switch,idle_fetch +cases=build/low_power/src/tests/cases/",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+9 +cases=build/low_power/src/tests/cases/",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+10 +cases=build/low_power/src/tests/cases/",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13 +cases=build/low_power/src/tests/cases/",

@@ -151,7 +151,7 @@ diff -ruN a/tb/gabbro_cle_tb.sv b/tb/gabbro_cle_tb.sv
        #((hi ? half_hi : half_lo) - GUARD);
        core_edge = next_edge;
        core_sample_time = $realtime;
-@@ -2226,6 +2251,366 @@
+@@ -2226,6 +2251,372 @@
      end
    endtask
  
@@ -232,23 +232,29 @@ diff -ruN a/tb/gabbro_cle_tb.sv b/tb/gabbro_cle_tb.sv
 +    #20.0;
 +    ring_check_on = 1'b1;
 +    wait_time(fall + 40.3);
-+    p_busy = 1'b0;
-+    p_done = 1'b0;
-+    p_error = 1'b0;
-+    p_valid = 1'b0;
-+    p_data = preset_data;
 +    reset_fall_edge = core_edge;
 +    reset_window = 1'b1;
 +    reset_hold = 1'b0;
 +    ended_count = 0;
-+    monitor_on = 1'b1;
-+    edge_check_on = 1'b1;
 +    start_level = 1'b1;
 +    adaptive_t0 = 1'b1;
 +    rst_n = 1'b1;
 +    rst_rise_time = $realtime;
 +    wait_time(fall + 43.0);
 +    ring_rst_n = 1'b1;
++
++    // The outputs keep their power-on state until the core clock runs in reset, which can be after
++    // rst_n rises, so the monitors start once the reset has cleared them.
++    while ($isunknown({train_busy, train_done, train_error, preset_valid}) ||
++           train_busy || train_done || train_error || preset_valid) begin
++      @(core_tick);
++      if ($realtime > rst_rise_time + 24 * PERIOD_LO) begin
++        fail("training or preset outputs not 0 within 24 clk_lo periods of rst_n rising at power-on");
++        break;
++      end
++    end
++    monitor_on = 1'b1;
++    edge_check_on = 1'b1;
 +    wait_held_start();
 +    core_reset_settle();
 +    ring_wait_ready();
@@ -518,7 +524,7 @@ diff -ruN a/tb/gabbro_cle_tb.sv b/tb/gabbro_cle_tb.sv
    // a run takes a list of tests (+test=ratechange,core_reset) and resets the block
    // before each, so a test starts from the state it would meet at time 0
    task automatic close_test();
-@@ -2248,11 +2633,18 @@
+@@ -2248,11 +2639,18 @@
      est_xfer_edge = -1;
      est_xfers = 0;
      est_end = 0;
@@ -537,7 +543,7 @@ diff -ruN a/tb/gabbro_cle_tb.sv b/tb/gabbro_cle_tb.sv
      case (test)
        "workload": run_workload();
        "lowrate": run_lowrate();
-@@ -2268,9 +2660,15 @@
+@@ -2268,9 +2666,15 @@
        "abort_end": run_abort_end();
        "fetch_switch": run_fetch_switch();
        "flags_error4": run_flags_error4();
