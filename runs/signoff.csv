@@ -41,6 +41,20 @@ gabbro_cle_clamp_flags,setup_slack_ns,0.0441
 gabbro_cle_clamp_flags,synth_cells,60866
 gabbro_cle_clamp_flags,timed_endpoints,89443
 gabbro_cle_clamp_flags,wire_length_um,485920
+gabbro_cle_low_power,bench_estimate_cycles,51597
+gabbro_cle_low_power,cell_area_um2,10630.9
+gabbro_cle_low_power,core_area_um2,63049.6
+gabbro_cle_low_power,die_area_um2,64161.8
+gabbro_cle_low_power,excepted_endpoints,862
+gabbro_cle_low_power,exceptions,22
+gabbro_cle_low_power,hold_slack_ns,0.004254
+gabbro_cle_low_power,max_delays_ns,14.5998
+gabbro_cle_low_power,period_ns,0.90353
+gabbro_cle_low_power,power_mw,106.087
+gabbro_cle_low_power,setup_slack_ns,0.047941
+gabbro_cle_low_power,synth_cells,58603
+gabbro_cle_low_power,timed_endpoints,88513
+gabbro_cle_low_power,wire_length_um,508158
 gabbro_cle_seed_clamp,bench_estimate_cycles,51597
 gabbro_cle_seed_clamp,cell_area_um2,10519.8
 gabbro_cle_seed_clamp,core_area_um2,63049.6
