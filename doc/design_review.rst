@@ -166,7 +166,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The capture's enable terms were not defined, so a gap between the lock's busy flag and the averager's at the hand-off from lock to averaging could skip an edge: one word averaged twice and the next dropped, with no error
      - moderate
      - None needed in the RTL: the lock's busy flag stays 1 through averaging, in which it checks for loss of lock, and the averager's is 1 from the same start, so the two overlap from T0 + 2. The plan now defines the terms and the rule
-     - Bench: every case compares every correlation with the model, the lock cases with failed windows and lock loss among them, on the RTL and the netlists (lp-signoff)
+     - Bench: every case compares every correlation with the model, the lock cases with failed windows and lock loss among them, on the RTL and the netlists (lp-signoff-3)
    * - 32
      - The hold budget at the sample bus pins was derived at the fast corner with the slow corner's clock arrival, and the arithmetic did not give the 60 ps quoted. The slow corner sets the pins' hold, and the new gate's clock delay adds to it
      - moderate

@@ -186,6 +186,49 @@ For the top, release 1.5 changes the following:
 
 The macros' supply pins are reached by the block's own grid, and the block's supply pins on M7 are release 1.3's, so the top's grid and its IR budget see the same 74 mW of macro power in the same area of the die. The static drop inside the block is 0.75% on VDD and 0.74% on VSS (wide-signoff-3). Each view's port slack with the constraints' input drivers agrees with the sign-off's own within 2 ps on all 192 bus checks where the view is the more optimistic, and no compared port has a negative slack (views-6). The top's clock tree must be balanced to release 1.5's insertion, 8 to 10 ps earlier than release 1.3's, and its hold at the sample bus must be checked with release 1.5's views. The memory test and any repair or BIST insertion at the top must address the three 256x256 macros of each set by the names above. Everything else is release 1.3's: the outline, the notch, the pins and their order, the supply pins, the clocks, their uncertainties and port budgets.
 
+Release 1.6, idle power
+-----------------------
+
+Release 1.6 is release 1.5's derivative with the capture's clock stopped and the sample bus isolated at its pins while no estimate runs (block plan, section Idle power; run record Release 1.6: idle power recovery). Its function at the ports, register map, clocks, modes and constraints are release 1.5's, and so are its macros. It is a new layout in release 1.3's footprint: the sign-off's frozen check found ports, pins, pin order and outline unchanged from release 1.3's routed DEF (lp-signoff-3), and the LEF abstract equals release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (views-7). ``make handoff HANDOFF_RELEASE=1.6`` builds its views into build/handoff-1.6, with the same list of files.
+
+For the top, release 1.6 changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - GDS, netlists, SPEF, timing views and released constraints
+     - build/handoff-1.5
+     - build/handoff-1.6, on the sign-off's extraction of each corner
+   * - Block's own power idle after training, high rate, bus streaming / held (typical corner, without the macros' views)
+     - 5.54 / 2.21 mW
+     - 1.06 / 0.94 mW
+   * - The same at low rate
+     - 2.76 / 1.15 mW
+     - 0.59 / 0.53 mW
+   * - Idle with the macros' views, high rate, bus streaming (for the top's budget, sixteen lanes)
+     - 6.44 mW (103 mW)
+     - 1.96 mW (31.3 mW)
+   * - High-rate workload, block's own / sign-off's figure with the 74 mW macro allowance
+     - 23.86 / 108.89 mW
+     - 21.02 / 106.1 mW
+   * - Standard-cell leakage at the slow (100 C) / typical / fast (0 C) corner
+     - 0.608 / 0.077 / 0.048 mW
+     - 0.633 / 0.082 / 0.051 mW
+   * - Sample bus between estimates
+     - registered at every core clock edge
+     - each pin drives its port buffer and one isolation gate behind it, which holds the rest of the bus at 0; the pins' load and timing budgets are as before
+   * - clk_core insertion from clk_hi / clk_lo, slow corner, sign-off's extraction
+     - 313.2 / 315.8 ps, skew 24.4 ps
+     - 326.0 / 326.8 ps, skew 37.0 ps
+   * - Scan chains: ports, lengths
+     - 15 chains of 911 or 912 flops on clk_core, one of 171 on clk_ring
+     - the same; the capture's enable register is in a chain
+
+Figures come from power-8 and lp-signoff-3 on lp-4. The macros' idle power (0.90 mW) is their typical-only views' leakage, whatever the corner. Nothing that the top sees at the ports changes between estimates: the sample bus is sampled only from edge T0 + 2 of an estimate, and the first word that the estimate uses is word 4, as before (interface specification, section Sample bus). Each view's port slack with the constraints' input drivers agrees with the sign-off's own within 2 ps on all 191 compared checks where the view is the more optimistic (worst +0.4 ps), and no compared port has a negative slack (lowest +2.5 ps, scan_in hold at the fast corner; views-7). The top's clock tree must be balanced to release 1.6's insertion, 11 to 13 ps later than release 1.5's, and its hold at the sample bus must be checked with release 1.6's views. Everything else is release 1.5's: the outline, the notch, the pins and their order, the supply pins, the macro instances and their power for the IR budget, the clocks, their uncertainties and port budgets.
+
 Outline
 -------
 

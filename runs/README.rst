@@ -706,7 +706,107 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - wide_sram.rst
+   * - idle-breakdown-1
+     - 7b4267c, layout of wide-3, power-7
+     - flow/review/idle_classes.tcl and scripts/review/idle_breakdown.py: release 1.5 idle at high rate, 5.54 mW of its own, of which the capture 1.71, the logic behind it 1.65, the always-on tree 0.80, the sample bus hold and port buffers 0.80 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - low_power.rst
+   * - lp-1, power-lp1
+     - uncommitted first form of 11d7aca
+     - make lp-gds and make lp-power: port buffers removed; the tree builder moved the capture gates off the root; idle 0.885 / 0.504 mW
+     - +33.9 (flow)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     -
+     - low_power.rst
+   * - lp-2, lp-signoff-1
+     - 11d7aca
+     - make lp-gds; sign-off failed electrical (port_buffers, 337 ports) and record; two pins had a hold buffer ahead of the isolation cell
+     - +37.8 (flow)
+     - 0
+     - +11.6
+     - 0
+     - 0
+     -
+     - low_power.rst
+   * - lp-3, el-lp3, power-lp3
+     - uncommitted, the pins' nets dont_touch and the gates fixed at the root
+     - make lp-gds in another build folder; electrical-only sign-off failed port_buffers; idle 0.904 / 0.513 mW
+     - +30.6 (flow)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     - low_power.rst
+   * - lp-4, lp-signoff-2
+     - 409aa62
+     - make lp-gds with the port buffers kept; sign-off failed design (14 bench runs, at most 12) and gatesim (idle_start from two random start states)
+     - +47.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,631
+     - low_power.rst
+   * - gatesim-1
+     - uncommitted form of bd271f4, layout of lp-4
+     - signoff run --only lock,design,bench,gatesim: the four checks pass with idle_start's corrected power-up and 12 bench runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - low_power.rst
+   * - lp-signoff-3
+     - bd271f4, layout of lp-4
+     - signoff run --record
+     - +47.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,631
+     - low_power.rst
+   * - power-8, idle-breakdown-2, leakage-1, sample-hold-1, views-7
+     - b77fa9e tools, layout of lp-4
+     - make lp-power, idle-breakdown, wide-leakage lp-leakage, flow/review/sample_hold.tcl, make handoff views-check views-signoff-ports HANDOFF_RELEASE=1.6
+     -
+     -
+     -
+     -
+     -
+     -
+     - low_power.rst, handoff.rst
+   * - release-7
+     - 11dc995, layout of lp-4
+     - signoff run signoff/gabbro_cle_low_power.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 36 minutes)
+     - +47.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,631
+     - low_power.rst
+   * - ci-lp-1
+     - 11dc995, clean clone
+     - .ci/run with an empty HOME: make ci, 24 targets passed in 19.5 minutes beside release-7
+     -
+     -
+     -
+     -
+     -
+     -
+     - low_power.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), and release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst), and release 1.6 patches release 1.5's copy with eco/low_power (low_power.rst).

@@ -142,3 +142,8 @@ Release 1.5 (views-6)
 ---------------------
 
 views-6 ran ``make handoff views-check HANDOFF_RELEASE=1.5`` on wide-3's routed database, with the SS and FF views and SPEF files from wide-signoff-3's own extraction (build/signoff/gabbro_cle_wide_sram/parasitics), and then ``make views-signoff-ports HANDOFF_RELEASE=1.5 SIGNOFF_RUN=build/signoff/gabbro_cle_wide_sram``. The views check passed with 11,471 items. All 192 bus checks are within 2 ps where the view is the more optimistic (worst +0.4 ps), and no compared port has a negative slack (lowest +17.5 ps). The abstract equals release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles (scripts/compare_abstracts.py), so the top keeps release 1.3's footprint. The details are in the record of release 1.5.
+
+Release 1.6 (views-7)
+---------------------
+
+views-7 ran ``make handoff views-check HANDOFF_RELEASE=1.6`` on lp-4's routed database, with the SS and FF views and SPEF files from lp-signoff-2's own extraction of the same layout (build/signoff/gabbro_cle_low_power/parasitics), and then ``make views-signoff-ports HANDOFF_RELEASE=1.6 SIGNOFF_RUN=build/signoff/gabbro_cle_low_power``. The views check passed with 11,471 items. All 191 compared port checks are within 2 ps where the view is the more optimistic (worst +0.4 ps), and no compared port has a negative slack (lowest +2.5 ps, scan_in hold at the fast corner, where the sign-off has +8.1 ps). adc_valid's setup is not compared, because the sign-off reports no path for it. The abstract equals release 1.3's in size, all 468 pins with their 524 shapes, and all 1,073 obstruction rectangles. The details are in the record of release 1.6.

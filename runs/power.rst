@@ -479,3 +479,8 @@ power-7 measured release 1.5's routed layout (wide-3) with ``make wide-power``, 
      - 1.68 / 0.90
 
 The difference lies in the macros' own views. The kit gives the 256x256 the same clock energy and leakage as the 256x128, so six macros draw half of what twelve drew. Without them the block draws 23.86 mW on the high-rate workload against 23.79 mW, and its clock tree 4.19 against 4.30 mW, with three slice gates in place of six. The sign-off's power check measured 108.89 mW on the same layout (wide-signoff-3), against 119.33 mW for release 1.4.
+
+Release 1.6 (power-8)
+---------------------
+
+power-8 measured release 1.6's routed layout (lp-4) with ``make lp-power``, power-7's method unchanged. The block's own power idle at high rate with the bus streaming fell from 5.54 to 1.06 mW, at low rate from 2.76 to 0.59 mW, with the bus held from 2.21 to 0.94 mW and from 1.15 to 0.53 mW, and on the high-rate workload from 23.86 to 21.02 mW. Every clock gate, the capture's two among them, stayed shut through each idle window. The tables by run and by instance class, leakage at the slow and fast corners of both releases (leakage-1) and what each measure saved are in the record of release 1.6.

@@ -2,9 +2,11 @@
 
 gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC-based 106.25 Gb/s or 112 Gb/s PAM4 receiver lane. During link training it locks a PRBS13 replica to the far end's training pattern, averages the received pattern into 8,191 bins, correlates the average with the replica to get the pulse response, takes its FFT and the loss in dB up to Nyquist, fits the loss to constant, skin and dielectric terms, and hands the lane's DSP equalizer a CTLE peaking code and three DFE seeds. It is one flat block, `gabbro_cle`, in the ASAP7 kit with 13 SRAM macros (7 larger ones in release 1.5), clocked at 1,106.77 MHz at high rate (1,166.67 MHz in the 112 Gb/s grade) and 537.11 MHz at low rate.
 
-![routed layout, release 1.5](doc/images/routed-wide_sram.png)
+![routed layout, release 1.6](doc/images/routed-low_power.png)
 
-This is release 1.5, a derivative for a retimer top that takes fewer and larger memories: release 1.4's function with the averager's two sets of six 256x128 SRAMs replaced by two sets of three 256x256 (`fakeram7_256x256`), so the block holds 7 macros instead of 13, in release 1.3's footprint (outline, notch, ports, pins and pin order), so that the top places it where release 1.3 stood. The plan and its review are doc/plan.rst, section Derivative on 256x256 SRAMs, and rows 23 to 30 of doc/design_review.rst. The sources are release 1.4's with the patch in eco/wide_sram (`make wide-src`): the wrapper `cle_sram_256x256`, two unchanged 8-bin slices to each macro pair on one clock gate, and two test cases at the DFE seed clamp's edges. `make wide-gds` builds the layout (flow variant wide_sram in build/wide_sram, flow/config_wide_sram.mk), and signoff/gabbro_cle_wide_sram.toml, with the locked limits of signoff/gabbro_cle_wide_sram.limits.toml, is its configuration. The picture is its routed layout (wide-3, `make doc/images/routed-wide_sram.png`): the six macros along the top edge in three facing pairs with 24 um channels, the FFT memory beside the notch, and the notch in purple. The runs are recorded in runs/wide_sram.rst.
+This is release 1.6, release 1.5's derivative with its idle power recovered. Each lane of the retimer runs its estimator only during training and retraining, and idles the rest of the time with the ADC streaming. Release 1.6 stops the capture's clock between estimates with two clock gates at the clock root and isolates the sample bus behind its port buffers with one AND cell a pin, so the block's own idle power at high rate falls from 5.54 to 1.06 mW with the bus streaming, and the workload's from 23.86 to 21.02 mW. Its function at the ports, register map and constraints are release 1.5's, in release 1.3's footprint. The plan and its review are doc/plan.rst, section Idle power, and rows 31 to 41 of doc/design_review.rst. The sources are release 1.5's with the patch in eco/low_power (`make lp-src`), which rewrites the capture and adds five idle tests to the bench. `make lp-gds` builds the layout (flow variant low_power in build/low_power, flow/config_low_power.mk), `make lp-power` measures its power and `make idle-breakdown` sums it by instance class, and signoff/gabbro_cle_low_power.toml, with the locked limits of signoff/gabbro_cle_low_power.limits.toml, is its configuration. The picture is its routed layout (lp-4, `make doc/images/routed-low_power.png`), which looks as release 1.5's. The runs are recorded in runs/low_power.rst.
+
+Release 1.5 is a derivative for a retimer top that takes fewer and larger memories: release 1.4's function with the averager's two sets of six 256x128 SRAMs replaced by two sets of three 256x256 (`fakeram7_256x256`), so the block holds 7 macros instead of 13, in release 1.3's footprint (outline, notch, ports, pins and pin order), so that the top places it where release 1.3 stood. The plan and its review are doc/plan.rst, section Derivative on 256x256 SRAMs, and rows 23 to 30 of doc/design_review.rst. The sources are release 1.4's with the patch in eco/wide_sram (`make wide-src`): the wrapper `cle_sram_256x256`, two unchanged 8-bin slices to each macro pair on one clock gate, and two test cases at the DFE seed clamp's edges. `make wide-gds` builds the layout (flow variant wide_sram in build/wide_sram, flow/config_wide_sram.mk), and signoff/gabbro_cle_wide_sram.toml, with the locked limits of signoff/gabbro_cle_wide_sram.limits.toml, is its configuration. Its routed layout (wide-3, `make doc/images/routed-wide_sram.png`) has the six macros along the top edge in three facing pairs with 24 um channels, the FFT memory beside the notch, and the notch in purple. The runs are recorded in runs/wide_sram.rst.
 
 Release 1.4 is a metal-only ECO of release 1.3 that adds the clamp flags of the DFE seeds at result index 0x09 (interface specification, section Results), so that the lane's firmware can tell a clamped seed from one at the limit by itself. The change is the patch in eco/clamp_flags on release 1.1's sources (`make flags-src`), with its testbench and cases. The layout is release 1.3's routed database with 16 spare cells wired into the logic (eco/clamp_flags/spare_edits.tcl): two scan flip-flops keep the clamp of dfe1 and dfe2, three more publish the flags with the preset word, and AO22, AOI21 and AOI22 spares add index 9 to the result mux. No cell was added, removed, moved or resized, and every base layer, M1 and M6 and above are unchanged; V1 to V4 and M2 to M5 differ (runs/clamp_flags.rst). `make flags-gds` builds it from release 1.3's saved database, and signoff/gabbro_cle_clamp_flags.toml is its configuration. Release 1.4's routed layout (eco-flags-3) is doc/images/routed-clamp_flags.png (`make doc/images/routed-clamp_flags.png`); it looks as release 1.3's, since the change is 31 short nets. The purple area is the notch left for the lane's DSP equalizer, and the twelve averager SRAMs stand along the top edge in facing pairs.
 
@@ -23,6 +25,40 @@ No item is pending: the project has no tb/pending or signoff/pending, and no lim
 ![spare clusters](doc/images/spares-placed.png)
 
 The third picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
+
+## Targets and results, release 1.6 (idle power recovery)
+
+Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml --record`, commit bd271f4) on the layout of lp-4 (`make lp-gds`, layout inputs of commit 409aa62, rebuilt byte for byte from a clean copy), from power-8 (`make lp-power`) and idle-breakdown-2 (`make idle-breakdown`) on the same layout with the tools of commit b77fa9e, and from `make lp-own-checks` on it, unless a row names another run. Every power figure is the block's own at the typical corner with power-7's harness, runs, windows and seed, without the macros' views. Release 1.5's figures are power-7's and those of its table below. The runs are recorded in runs/low_power.rst, with tables of every figure against release 1.5. `signoff run signoff/gabbro_cle_low_power.toml --release` passed on the same layout (release-7, commit 11dc995), SIGNOFF PASS with 31 checks and record 16 of 16. CI at commit 11dc995 passed its 24 targets in 20 minutes beside that run. Release 1.6's only open item is the one-run `make signoff` of releases 1.0 to 1.6 from a clean checkout; its weaknesses are listed under Known weaknesses.
+
+| Target (specification) | Result | Run | State |
+|---|---|---|---|
+| Idle at high rate, bus streaming, at most 2.0 mW | 1.06 mW (release 1.5: 5.54 mW) | power-8 | met |
+| Idle at low rate, bus streaming, at most 1.0 mW | 0.59 mW (release 1.5: 2.76 mW) | power-8 | met |
+| Idle with the bus held, no more than release 1.5 | 0.94 mW at high rate (2.21), 0.53 mW at low rate (1.15) | power-8 | met |
+| High-rate workload, own figure no more than 23.86 mW | 21.02 mW; low rate 12.97 mW (14.14) | power-8 | met |
+| Sign-off's power_mw at most 108.9 mW | 106.1 mW (release 1.5: 108.89 mW) | lp-signoff-3 | met |
+| Setup at 1,106.77 MHz (903.53 ps), func_hi, slow and fast corners | +47.9 ps slow, +241.2 ps fast (release 1.5: +48.7, +252.1) | lp-signoff-3 | met |
+| Setup at 537.11 MHz (1,861.82 ps), func_lo | +296.7 ps slow, +363.2 ps fast | lp-signoff-3 | met |
+| Setup at 100 MHz, scan_shift | +296.7 ps slow, +363.2 ps fast | lp-signoff-3 | met |
+| Hold with 8 ps uncertainty, every mode, slow and fast corners | +4.3 ps worst at fast (a macro's write data; release 1.5: +10.8), +31.9 ps at slow (the sample bus) | lp-signoff-3 | met, with less margin than release 1.5 |
+| Sample bus, presets, training port budgets | all port checks pass; views within 2 ps of the sign-off where optimistic (worst +0.4 ps), no compared port negative (lowest +2.5 ps) | lp-signoff-3, views-7 | met |
+| clk_core insertion under 350 ps from either word-clock pin, both rate modes | 322.5 / 322.6 ps (flow's extraction), 326.0 / 326.8 ps (sign-off's), slow corner | own checks | met, 23 ps to spare (release 1.5: 34 ps) |
+| clk_core skew under 80 ps, the 7 SRAM clock pins included, both rate modes | 36.2 ps (flow's), 37.0 ps (sign-off's extraction) | own checks | met |
+| Utilization | 53.0% placed over the L, 52.6% without the spares (release 1.5: 53.1%, 52.7%) | floorplan check | met |
+| About 50,000 cells | 58,603 after synthesis, 67,493 placed and routed with the spares (release 1.5: 59,065, 68,723) | lp-signoff-3, SLVT check | as release 1.5 |
+| SLVT at most 25% of instances | 3.8% of 67,493 | own checks | met |
+| Static IR drop within 3% per rail, 12 mW per 256x256 and 2 mW for the 64x64 | 0.75% on VDD (5.27 mV), 0.74% on VSS | lp-signoff-3 | met |
+| Ports, pins, pin order and outline as release 1.3; die area at most 64,162 um2 | no change (frozen check against release 1.3's DEF); abstract equal to release 1.3's; 64,161.8 um2 | lp-signoff-3, views-7 | met |
+| Spares: 1% to 3% of instances, every point within 30 um of each kind | 954 in 53 clusters, 1.42%; worst 27.57 um (buf); the spare ECO stage routed a harmless edit with every cell unchanged | spare check, lp-spare-eco-test | met |
+| Estimate within 52,000 cycles | 51,597 cycles, no cycle added | lp-signoff-3 | met |
+| Function: release 1.5's at the ports; the capture shut and the bus isolated while idle | bench with five new idle tests, gate-level simulation, equivalence and RTL checks pass; release 1.5's three faults and this release's two (capture and isolation opening three edges late) fail the bench; every clock gate shut through each idle power window | lp-signoff-3, power-8 | met |
+| Mutants and coverage on the new RTL | 27 of 30 and 17 of 20 caught; the six survivors are release 1.5's, one of them (cle_avg_ctrl.sv:230) now also reaching the capture's enable, where the lock's busy flag masks it; 99.3% lines, 98.9% branches | lp-signoff-3 | met |
+| Own checks: floorplan, scan shift through all 16 chains on the routed netlist, four-state, clock mux, spare plan and spare check, isolation check | all pass | own checks | met |
+| DRC, LVS, routing, crossings, power grid, electrical | all pass | lp-signoff-3 | met |
+| Hand-off views | 11,471 items pass | views-7 | met |
+| Leakage at the slow and fast corners, both releases | standard cells 0.633 / 0.082 / 0.051 mW at slow / typical / fast (release 1.5: 0.608 / 0.077 / 0.048); macros' views 0.90 mW at every corner | leakage-1 | measured |
+| Release run (`--release`) | SIGNOFF PASS, 31 checks, record check 16 of 16 against lp-signoff-3's figures (36 minutes) | release-7 (commit 11dc995) | met |
+| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.5 (`make signoff`) | not run: the one-run rebuild of all seven releases takes about three hours and was not started | | open |
 
 ## Targets and results, release 1.5 (averager on 256x256 SRAMs)
 
@@ -172,8 +208,15 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 ## Known weaknesses
 
-Release 1.5 adds the first five, release 1.4 the seven after them, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
+Release 1.6 adds the first seven, release 1.5 the five after them, release 1.4 the seven after those, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
 
+- Release 1.6's plan was reviewed after the first form of its RTL had been written and simulated; the review's fixes went into the plan, the layout's scripts, the checks and the tests (runs/low_power.rst).
+- No test at the ports can tell whether release 1.6's capture is shut and its bus isolated between estimates, and a capture or isolation that opens one or two edges late is invisible at the ports, since the lock's first candidate is word 4; only the power runs show the gating. The new tests hold every estimate to a back end of 7,887 cycles that the bench derived, which the specification does not give.
+- An isolation cell's enable input stuck at 1 is untestable by scan; such a defect costs the lane the isolation's idle saving only.
+- The sample bus's port buffers, which the sign-off requires, still switch with the bus while idle (0.12 mW at high rate), and the always-on tree and its 260 registers (0.77 mW) were left ungated, since the targets were met without gating them.
+- Release 1.6's worst hold slack is +4.3 ps at the fast corner (release 1.5: +10.8 ps), and the flow's own extraction showed -2.5 ps at scan_in[0], which only the sign-off's extraction judges; insertion rose by 11 to 13 ps and skew from 24.4 to 37.0 ps, untraced.
+- The idle_start test's power-up was corrected after the routed netlist failed it from two random start states: the test had judged the outputs before the core clock ran in reset, which the specification does not define (runs/low_power.rst).
+- `make signoff` has not rebuilt and signed off release 1.6 with the earlier releases from a clean checkout; release 1.6's layout was rebuilt byte for byte from a clean copy on its own.
 - Release 1.5's upper write-data half of each macro takes more hold buffers than the lower half (1.87 against 1.38 a pin, hold-trace-1), mostly because its launching registers stand nearer their pins (35 against 57 um); at equal distances of 40 to 70 um it still takes 0.3 to 0.5 a pin more, which was not traced (runs/wide_sram.rst).
 - Every mode holds scan_en constant, so the flow's timer gives the scan enable's nets no slew; release 1.5 repairs them in a pass of their own after global routing, and only the sign-off judges them afterwards.
 - Release 1.5's power falls 10.5 mW against release 1.4's only because the kit's views give a 256x256 the energy and leakage of a 256x128; the specification's allowance is the same 74 mW.
@@ -214,12 +257,12 @@ Release 1.5 adds the first five, release 1.4 the seven after them, release 1.3 t
 | model/ | the bit-exact reference model in Python and the generator of the test cases |
 | tests/ | test cases (tests/cases), the model's tests, the clock mux switching simulation and the four-state simulation |
 | constraints/ | the SDC of the three modes, for each grade |
-| flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan, spare and report scripts, and the spare plan |
+| flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan, spare, isolation and report scripts, the spare plans, and review scripts (flow/review) |
 | scripts/ | table generators, the floorplan, SLVT and spare checks, the spare plan and its picture, the hold-buffer count by class, the views check and comparisons, the released constraints' writer and the ECO's netlist patch |
-| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml), of release 1.3 (gabbro_cle_spares.toml) and of release 1.4 (gabbro_cle_clamp_flags.toml), and the locked limits of both grades |
+| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml), of release 1.3 (gabbro_cle_spares.toml) of release 1.4 (gabbro_cle_clamp_flags.toml), of release 1.5 (gabbro_cle_wide_sram.toml) and of release 1.6 (gabbro_cle_low_power.toml), and the locked limits of each |
 | grades/ | the 112 Gb/s grade's design description |
-| eco/ | the ECOs of release 1.1 (eco/seed_clamp) and release 1.4 (eco/clamp_flags): each one's patch of the RTL, testbench and cases, design description and faults; release 1.4's edit list onto the spares |
-| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares, the clamp flags) and the SHA-256 of each release's routed DEF |
+| eco/ | the ECOs of release 1.1 (eco/seed_clamp) and release 1.4 (eco/clamp_flags), the derivative on 256x256 SRAMs (eco/wide_sram, release 1.5) and its idle-power release (eco/low_power, release 1.6): each one's patch of the RTL, testbench and cases, design description and faults; release 1.4's edit list onto the spares |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares, the clamp flags, the 256x256 SRAMs, the idle power) and the SHA-256 of each release's routed DEF |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -228,11 +271,11 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, release 1.4's cases and its configuration's lock, design and bench checks, and release 1.5's cases, its configuration's lock, design and bench checks, the rate-switch sweep on the flags-apart fault (`make wide-sweep-fault`, which passes only where the bench fails) and its flow through global placement. Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
+| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, release 1.4's cases and its configuration's lock, design and bench checks, release 1.5's cases, its configuration's lock, design and bench checks, the rate-switch sweep on the flags-apart fault (`make wide-sweep-fault`, which passes only where the bench fails) and its flow through global placement, and release 1.6's cases, its configuration's lock, design and bench checks and its flow through global placement (24 targets). Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.5` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
+| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.6` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
 | `make grade-gds`, `make grade-own-checks`, `make grade-power` | the 112 Gb/s grade's layout, its own checks and its power (any flow target runs for the grade as grade-TARGET) |
 | `make spares-gds`, `make spares-own-checks`, `make spares-power` | release 1.3's layout with spare cells, its own checks with the spare checks, and its power (any flow target runs for it as spares-TARGET) |
 | `make spare-plan`, `make spare-plan-check`, `make spare-check`, `make spare-check-faults` | the spare plan from release 1.1's rows and the released clock trunks, written or compared; the spare check on release 1.3's routed DEF and netlist, and on the bad copies it must fail |
@@ -242,8 +285,9 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make flags-own-checks`, `make flags-report`, `make flags-power` | release 1.4's own checks, setup and hold through the changed nets on both releases (after both sign-offs), and its power |
 | `make doc/images/routed-clamp_flags.png`, `make doc/images/eco-clamp_flags.png` | release 1.4's routed layout, and its ECO's corner with only the rerouted nets' wires |
 | `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3` for release 1.3's and `HANDOFF_RELEASE=1.4` for release 1.4's, each on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make lp-src`, `make lp-gds`, `make lp-own-checks`, `make lp-power`, `make idle-breakdown`, `make lp-leakage`, `make lp-isolation-check`, `make lp-eco-start`, `make lp-spare-eco-test` | release 1.6's sources (release 1.5's with eco/low_power's patch), its layout (any flow target runs as lp-TARGET), its own checks with the isolation check, its power runs and their sum by instance class, its leakage at the slow and fast corners (`make wide-leakage` for release 1.5's), and the routed database for metal-only ECOs with a trial of the ECO stage |
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
-| `make release-def-check` | the routed DEFs of releases 1.0 to 1.4 against their SHA-256 in runs/ (`RELEASES` picks some) |
+| `make release-def-check` | the routed DEFs of releases 1.0 to 1.6 against their SHA-256 in runs/ (`RELEASES` picks some) |
 | `make views-signoff-ports` | each view's port slack with the input drivers against the sign-off's own on the same layout (`SIGNOFF_RUN=build/signoff/NAME`) |
 | `make grades-port-slack` | the grade's port slack in its views' flat timing against release 1.1's |
 | `make views-check` | the views against the routed DEF and flat timing |
