@@ -76,7 +76,7 @@ At global routing every layout ended with at most 4 tracks of overflow on as man
 
 The power runs of lp-1 (``make lp-power``) gave 0.885 mW idle at high rate and 0.504 mW at low rate with the bus streaming, and 20.79 mW on the high-rate workload, each without the macros. Those of lp-3 gave 0.904, 0.513 and 20.61 mW. Both had no port buffers.
 
-lp-4 is the release. It routed with no violation, and ``make lp-gds`` from a clean copy of commit 10cbe4b in another build folder gave its routed DEF byte for byte (runs/release-1.6.def.sha256), as did a second run in build/low_power at commit 409aa62. The flow's own route report found one hold miss at the fast corner, -2.5 ps from scan_in[0] to the head of chain 0 (u_back/u_fit/u_mac/accumulator_carry_q[42], SI), against an input budget that the constraints set from the mean clock arrival at the registers. A session on the same database and extraction gave +1.6 ps on that path, and the sign-off's own extraction passed every hold check, its worst +4.3 ps at a macro's write data, so no ECO stage was run. The isolation check passed: every sample bus pin drives its port buffer and one AND cell behind it, all within 3.25 um of the pin.
+lp-4 is the release. ``make release-def-check`` holds its DEF to runs/release-1.6.def.sha256, and failed as it must when release 1.5's DEF stood in for it. It routed with no violation, and ``make lp-gds`` from a clean copy of commit 10cbe4b in another build folder gave its routed DEF byte for byte (runs/release-1.6.def.sha256), as did a second run in build/low_power at commit 409aa62. The flow's own route report found one hold miss at the fast corner, -2.5 ps from scan_in[0] to the head of chain 0 (u_back/u_fit/u_mac/accumulator_carry_q[42], SI), against an input budget that the constraints set from the mean clock arrival at the registers. A session on the same database and extraction gave +1.6 ps on that path, and the sign-off's own extraction passed every hold check, its worst +4.3 ps at a macro's write data, so no ECO stage was run. The isolation check passed: every sample bus pin drives its port buffer and one AND cell behind it, all within 3.25 um of the pin.
 
 Sign-off
 --------
@@ -94,6 +94,8 @@ lp-signoff-3 ran ``signoff run signoff/gabbro_cle_low_power.toml -j 10 --record`
    SIGNOFF PASS gabbro_cle_low_power: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 Setup is +47.9 ps at the slow corner in func_hi (u_back/u_loss/re_q[13] to re_cross_q[22]) and +241.2 ps at the fast corner, +296.7 and +363.2 ps in func_lo and scan_shift. The worst hold, +4.3 ps at the fast corner in every mode, is at u_avg_ram_b2's wd_in[48] from u_avg_slice4; at the slow corner it is +31.9 ps on the sample bus (adc_data[26] to stage1_low[26]). The IR drop is 0.75% on VDD and 0.74% on VSS at the FFT memory. The frozen check found ports, pins, pin order and outline as in release 1.3's DEF. The bench passed all 12 runs on the RTL and the gate-level simulation all of them on the synthesized and routed netlists from every start state. The five fault entries (release 1.0's clamp, release 1.3's logic, swapped column groups, and this release's two) each failed the bench. The mutation check caught 27 of 30 and 17 of 20 (control), and line and branch coverage are 99.3% and 98.9%. Its six survivors are those of release 1.5 (cle_front.sv:54, cle_estimate_ctrl.sv:88, cle_loss_leading_one.sv:24, cle_fft.sv:314, cle_fit.sv:399, cle_avg_ctrl.sv:230), with the analysis of the record of mutants. One of them now reaches logic that this release added: mutant 110 drops ``state != IDLE`` from the averager's busy flag, which also opens the capture. The lock's busy flag covers every edge from the start through averaging, so the capture's edges do not change and no port can show the mutant.
+
+release-7 ran ``signoff run signoff/gabbro_cle_low_power.toml -j 8 --release`` on the same layout at commit 11dc995 in 36 minutes beside CI and gave SIGNOFF PASS with 31 checks, its record check 16 of 16 against lp-signoff-3's figures. ci-lp-1 ran ``.ci/run`` with an empty HOME in a clean clone of the same commit: ``make ci`` passed its 24 targets, release 1.6's cases, function checks and flow through global placement among them, in 19.5 minutes.
 
 Power
 -----
@@ -210,7 +212,6 @@ The release's cost: 337 AND cells and two gates, 58,603 cells after synthesis ag
 
 Leakage at the slow and fast corners had never been measured. leakage-1 (``make wide-leakage lp-leakage``) ran the power script at the slow corner (0.63 V, 100 C) and the fast corner (0.77 V, 0 C) on each release's held idle run at high rate. The standard cells leak 0.608, 0.077 and 0.048 mW in release 1.5 and 0.633, 0.082 and 0.051 mW in release 1.6 at the slow, typical and fast corners, 4 to 6% more with the new cells. The macros' views are typical only and add 0.90 mW at every corner.
 
-release-7 ran ``signoff run signoff/gabbro_cle_low_power.toml -j 8 --release`` on the same layout at commit 11dc995 in 36 minutes beside CI and gave SIGNOFF PASS with 31 checks, its record check 16 of 16 against lp-signoff-3's figures. ci-lp-1 ran ``.ci/run`` with an empty HOME in a clean clone of the same commit: ``make ci`` passed its 24 targets, release 1.6's cases, function checks and flow through global placement among them, in 19.5 minutes.
 
 Checks and hand-off
 -------------------
