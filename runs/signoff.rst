@@ -426,3 +426,8 @@ Each sign-off's record check passed all 16 items against runs/signoff.csv. Relea
 
 CI (``.ci/run`` in a fresh clone of commit 8d2f85a, empty HOME and build folder) ended 'ci: 21 passed, 0 failed' in 24 minutes beside that run, with ``make wide-sweep-fault`` among its targets. Commit 8d2f85a differs from e87ad3a in that target, its fault, two review scripts and records, none of which is an input of a sign-off.
 
+
+Release 1.6 from a clean checkout (lp-signoff-4)
+-------------------------------------------------
+
+``make signoff-1.6 SIGNOFF_FLAGS="-j 12"`` ran in a fresh clone of commit 1789519 with an empty build folder and took 45 minutes 39 seconds. It built releases 1.0 to 1.3's layouts, which release 1.6's spare plan and frozen check start from, and release 1.6's layout, whose routed DEF ``make release-def-check RELEASES=1.6`` found equal to runs/release-1.6.def.sha256. The sign-off gave SIGNOFF PASS with 30 checks, its record check 16 of 16 against lp-signoff-3's figures. Its lock check had nothing to compare, because the clone has no lock beside it; release-7 compared the lock in the project's own checkout. The own checks passed: the isolation and floorplan checks, insertion and skew on both extractions, SLVT 3.8%, scan shift through all 16 chains, the four-state and clock mux simulations, and the spare plan and spare checks. The one-run ``make signoff`` of releases 1.0 to 1.6 was not run in this round.

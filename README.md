@@ -28,7 +28,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, release 1.6 (idle power recovery)
 
-Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml --record`, commit bd271f4) on the layout of lp-4 (`make lp-gds`, layout inputs of commit 409aa62, rebuilt byte for byte from a clean copy), from power-8 (`make lp-power`) and idle-breakdown-2 (`make idle-breakdown`) on the same layout with the tools of commit b77fa9e, and from `make lp-own-checks` on it, unless a row names another run. Every power figure is the block's own at the typical corner with power-7's harness, runs, windows and seed, without the macros' views. Release 1.5's figures are power-7's and those of its table below. The runs are recorded in runs/low_power.rst, with tables of every figure against release 1.5. `signoff run signoff/gabbro_cle_low_power.toml --release` passed on the same layout (release-7, commit 11dc995), SIGNOFF PASS with 31 checks and record 16 of 16. CI at commit 11dc995 passed its 24 targets in 20 minutes beside that run. Release 1.6's only open item is the one-run `make signoff` of releases 1.0 to 1.6 from a clean checkout; its weaknesses are listed under Known weaknesses.
+Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml --record`, commit bd271f4) on the layout of lp-4 (`make lp-gds`, layout inputs of commit 409aa62, rebuilt byte for byte from a clean copy), from power-8 (`make lp-power`) and idle-breakdown-2 (`make idle-breakdown`) on the same layout with the tools of commit b77fa9e, and from `make lp-own-checks` on it, unless a row names another run. Every power figure is the block's own at the typical corner with power-7's harness, runs, windows and seed, without the macros' views. Release 1.5's figures are power-7's and those of its table below. The runs are recorded in runs/low_power.rst, with tables of every figure against release 1.5. `signoff run signoff/gabbro_cle_low_power.toml --release` passed on the same layout (release-7, commit 11dc995), SIGNOFF PASS with 31 checks and record 16 of 16. CI at commit 11dc995 passed its 24 targets in 20 minutes beside that run. `make signoff-1.6` from a clean checkout of commit 1789519 rebuilt the DEF byte for byte and signed it off again in 46 minutes (lp-signoff-4). Release 1.6's only open item is the one-run `make signoff` of releases 1.0 to 1.6 from a clean checkout, and the tag v1.6 waits for it; its weaknesses are listed under Known weaknesses.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml -
 | Hand-off views | 11,471 items pass | views-7 | met |
 | Leakage at the slow and fast corners, both releases | standard cells 0.633 / 0.082 / 0.051 mW at slow / typical / fast (release 1.5: 0.608 / 0.077 / 0.048); macros' views 0.90 mW at every corner | leakage-1 | measured |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record check 16 of 16 against lp-signoff-3's figures (36 minutes) | release-7 (commit 11dc995) | met |
-| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.5 (`make signoff`) | not run: the one-run rebuild of all seven releases takes about three hours and was not started | | open |
+| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.5 (`make signoff`) | `make signoff-1.6` from a clean checkout of commit 1789519: routed DEF equal to release-1.6.def.sha256, SIGNOFF PASS with record 16 of 16, own checks pass, 46 minutes; the one-run `make signoff` of all seven releases (about three hours) not yet run | lp-signoff-4 | open for the one-run rebuild |
 
 ## Targets and results, release 1.5 (averager on 256x256 SRAMs)
 
@@ -216,7 +216,7 @@ Release 1.6 adds the first seven, release 1.5 the five after them, release 1.4 t
 - The sample bus's port buffers, which the sign-off requires, still switch with the bus while idle (0.12 mW at high rate), and the always-on tree and its 260 registers (0.77 mW) were left ungated, since the targets were met without gating them.
 - Release 1.6's worst hold slack is +4.3 ps at the fast corner (release 1.5: +10.8 ps), and the flow's own extraction showed -2.5 ps at scan_in[0], which only the sign-off's extraction judges; insertion rose by 11 to 13 ps and skew from 24.4 to 37.0 ps, untraced.
 - The idle_start test's power-up was corrected after the routed netlist failed it from two random start states: the test had judged the outputs before the core clock ran in reset, which the specification does not define (runs/low_power.rst).
-- `make signoff` has not rebuilt and signed off release 1.6 with the earlier releases from a clean checkout; release 1.6's layout was rebuilt byte for byte from a clean copy on its own.
+- `make signoff` has not yet rebuilt and signed off release 1.6 with the earlier releases in one run; `make signoff-1.6` did so for release 1.6 alone from a clean checkout.
 - Release 1.5's upper write-data half of each macro takes more hold buffers than the lower half (1.87 against 1.38 a pin, hold-trace-1), mostly because its launching registers stand nearer their pins (35 against 57 um); at equal distances of 40 to 70 um it still takes 0.3 to 0.5 a pin more, which was not traced (runs/wide_sram.rst).
 - Every mode holds scan_en constant, so the flow's timer gives the scan enable's nets no slew; release 1.5 repairs them in a pass of their own after global routing, and only the sign-off judges them afterwards.
 - Release 1.5's power falls 10.5 mW against release 1.4's only because the kit's views give a 256x256 the energy and leakage of a 256x128; the specification's allowance is the same 74 mW.
