@@ -224,6 +224,20 @@ clock-report:
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# clk_core's tree traced sink by sink at the slow corner, for review (flow/review/clock_trace.tcl)
+TRACE_DB   ?= $(RESULTS)/6_final.odb
+TRACE_SPEF ?= $(RESULTS)/6_final.spef
+TRACE_MODE ?= func_hi
+TRACE_OUT  ?= $(FLOW_DIR)/clock_trace_$(TRACE_MODE).tsv
+.PHONY: clock-trace
+clock-trace:
+	rm -f $(TRACE_OUT) && mkdir -p $(dir $(TRACE_OUT))
+	CLE_MODE=$(TRACE_MODE) TRACE_DB=$(abspath $(TRACE_DB)) TRACE_SPEF=$(abspath $(TRACE_SPEF)) TRACE_OUT=$(abspath $(TRACE_OUT)) \
+	  $(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/review/clock_trace.tcl) RUN_LOG_NAME_STEM=6_clock_trace_$(TRACE_MODE) \
+	  > $(TRACE_OUT:.tsv=.log) 2>&1 || { tail -20 $(TRACE_OUT:.tsv=.log); exit 1; }
+	grep -q '^clock trace:' $(TRACE_OUT:.tsv=.log) || { tail -20 $(TRACE_OUT:.tsv=.log); exit 1; }
+	grep '^clock trace:' $(TRACE_OUT:.tsv=.log)
+
 # setup, hold and electrical limits of the final layout, one mode and one corner a session
 route-report:
 	for mode in func_hi func_lo scan_shift; do for corner in slow fast; do \

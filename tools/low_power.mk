@@ -133,6 +133,26 @@ idle-breakdown:
 	$(PYTHON) scripts/review/idle_breakdown.py --classes $(CLASS_DIR)/classes.tsv --power-dir $(CLASS_POWER) \
 	  --runs $(CLASS_RUNS) --out $(CLASS_DIR)/breakdown.tsv
 
+# clk_core's tree sink by sink on release 1.5's and release 1.6's layouts at the slow corner with the
+# sign-off's extraction, in both rate modes, and where their insertion and skew differ
+TRACE_DIR          ?= $(LP_DIR)/clock_trace
+TRACE_LP_SPEF      ?= $(abspath build/signoff/$(DESIGN)_$(LP)/parasitics/SS.spef)
+TRACE_WIDE_RESULTS ?= $(WIDE_RESULTS)
+TRACE_WIDE_SPEF    ?= $(abspath build/signoff/$(DESIGN)_$(WIDE)/parasitics/SS.spef)
+.PHONY: lp-clock-trace
+lp-clock-trace: lp-src
+	mkdir -p $(TRACE_DIR)
+	for mode in func_hi func_lo; do \
+	  $(LP_MAKE) clock-trace TRACE_MODE=$$mode TRACE_SPEF=$(TRACE_LP_SPEF) \
+	    TRACE_OUT=$(abspath $(TRACE_DIR))/$(LP)_$$mode.tsv || exit 1; \
+	  $(WIDE_MAKE) clock-trace TRACE_MODE=$$mode TRACE_DB=$(TRACE_WIDE_RESULTS)/6_final.odb TRACE_SPEF=$(TRACE_WIDE_SPEF) \
+	    TRACE_OUT=$(abspath $(TRACE_DIR))/$(WIDE)_$$mode.tsv || exit 1; \
+	  $(PYTHON) scripts/review/clock_trace.py --before $(TRACE_DIR)/$(WIDE)_$$mode.tsv \
+	    --after $(TRACE_DIR)/$(LP)_$$mode.tsv > $(TRACE_DIR)/compare_$$mode.txt \
+	    || { cat $(TRACE_DIR)/compare_$$mode.txt; exit 1; }; \
+	  cat $(TRACE_DIR)/compare_$$mode.txt; \
+	done
+
 # leakage at the slow and fast corners of release 1.5's and release 1.6's layouts, from each one's
 # power runs (wide-power, lp-power)
 LP_POWER_VARS = POWER_MACROS="fakeram7_256x256 fakeregfile_64x64" \
