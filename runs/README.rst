@@ -816,6 +816,36 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,631
      - signoff.rst
+   * - ci-lp-2
+     - e6d628e, clean clone
+     - .ci/run with an empty HOME: make ci, 24 targets passed in 25.5 minutes beside the next run
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - signoff-10, eco-7, grade-7, spares-signoff-5, flags-signoff-5, wide-signoff-6, lp-signoff-5
+     - 0c81008, clean checkout
+     - make signoff SIGNOFF_FLAGS="-j 12": releases 1.0 to 1.6 rebuilt, DEFs equal to the recorded ones, each SIGNOFF PASS with record 16 of 16 and its own checks (204 minutes)
+     - +47.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,631
+     - signoff.rst
+   * - clock-trace-1
+     - e6d628e, layouts of lp-4 and of wide-signoff-6's rebuild of wide-3
+     - make lp-clock-trace: every clk_core sink traced back to the clock mux at the slow corner with the sign-off's extraction, both rate modes, release 1.6 against release 1.5
+     -
+     -
+     -
+     -
+     -
+     -
+     - low_power.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

@@ -97,6 +97,8 @@ Setup is +47.9 ps at the slow corner in func_hi (u_back/u_loss/re_q[13] to re_cr
 
 release-7 ran ``signoff run signoff/gabbro_cle_low_power.toml -j 8 --release`` on the same layout at commit 11dc995 in 36 minutes beside CI and gave SIGNOFF PASS with 31 checks, its record check 16 of 16 against lp-signoff-3's figures. ci-lp-1 ran ``.ci/run`` with an empty HOME in a clean clone of the same commit: ``make ci`` passed its 24 targets, release 1.6's cases, function checks and flow through global placement among them, in 19.5 minutes.
 
+``make signoff-1.6`` in a clean checkout of commit 1789519 (lp-signoff-4, 46 minutes) and then ``make signoff`` of releases 1.0 to 1.6 in a clean checkout of commit 0c81008 (lp-signoff-5 for release 1.6, 204 minutes) rebuilt lp-4's DEF byte for byte and gave SIGNOFF PASS with record 16 of 16 and the own checks passing, as runs/signoff.rst records; in the second, every earlier release's DEF and sign-off came out as recorded too.
+
 Power
 -----
 
@@ -210,6 +212,8 @@ The capture's gates removed what the capture and the logic behind it drew idle, 
 
 The release's cost: 337 AND cells and two gates, 58,603 cells after synthesis against 59,065 for release 1.5 and 67,493 placed instances without fill against 68,723, 53.0% placed over the L (52.6% without the spares) against 53.1% and 52.7%, and insertion 11 to 13 ps later with the skew at 37.0 ps against 24.4 ps (sign-off's extraction). The worst setup slack at the slow corner in func_hi is +47.9 ps (release 1.5: +48.7) and the worst hold slack +4.3 ps at the fast corner (+10.8 ps), both at a macro's write data. The sample bus's pins carry 6.04 cells a pin to their registers, the port buffer and the AND cell included, against 5.28 with the port buffer in release 1.5, so about 4.0 hold cells a pin against 4.3 (sample-hold-1, ``flow/review/sample_hold.tcl`` on lp-4 and wide-3). Their hold slack is +35.9 ps at the slow corner and +81.3 ps at the fast one in func_hi (release 1.5: +43.1 and +106.0), with the first stage's clock arriving 256 to 264 ps after the pin's edge at the slow corner and 160 to 164 ps at the fast one, so the slow corner sets the pins' hold as the plan derives. The hold repair leaves more than 20 ps above the flow's margin on these paths in both releases, which was not traced. Hold cells by class on lp-4 are 1,362 on the sample bus (release 1.5: 1,441), 1,885 at macro inputs (1,776) and 755 at register inputs (833).
 
+clock-trace-1 (``make lp-clock-trace``, commit e6d628e) traced every clk_core sink back to the clock mux on both layouts at the slow corner with the sign-off's extraction, release 1.5's from the layout and sign-off that ``make signoff`` rebuilt from a clean checkout (wide-signoff-6, runs/signoff.rst), whose insertion and skew equal wide-3's recorded figures. In func_hi the mux's output arrives 5.4 ps later than in release 1.5 (84.1 against 78.7 ps), which was not traced further. The two new gates took the capture's 674 registers off the always-on tree, which keeps 261 registers, and stand four buffers below the mux, their outputs at 235.0 and 242.1 ps. With two more gates to feed, the tree builder put the averager's pair gates and the back end's gates behind one more buffer or slower ones: their outputs arrive 10 to 23 ps later than in release 1.5 (u_cg_pair1 221.4 against 204.5 ps, the FFT's gate 230.4 against 207.3 ps), while the front's gate, on the third level in both, arrives 2.4 ps later and the tree below it adds 9.8 ps. The always-on tree's earliest register arrives at 288.9 ps, as in release 1.5 (288.8 ps). The latest sink moved from the FFT memory's read clock (313.2 ps) to u_avg_ram_a1's clock (326.0 ps), behind the later pair gate. So the insertion grew by the later gates and the later mux output, and the skew grew from 24.4 to 37.0 ps because the gated branches moved later while the always-on tree's earliest registers did not. Of the 13,017 sinks present in both layouts, half arrive at least 12.6 ps later (quartiles 10.2 and 14.3 ps). func_lo shows the same: the mux output 85.0 against 81.4 ps, a median 10.8 ps later, skew 37.0 against 24.3 ps. Whether the later macro clocks also explain the lower hold slack at the macros' write data was not traced. The comparison script was seen to fail on a table with one sink marked as not reaching the mux.
+
 Leakage at the slow and fast corners had never been measured. leakage-1 (``make wide-leakage lp-leakage``) ran the power script at the slow corner (0.63 V, 100 C) and the fast corner (0.77 V, 0 C) on each release's held idle run at high rate. The standard cells leak 0.608, 0.077 and 0.048 mW in release 1.5 and 0.633, 0.082 and 0.051 mW in release 1.6 at the slow, typical and fast corners, 4 to 6% more with the new cells. The macros' views are typical only and add 0.90 mW at every corner.
 
 
@@ -231,6 +235,6 @@ Weaknesses and what was not done
 - The port buffers of the sample bus still switch with the bus while idle (0.12 mW at high rate), because the sign-off requires a buffer at every switching port.
 - The remaining idle power is the always-on tree and its 260 registers. Gates on the enable registers among them (the preset word, the settings copies, the main cursor and the fetch select) were weighed in the plan and not built, since the targets were met without them.
 - The worst hold slack fell from +10.8 to +4.3 ps, at a macro's write data at the fast corner, and the flow's own report on its extraction showed -2.5 ps at scan_in[0]; only the sign-off's extraction judges these paths, and no ECO stage was needed or run.
-- The insertion delay rose by 11 to 13 ps and the skew from 24.4 to 37.0 ps, both within their limits, and the cause in the tree was not traced.
+- The insertion delay rose by 11 to 13 ps and the skew from 24.4 to 37.0 ps, both within their limits. clock-trace-1 found the gated branches later behind one more buffer or slower ones above their gates, and the mux's output 5.4 ps later, while the always-on tree's earliest registers kept their arrival; the tree builder's choice was not changed, and the cause of the later mux output was not traced.
 - The mutation check's six survivors are release 1.0's, with the analysis of the record of mutants and no formal proof. Mutant 110 (cle_avg_ctrl.sv:230) now also reaches the capture's enable, where the lock's busy flag masks it; that too was argued by hand.
 - Leakage at the slow and fast corners uses a typical run's activity and the macros' typical-only views.

@@ -430,4 +430,39 @@ CI (``.ci/run`` in a fresh clone of commit 8d2f85a, empty HOME and build folder)
 Release 1.6 from a clean checkout (lp-signoff-4)
 -------------------------------------------------
 
-``make signoff-1.6 SIGNOFF_FLAGS="-j 12"`` ran in a fresh clone of commit 1789519 with an empty build folder and took 45 minutes 39 seconds. It built releases 1.0 to 1.3's layouts, which release 1.6's spare plan and frozen check start from, and release 1.6's layout, whose routed DEF ``make release-def-check RELEASES=1.6`` found equal to runs/release-1.6.def.sha256. The sign-off gave SIGNOFF PASS with 30 checks, its record check 16 of 16 against lp-signoff-3's figures. Its lock check had nothing to compare, because the clone has no lock beside it; release-7 compared the lock in the project's own checkout. The own checks passed: the isolation and floorplan checks, insertion and skew on both extractions, SLVT 3.8%, scan shift through all 16 chains, the four-state and clock mux simulations, and the spare plan and spare checks. The one-run ``make signoff`` of releases 1.0 to 1.6 was not run in this round.
+``make signoff-1.6 SIGNOFF_FLAGS="-j 12"`` ran in a fresh clone of commit 1789519 with an empty build folder and took 45 minutes 39 seconds. It built releases 1.0 to 1.3's layouts, which release 1.6's spare plan and frozen check start from, and release 1.6's layout, whose routed DEF ``make release-def-check RELEASES=1.6`` found equal to runs/release-1.6.def.sha256. The sign-off gave SIGNOFF PASS with 30 checks, its record check 16 of 16 against lp-signoff-3's figures. Its lock check had nothing to compare, because the clone has no lock beside it; release-7 compared the lock in the project's own checkout. The own checks passed: the isolation and floorplan checks, insertion and skew on both extractions, SLVT 3.8%, scan shift through all 16 chains, the four-state and clock mux simulations, and the spare plan and spare checks. The one-run ``make signoff`` of releases 1.0 to 1.6 followed in the next round (lp-signoff-5, below).
+
+
+make signoff with release 1.6 (signoff-10, eco-7, grade-7, spares-signoff-5, flags-signoff-5, wide-signoff-6, lp-signoff-5)
+---------------------------------------------------------------------------------------------------------------------------
+
+signoff-10, eco-7, grade-7, spares-signoff-5, flags-signoff-5, wide-signoff-6 and lp-signoff-5 are one ``make signoff SIGNOFF_FLAGS="-j 12"`` in a fresh clone of commit 0c81008 with an empty build folder, in 204 minutes (CI ran beside it for 25 minutes, and a trace of the clock tree for one). It rebuilt the layouts of releases 1.0 to 1.6 in turn, showed each routed DEF to be the released one, and signed off each with its own checks:
+
+.. code-block:: text
+
+   release-def-check: PASS, build/final/gabbro_cle.def is release 1.0's (8723097791ce4d6e57040e6b894615ae05f3c0e7c973b31c05cde31dc77f059d)
+   SIGNOFF PASS gabbro_cle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release-def-check: PASS, build/eco/seed_clamp/final/gabbro_cle.def is release 1.1's (a517e6159533f5796b0d58f23c6e184c3cf0f4bfaee0fc1383cb6dd1d7be8892)
+   SIGNOFF PASS gabbro_cle_seed_clamp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/grade_112g/final/gabbro_cle.def is release 1.2's (a550f96c008f2aece519c389a3aaed2febe0e17a0a835f5dcb969fde3f17f5ba)
+   SIGNOFF PASS gabbro_cle_112g: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   release-def-check: PASS, build/spares/final/gabbro_cle.def is release 1.3's (03e9cf24f85d4e6c572bf539148827baa3131f30bb129f93acd7a8396b90995e)
+   SIGNOFF PASS gabbro_cle_spares: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS spare check: 0 of 6 items fail
+   release-def-check: PASS, build/eco/clamp_flags/final/gabbro_cle.def is release 1.4's (14f728120afea4dbd6f41eb9a1169217be0cb99fb8587c1ca83717298c2cedfc)
+   SIGNOFF PASS gabbro_cle_clamp_flags: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS spare check: 0 of 7 items fail
+   release-def-check: PASS, build/wide_sram/final/gabbro_cle.def is release 1.5's (17b1c9400b0e83b236512e0bc6f0e946b7656503fabe2f346fd4a6089893c707)
+   SIGNOFF PASS gabbro_cle_wide_sram: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS spare check: 0 of 6 items fail
+   release-def-check: PASS, build/low_power/final/gabbro_cle.def is release 1.6's (d5f66e09e83f8c2c12b856f49afc7df9a3622b9e01fd396ec9f00342fd010b7e)
+   SIGNOFF PASS gabbro_cle_low_power: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   isolation check: PASS, 337 pins each with one port buffer and behind it one isolation cell, at most 3.25 um away (limit 5.0 um)
+   PASS SLVT 3.8% of 67493 instances, limit 25%
+   scan-shift-sim: PASS, 16 chains
+   PASS spare check: 0 of 6 items fail
+   make signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6 signed off in 204 minutes
+
+Each of the seven sign-offs' record checks passed all 16 items against runs/signoff.csv, so each release's figures are its recorded ones. Release 1.6's own checks gave insertion 322.5 / 322.6 ps and skew 36.2 ps on the flow's extraction, 326.0 / 326.8 ps and 37.0 ps on the sign-off's, SLVT 3.8%, the scan shift through all 16 chains on the routed netlist, the isolation, floorplan, four-state, clock mux, spare plan and spare checks passing; the other releases' own checks passed with their recorded figures, and release 1.3's spare check failed on every one of its fault copies as expected. The run took 38 minutes longer than the 166 minutes of releases 1.0 to 1.5 (wide-signoff-5): release 1.6's build and sign-off took about 30 minutes, and CI shared the machine for 25 minutes. The clone lies outside the project's usual place, so the lock check had nothing to compare there (N/A); it passes in the project and in CI (release-7 compared release 1.6's lock).
+
+CI (``.ci/run`` in a fresh clone of commit e6d628e, empty HOME and build folder; ci-lp-2) ended 'ci: 24 passed, 0 failed' in 25 minutes 28 seconds beside that run. Commit e6d628e differs from 0c81008 in a review target of the clock tree and its two review scripts, none of which is an input of a sign-off or of CI's targets.

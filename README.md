@@ -18,7 +18,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all six routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.5 from a clean checkout (its last run, of commit e87ad3a, took 166 minutes on twelve sign-off threads, signoff-9 to wide-signoff-5), and `make signoff-1.0` to `make signoff-1.5` do one release each. `make handoff HANDOFF_RELEASE=1.5` builds release 1.5's views (HANDOFF_RELEASE=1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all seven routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6 from a clean checkout (its last run, of commit 0c81008, took 204 minutes on twelve sign-off threads, signoff-10 to lp-signoff-5), and `make signoff-1.0` to `make signoff-1.6` do one release each. `make handoff HANDOFF_RELEASE=1.6` builds release 1.6's views (HANDOFF_RELEASE=1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -28,7 +28,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, release 1.6 (idle power recovery)
 
-Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml --record`, commit bd271f4) on the layout of lp-4 (`make lp-gds`, layout inputs of commit 409aa62, rebuilt byte for byte from a clean copy), from power-8 (`make lp-power`) and idle-breakdown-2 (`make idle-breakdown`) on the same layout with the tools of commit b77fa9e, and from `make lp-own-checks` on it, unless a row names another run. Every power figure is the block's own at the typical corner with power-7's harness, runs, windows and seed, without the macros' views. Release 1.5's figures are power-7's and those of its table below. The runs are recorded in runs/low_power.rst, with tables of every figure against release 1.5. `signoff run signoff/gabbro_cle_low_power.toml --release` passed on the same layout (release-7, commit 11dc995), SIGNOFF PASS with 31 checks and record 16 of 16. CI at commit 11dc995 passed its 24 targets in 20 minutes beside that run. `make signoff-1.6` from a clean checkout of commit 1789519 rebuilt the DEF byte for byte and signed it off again in 46 minutes (lp-signoff-4). Release 1.6's only open item is the one-run `make signoff` of releases 1.0 to 1.6 from a clean checkout, and the tag v1.6 waits for it; its weaknesses are listed under Known weaknesses.
+Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml --record`, commit bd271f4) on the layout of lp-4 (`make lp-gds`, layout inputs of commit 409aa62, rebuilt byte for byte from a clean copy), from power-8 (`make lp-power`) and idle-breakdown-2 (`make idle-breakdown`) on the same layout with the tools of commit b77fa9e, and from `make lp-own-checks` on it, unless a row names another run. Every power figure is the block's own at the typical corner with power-7's harness, runs, windows and seed, without the macros' views. Release 1.5's figures are power-7's and those of its table below. The runs are recorded in runs/low_power.rst, with tables of every figure against release 1.5. `signoff run signoff/gabbro_cle_low_power.toml --release` passed on the same layout (release-7, commit 11dc995), SIGNOFF PASS with 31 checks and record 16 of 16. CI at commit 11dc995 passed its 24 targets in 20 minutes beside that run. `make signoff-1.6` from a clean checkout of commit 1789519 rebuilt the DEF byte for byte and signed it off again in 46 minutes (lp-signoff-4), and `make signoff` from a clean checkout of commit 0c81008 rebuilt releases 1.0 to 1.6 in one run of 204 minutes, each routed DEF equal to the recorded one, and signed each off again with record 16 of 16 and its own checks passing (lp-signoff-5 for release 1.6, runs/signoff.rst). CI at commit e6d628e passed its 24 targets in 25 minutes beside that run. The release is tagged v1.6. Nothing of release 1.6 is open; its weaknesses are listed under Known weaknesses.
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Figures come from lp-signoff-3 (`signoff run signoff/gabbro_cle_low_power.toml -
 | Hand-off views | 11,471 items pass | views-7 | met |
 | Leakage at the slow and fast corners, both releases | standard cells 0.633 / 0.082 / 0.051 mW at slow / typical / fast (release 1.5: 0.608 / 0.077 / 0.048); macros' views 0.90 mW at every corner | leakage-1 | measured |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record check 16 of 16 against lp-signoff-3's figures (36 minutes) | release-7 (commit 11dc995) | met |
-| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.5 (`make signoff`) | `make signoff-1.6` from a clean checkout of commit 1789519: routed DEF equal to release-1.6.def.sha256, SIGNOFF PASS with record 16 of 16, own checks pass, 46 minutes; the one-run `make signoff` of all seven releases (about three hours) not yet run | lp-signoff-4 | open for the one-run rebuild |
+| Rebuilt and signed off from a clean checkout with releases 1.0 to 1.5 (`make signoff`) | routed DEF equal to release-1.6.def.sha256; SIGNOFF PASS, record check 16 of 16; own checks pass; 204 minutes for all seven releases (`make signoff-1.6` alone: 46 minutes) | lp-signoff-5 (commit 0c81008), lp-signoff-4 | met |
 
 ## Targets and results, release 1.5 (averager on 256x256 SRAMs)
 
@@ -214,9 +214,8 @@ Release 1.6 adds the first seven, release 1.5 the five after them, release 1.4 t
 - No test at the ports can tell whether release 1.6's capture is shut and its bus isolated between estimates, and a capture or isolation that opens one or two edges late is invisible at the ports, since the lock's first candidate is word 4; only the power runs show the gating. The new tests hold every estimate to a back end of 7,887 cycles that the bench derived, which the specification does not give.
 - An isolation cell's enable input stuck at 1 is untestable by scan; such a defect costs the lane the isolation's idle saving only.
 - The sample bus's port buffers, which the sign-off requires, still switch with the bus while idle (0.12 mW at high rate), and the always-on tree and its 260 registers (0.77 mW) were left ungated, since the targets were met without gating them.
-- Release 1.6's worst hold slack is +4.3 ps at the fast corner (release 1.5: +10.8 ps), and the flow's own extraction showed -2.5 ps at scan_in[0], which only the sign-off's extraction judges; insertion rose by 11 to 13 ps and skew from 24.4 to 37.0 ps, untraced.
+- Release 1.6's worst hold slack is +4.3 ps at the fast corner (release 1.5: +10.8 ps), and the flow's own extraction showed -2.5 ps at scan_in[0], which only the sign-off's extraction judges; insertion rose by 11 to 13 ps and skew from 24.4 to 37.0 ps, because the tree builder put the gated branches behind one more buffer or slower ones while the always-on tree's earliest registers kept their arrival (clock-trace-1, runs/low_power.rst); the mux's output 5.4 ps later was not traced.
 - The idle_start test's power-up was corrected after the routed netlist failed it from two random start states: the test had judged the outputs before the core clock ran in reset, which the specification does not define (runs/low_power.rst).
-- `make signoff` has not yet rebuilt and signed off release 1.6 with the earlier releases in one run; `make signoff-1.6` did so for release 1.6 alone from a clean checkout.
 - Release 1.5's upper write-data half of each macro takes more hold buffers than the lower half (1.87 against 1.38 a pin, hold-trace-1), mostly because its launching registers stand nearer their pins (35 against 57 um); at equal distances of 40 to 70 um it still takes 0.3 to 0.5 a pin more, which was not traced (runs/wide_sram.rst).
 - Every mode holds scan_en constant, so the flow's timer gives the scan enable's nets no slew; release 1.5 repairs them in a pass of their own after global routing, and only the sign-off judges them afterwards.
 - Release 1.5's power falls 10.5 mW against release 1.4's only because the kit's views give a 256x256 the energy and leakage of a 256x128; the specification's allowance is the same 74 mW.
@@ -284,8 +283,8 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make flags-src`, `make flags-gds` | release 1.4's sources (release 1.1's with eco/clamp_flags's patch) and its metal-only ECO on release 1.3's saved database, with the routing comparison against release 1.3 |
 | `make flags-own-checks`, `make flags-report`, `make flags-power` | release 1.4's own checks, setup and hold through the changed nets on both releases (after both sign-offs), and its power |
 | `make doc/images/routed-clamp_flags.png`, `make doc/images/eco-clamp_flags.png` | release 1.4's routed layout, and its ECO's corner with only the rerouted nets' wires |
-| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3` for release 1.3's and `HANDOFF_RELEASE=1.4` for release 1.4's, each on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
-| `make lp-src`, `make lp-gds`, `make lp-own-checks`, `make lp-power`, `make idle-breakdown`, `make lp-leakage`, `make lp-isolation-check`, `make lp-eco-start`, `make lp-spare-eco-test` | release 1.6's sources (release 1.5's with eco/low_power's patch), its layout (any flow target runs as lp-TARGET), its own checks with the isolation check, its power runs and their sum by instance class, its leakage at the slow and fast corners (`make wide-leakage` for release 1.5's), and the routed database for metal-only ECOs with a trial of the ECO stage |
+| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3`, `1.4`, `1.5` and `1.6` for those releases', each on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make lp-src`, `make lp-gds`, `make lp-own-checks`, `make lp-power`, `make idle-breakdown`, `make lp-leakage`, `make lp-isolation-check`, `make lp-eco-start`, `make lp-spare-eco-test`, `make lp-clock-trace` | release 1.6's sources (release 1.5's with eco/low_power's patch), its layout (any flow target runs as lp-TARGET), its own checks with the isolation check, its power runs and their sum by instance class, its leakage at the slow and fast corners (`make wide-leakage` for release 1.5's), the routed database for metal-only ECOs with a trial of the ECO stage, and its clock tree traced sink by sink against release 1.5's |
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
 | `make release-def-check` | the routed DEFs of releases 1.0 to 1.6 against their SHA-256 in runs/ (`RELEASES` picks some) |
 | `make views-signoff-ports` | each view's port slack with the input drivers against the sign-off's own on the same layout (`SIGNOFF_RUN=build/signoff/NAME`) |
