@@ -25,22 +25,33 @@ CLOCK_MUX_LISTS ?= files files_metastable
 # plusargs added to every run, for example a speed grade's clk_hi and created-phase bound:
 # CLOCK_MUX_PLUSARGS="+hi_half_fs=428571 +min_phase_fs=428600"
 CLOCK_MUX_PLUSARGS ?=
+# the mux's sources (the lists name rtl/), and where the lists are written with them
+CLOCK_MUX_RTL ?= $(CLOCK_MUX_ROOT)/rtl
+CLOCK_MUX_WORK ?= $(CLOCK_MUX_ROOT)/build/clock_mux
+# set to 1 for a mux whose clk_lo chain runs through rst_n: every reset must then give the core edges,
+# and the resets after a select change reach past the switch's stop
+CLOCK_MUX_RESET_RUNS_LO ?=
+CLOCK_MUX_RUN_PLUSARGS = $(CLOCK_MUX_PLUSARGS) $(if $(CLOCK_MUX_RESET_RUNS_LO),+reset_runs_lo=1 +reset_after_change_ns=32)
 
 .PHONY: clock-mux-sim
 clock-mux-sim:
-	@status=0; \
+	@status=0; mkdir -p $(CLOCK_MUX_WORK); \
+	for list in $(sort $(CLOCK_MUX_LISTS) files); do \
+	  sed -e 's#^\.\./\.\./rtl/#$(CLOCK_MUX_RTL)/#' -e t -e 's#^#$(CLOCK_MUX_ROOT)/tests/clock_mux/#' \
+	    $(CLOCK_MUX_ROOT)/tests/clock_mux/$$list.f > $(CLOCK_MUX_WORK)/$$list.f || status=1; \
+	done; \
 	for list in $(CLOCK_MUX_LISTS); do \
 	  for seed in $(CLOCK_MUX_SEEDS); do \
 	    echo "clock mux switching, $$list.f, seed $$seed"; \
-	    poppy sim -F $(CLOCK_MUX_ROOT)/tests/clock_mux/$$list.f $(POPPY_CELL_OPTIONS) \
-	      --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) $(CLOCK_MUX_PLUSARGS) || status=1; \
+	    poppy sim -f $(CLOCK_MUX_WORK)/$$list.f $(POPPY_CELL_OPTIONS) \
+	      --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) $(CLOCK_MUX_RUN_PLUSARGS) || status=1; \
 	  done; \
 	done; \
 	for seed in $(CLOCK_MUX_SEEDS); do \
 	  echo "clock mux switching, random start state, seed $$seed"; \
-	  poppy sim -F $(CLOCK_MUX_ROOT)/tests/clock_mux/files.f $(POPPY_CELL_OPTIONS) \
+	  poppy sim -f $(CLOCK_MUX_WORK)/files.f $(POPPY_CELL_OPTIONS) \
 	    --two-state=random:$$seed --two-state-module cle_clock_mux \
-	    --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) $(CLOCK_MUX_PLUSARGS) || status=1; \
+	    --top tb --seed $$seed +iterations=$(CLOCK_MUX_ITERATIONS) $(CLOCK_MUX_RUN_PLUSARGS) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock-mux-sim: FAIL"; else echo "clock-mux-sim: PASS"; fi; \
 	exit $$status

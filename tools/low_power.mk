@@ -6,6 +6,11 @@ LP             := low_power
 LP_DIR         := build/$(LP)
 LP_SRC         := $(LP_DIR)/src
 LP_PATCH       := eco/$(LP)/$(LP).patch
+# a patch applied after LP_PATCH, and the sign-off's folder, which release 1.6.1 sets
+LP_MEND_PATCH  :=
+LP_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(LP)
+LP_FUNCTION_OUT := build/signoff/function_$(LP)
+LP_RESET_RUNS_LO :=
 LP_SDC         := $(WIDE_SDC)
 LP_FLOW_CONFIG := flow/config_$(LP).mk
 LP_CONFIG      := signoff/$(DESIGN)_$(LP).toml
@@ -25,6 +30,7 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS) RTL_FILES="$$(ls $(LP_SRC)/rtl
 lp-src: wide-src
 	rm -rf $(LP_DIR)/src.new && mkdir -p $(LP_DIR) && cp -r $(WIDE_SRC) $(LP_DIR)/src.new
 	patch -s -p1 --no-backup-if-mismatch -d $(LP_DIR)/src.new < $(LP_PATCH)
+	$(if $(LP_MEND_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(LP_DIR)/src.new < $(LP_MEND_PATCH))
 	mkdir -p $(LP_SRC) && rsync -rc --delete $(LP_DIR)/src.new/ $(LP_SRC)/ && rm -rf $(LP_DIR)/src.new
 
 lp-%: lp-src
@@ -85,13 +91,14 @@ lp-own-checks: lp-src
 	$(MAKE) --no-print-directory lp-isolation-check
 	$(LP_MAKE) floorplan-check FLOORPLAN_FLAGS="--config $(LP_FLOW_CONFIG)"
 	$(LP_MAKE) clock-report CLOCK_TAG=_$(LP)
-	$(LP_MAKE) clock-report CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(LP)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(LP)
+	$(LP_MAKE) clock-report CLOCK_SPEF=$(abspath $(LP_SIGNOFF_OUT)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(LP)
 	$(LP_MAKE) vt-share
 	$(LP_MAKE) scan-shift-sim NETLIST=$(LP_RESULTS)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/final-$(LP) \
 	  SCAN_SHIFT_MODELS="$(LP_SIM_MODELS)"
 	$(MAKE) --no-print-directory four-state-sim \
 	  FOUR_STATE_RTL="$$(ls $(abspath $(LP_SRC))/rtl/*.sv | sort | tr '\n' ' ') $(LP_SIM_MODELS)"
-	$(MAKE) --no-print-directory clock-mux-sim
+	$(MAKE) --no-print-directory clock-mux-sim CLOCK_MUX_RTL=$(abspath $(LP_SRC))/rtl \
+	  CLOCK_MUX_WORK=$(abspath $(LP_DIR))/clock_mux CLOCK_MUX_RESET_RUNS_LO=$(LP_RESET_RUNS_LO)
 	$(MAKE) --no-print-directory lp-spare-plan-check lp-spare-check
 
 # The routed database that a metal-only ECO of release 1.6 starts from, with its netlist, constraints,
@@ -116,7 +123,7 @@ lp-cases-check: lp-src
 	$(PYTHON) -m model.gen_cases --check --release 1.5 --dir $(LP_SRC)/tests/cases
 
 lp-function: lp-src
-	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/function_$(LP)
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_FUNCTION_OUT)
 
 # the instance classes of a routed layout and the idle power of its power runs by class
 # (CLASS_LAYOUT: the layout's results folder, CLASS_POWER: its power runs)

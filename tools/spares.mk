@@ -9,13 +9,19 @@ SPARES_PLAN        := flow/spare_plan.txt
 SPARES_RESULTS     := $(abspath $(SPARES_DIR)/flow)/orfs/results/asap7/$(DESIGN)/$(SPARES)
 SPARES_FINAL_DEF   := $(SPARES_DIR)/final/$(DESIGN).def
 SPARES_CHAINS      := $(abspath $(SPARES_DIR)/flow)/scan_chains.txt
-SPARES_VARS = SYNTH_DIR=$(ECO_SYNTH_DIR) FLOW_DIR=$(SPARES_DIR)/flow PLACE_DIR=$(SPARES_DIR)/place \
+# the sources, their make target, the netlist's folder and the sign-off's folder, which release 1.4.1 sets
+SPARES_SRC         := $(ECO_SRC)
+SPARES_SRC_TARGET  := eco-src
+SPARES_SYNTH_DIR   := $(ECO_SYNTH_DIR)
+SPARES_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(SPARES)
+SPARES_RESET_RUNS_LO :=
+SPARES_VARS = SYNTH_DIR=$(SPARES_SYNTH_DIR) FLOW_DIR=$(SPARES_DIR)/flow PLACE_DIR=$(SPARES_DIR)/place \
   FINAL_DIR=$(SPARES_DIR)/final FINAL_DEF=$(SPARES_FINAL_DEF) FLOW_VARIANT=$(SPARES) \
   DESIGN_CONFIG_FILE=$(SPARES_FLOW_CONFIG) CHAINS=$(SPARES_CHAINS) \
   EXTRA_INPUTS_3_3_place_gp="flow/global_place_post_spares.tcl flow/spares.tcl $(SPARES_PLAN)"
-SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_VARS) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_VARS) RTL_FILES="$$(ls $(SPARES_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 
-spares-%: eco-src
+spares-%: $(SPARES_SRC_TARGET)
 	$(SPARES_MAKE) $*
 
 # the plan made again from release 1.1's routed DEF (its rows) and the clock trunks of releases 1.1 and 1.2,
@@ -51,15 +57,16 @@ spare-check-faults: spare-report
 
 # the project's own checks on release 1.3's layout, as on release 1.1's, and the spare checks
 .PHONY: spares-own-checks
-spares-own-checks: eco-src
+spares-own-checks: $(SPARES_SRC_TARGET)
 	$(SPARES_MAKE) floorplan-check FLOORPLAN_FLAGS="--macros-as $(ECO_FINAL_DEF)"
 	$(SPARES_MAKE) clock-report CLOCK_TAG=_$(SPARES)
-	$(SPARES_MAKE) clock-report CLOCK_SPEF=$(abspath build/signoff/$(DESIGN)_$(SPARES)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(SPARES)
+	$(SPARES_MAKE) clock-report CLOCK_SPEF=$(abspath $(SPARES_SIGNOFF_OUT)/parasitics/SS.spef) CLOCK_TAG=_signoff_$(SPARES)
 	$(SPARES_MAKE) vt-share
 	$(SPARES_MAKE) scan-shift-sim NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/final-$(SPARES)
 	$(MAKE) --no-print-directory four-state-sim \
-	  FOUR_STATE_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv $(abspath rtl/models)/* | sort | tr '\n' ' ')"
-	$(MAKE) --no-print-directory clock-mux-sim
+	  FOUR_STATE_RTL="$$(ls $(abspath $(SPARES_SRC))/rtl/*.sv $(abspath rtl/models)/* | sort | tr '\n' ' ')"
+	$(MAKE) --no-print-directory clock-mux-sim CLOCK_MUX_RTL=$(abspath $(SPARES_SRC))/rtl \
+	  CLOCK_MUX_WORK=$(abspath $(SPARES_DIR))/clock_mux CLOCK_MUX_RESET_RUNS_LO=$(SPARES_RESET_RUNS_LO)
 	$(MAKE) --no-print-directory spare-plan-check spare-check spare-check-faults
 
 # The routed database that a metal-only ECO starts from, with its netlist, constraints, parasitics,
