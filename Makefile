@@ -21,6 +21,7 @@ include tools/power.mk
 include tools/flags.mk
 include tools/wide_sram.mk
 include tools/low_power.mk
+include tools/reset_mend.mk
 
 .PHONY: all ci model-test cases-check lint function early floorplan-check signoff clean
 
@@ -59,18 +60,21 @@ vt-share:
 
 # The whole sign-off from a clean checkout: each released layout rebuilt, signed off, held to the routed
 # DEF that runs/ records for it, and given the project's own checks. Each release has its own target
-# (signoff-1.0 to signoff-1.6); release 1.1 is an ECO on release 1.0's database, releases 1.2 and 1.3
-# compare their macros with release 1.1's, release 1.4 is an ECO on release 1.3's database, and the spare
-# plans of releases 1.5 and 1.6 keep clear of the trunks of releases 1.1 to 1.3 and their frozen start is
-# release 1.3's DEF, so those targets build what they start from.
+# (signoff-1.0 to signoff-1.6, signoff-1.2.1, signoff-1.4.1 and signoff-1.6.1); release 1.1 is an ECO on
+# release 1.0's database, releases 1.2, 1.2.1, 1.3 and 1.4.1 compare their macros with release 1.1's,
+# release 1.4 is an ECO on release 1.3's database, and the spare plans of releases 1.5, 1.6 and 1.6.1 keep
+# clear of the trunks of releases 1.1 to 1.3 and their frozen start is release 1.3's DEF, so those targets
+# build what they start from.
 SIGNOFF_FLAGS ?=
 ECO_CONFIG    := signoff/$(DESIGN)_$(ECO).toml
 FINAL_NETLIST := $(RESULTS)/6_final.v
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
+.PHONY: signoff-1.2.1 signoff-1.4.1 signoff-1.6.1
 signoff:
 	@mkdir -p build && date +%s > build/signoff.start
 	$(MAKE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
-	@echo "make signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
+	$(MAKE) signoff-1.2.1 signoff-1.4.1 signoff-1.6.1
+	@echo "make signoff: releases 1.0 to 1.6, 1.2.1, 1.4.1 and 1.6.1 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
 
 signoff-1.0:
 	$(MAKE) gds
@@ -133,8 +137,37 @@ signoff-1.6:
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(LP)
 	$(MAKE) lp-own-checks
 
+# releases 1.2.1, 1.4.1 and 1.6.1, the reset mends of releases 1.2, 1.4 and 1.6 in new layouts
+signoff-1.2.1:
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) mend-grade-gds
+	$(MAKE) release-def-check RELEASES=1.2.1
+	signoff run $(MEND_GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_reset_1.2
+	$(MAKE) mend-grade-own-checks
+
+signoff-1.4.1:
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) grade-gds
+	$(MAKE) spares-gds
+	$(MAKE) mend-flags-gds
+	$(MAKE) release-def-check RELEASES=1.4.1
+	signoff run $(MEND_FLAGS_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_reset_1.4
+	$(MAKE) mend-flags-own-checks
+
+signoff-1.6.1:
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) grade-gds
+	$(MAKE) spares-gds
+	$(MAKE) mend-lp-gds
+	$(MAKE) release-def-check RELEASES=1.6.1
+	signoff run $(MEND_LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_reset_1.6
+	$(MAKE) mend-lp-own-checks
+
 # the rebuilt routed DEFs of the releases against the SHA-256 that runs/ records for each
-RELEASES        ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6
+RELEASES        ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.2.1 1.4.1 1.6.1
 RELEASE_DEF_1.0 ?= build/final/$(DESIGN).def
 RELEASE_DEF_1.1 ?= $(ECO_FINAL_DEF)
 RELEASE_DEF_1.2 ?= $(GRADE_FINAL_DEF)
@@ -142,6 +175,9 @@ RELEASE_DEF_1.3 ?= $(SPARES_FINAL_DEF)
 RELEASE_DEF_1.4 ?= $(FLAGS_FINAL_DEF)
 RELEASE_DEF_1.5 ?= $(WIDE_FINAL_DEF)
 RELEASE_DEF_1.6 ?= $(LP_FINAL_DEF)
+RELEASE_DEF_1.2.1 ?= $(MEND_GRADE_FINAL_DEF)
+RELEASE_DEF_1.4.1 ?= $(MEND_FLAGS_FINAL_DEF)
+RELEASE_DEF_1.6.1 ?= $(MEND_LP_FINAL_DEF)
 .PHONY: release-def-check
 release-def-check:
 	@status=0; for pair in $(foreach release,$(RELEASES),$(release):$(RELEASE_DEF_$(release))); do \

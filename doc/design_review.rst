@@ -40,12 +40,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 6
      - At low rate the core left reset on clk_hi, ran a few edges, stopped, then ran on clk_lo, and a train_start in the first cycle was sampled on an untimed path
      - serious
-     - rst_n stops both chains, the chain of the synchronized rate starts, and the core's reset releases only once the mux reports it running
+     - rst_n stops the clk_hi chain and runs the clk_lo chain until the release (releases 1.0 to 1.6 stop both), then the chain of the synchronized rate starts, and the core's reset releases only once the mux reports it running
      - Bench run ``core_reset`` with train_start held through the release; switching simulation
    * - 7
      - Clock gates shut while idle kept synchronous resets from landing, so a gated lock unit kept its flag and preset_valid stayed unknown
      - serious
-     - Every gate is forced on while the core is in reset; the core clock runs on for the edges that clear the outputs (see row 21)
+     - Every gate but the result read pipeline's, whose registers have no reset, is forced on while the core is in reset; the core clock runs for the edges that clear the outputs (see row 21)
      - Four-state simulation after reset; bench resets in mid-estimate and with a preset waiting
    * - 8
      - u_fft_ram (28 um tall) did not fit in the 28.2 um band between the SRAM row and the notch
@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 21
      - preset_valid, train_busy and train_done fell with rst_n and no clock edge, so the DSP could load a mixed preset word
      - serious
-     - The outputs clear on core clock edges: rst_n reaches the controller through a synchronizer, so the core clock runs on for at least two edges before the chains stop
+     - The outputs clear on core clock edges: rst_n reaches the controller through a synchronizer, so the core clock runs on for at least two edges, and the clk_lo chain then runs until the release (releases 1.0 to 1.6 stop both chains)
      - Bench run ``core_reset`` (outputs fall on edges while a preset waits); switching simulation
    * - 22
      - A preset waiting at a rate change stayed valid across the switch and could be taken by the DSP for the wrong rate

@@ -589,7 +589,7 @@ Both resets are asynchronous and active low.
      - 4 clk_ring periods
      - the ring node takes bytes from the third clk_ring edge and counts packets from there
 
-When ``rst_n`` falls with the clock running, ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` fall at one of the first two core clock edges, and an estimate in progress is lost. The core clock then stops until ``rst_n`` rises, after which the mux starts the clock of the rate that ``train_rate_hi`` gives. Until the ring domain has sent its copy of the settings again, the core holds the reset values, and an estimate accepted before then uses them.
+When ``rst_n`` falls with the clock running, ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` fall at one of the first two core clock edges, and an estimate in progress is lost. The core clock then runs from clk_lo until ``rst_n`` rises, after which the mux starts the clock of the rate that ``train_rate_hi`` gives. Where ``rst_n`` falls while the clock is stopped, for a rate switch or at power-on, the clk_lo chain starts within 10 clk_lo periods, so the four outputs are 0 by the end of a reset of the minimum length (from releases 1.2.1, 1.4.1 and 1.6.1; earlier releases stop the clock in reset). Until the ring domain has sent its copy of the settings again, the core holds the reset values, and an estimate accepted before then uses them.
 
 When ``ring_rst_n`` falls, ``ring_out_valid`` and ``ring_out_data`` fall to 0 at the first clk_ring edge. The settings registers return to their reset values and are sent to the core, which takes them at its next edge with ``train_busy`` at 0. An estimate in progress keeps the settings it started with. With both resets low for their minimum times, every register reaches its reset value from any start state. The details are in the interface specification, section Resets.
 

@@ -22,6 +22,7 @@ module clock_mux_checker (
   localparam longint STOP_MAX = 40 * LO_PERIOD;
   localparam longint RELEASE_MAX = 24 * LO_PERIOD;
   localparam longint WATCHDOG = 45 * LO_PERIOD;
+  localparam longint RESET_START_MAX = 10 * LO_PERIOD;
 
   // which word clocks have an edge at a time, bit 1 clk_hi and bit 0 clk_lo
   typedef logic [1:0] source_t;
@@ -29,6 +30,9 @@ module clock_mux_checker (
   // clk_hi half period and the shortest phase that the mux may create, by speed grade
   longint  hi_half = 451765;
   longint  min_phase = 452000;
+
+  // set where the clk_lo chain runs through rst_n, so that every reset gives the core edges
+  bit      reset_runs_lo = 1'b0;
 
   int      errors = 0;
 
@@ -57,10 +61,17 @@ module clock_mux_checker (
   int      fall_edges_min = 1000;
   bit      fall_open = 1'b0;
   bit      stopped_reported = 1'b0;
+  longint  rst_fall = 0;
+  bit      reset_open = 1'b0;
+  int      reset_checks = 0;
+  int      reset_edges = 0;
+  int      reset_edges_min = 1000;
+  longint  reset_start_max = 0;
 
   initial begin
     void'($value$plusargs("hi_half_fs=%d", hi_half));
     void'($value$plusargs("min_phase_fs=%d", min_phase));
+    void'($value$plusargs("reset_runs_lo=%d", reset_runs_lo));
   end
 
   function automatic void fail(string message);
@@ -145,7 +156,7 @@ module clock_mux_checker (
     last_edge = now;
     last_level = clk_core;
     last_source = source;
-    reset_in_phase = !rst_n;
+    reset_in_phase = !rst_n || (reset_runs_lo && core_reset === 1'b1);
     rate_changes_in_phase = 0;
     stopped_reported = 1'b0;
   end
@@ -173,6 +184,9 @@ module clock_mux_checker (
     release_open = 1'b0;
     fall_open = active && mux_started === 1'b1 && switch_pending === 1'b0;
     fall_edges = 0;
+    rst_fall = $time;
+    reset_open = active && reset_runs_lo;
+    reset_edges = 0;
   end
 
   always @(posedge rst_n) begin
@@ -188,11 +202,35 @@ module clock_mux_checker (
       end
     end
     fall_open = 1'b0;
+
+    // every reset, the clock stopped or not, lands the core's synchronous reset
+    if (reset_open) begin
+      reset_checks++;
+      if (reset_edges < reset_edges_min) begin
+        reset_edges_min = reset_edges;
+      end
+      if (reset_edges < 2) begin
+        fail($sformatf("only %0d core edges while rst_n was low", reset_edges));
+      end
+      if (core_quiet !== 1'b1) begin
+        fail("core_quiet not 1 at the rise of rst_n");
+      end
+    end
+    reset_open = 1'b0;
   end
 
   always @(posedge clk_core) begin
     if (rst_n === 1'b0 && fall_open) begin
       fall_edges++;
+    end
+    if (rst_n === 1'b0 && reset_open) begin
+      if (reset_edges == 0 && $time - rst_fall > reset_start_max) begin
+        reset_start_max = $time - rst_fall;
+      end
+      if (reset_edges == 0 && $time - rst_fall > RESET_START_MAX) begin
+        fail($sformatf("first core edge %0.2f clk_lo periods after rst_n fell", in_lo_periods($time - rst_fall)));
+      end
+      reset_edges++;
     end
     if (release_open && core_reset === 1'b0) begin
       release_open = 1'b0;
@@ -248,6 +286,12 @@ module clock_mux_checker (
              releases, releases > 0 ? in_lo_periods(release_min) : 0.0, in_lo_periods(release_max));
     $display("core edges after rst_n     %0d checks, minimum %0d, limit 2", fall_checks,
              fall_checks > 0 ? fall_edges_min : 0);
+    if (reset_runs_lo) begin
+      $display("core edges in each reset   %0d checks, minimum %0d, limit 2", reset_checks,
+               reset_checks > 0 ? reset_edges_min : 0);
+      $display("first core edge in reset   at most %0.2f clk_lo periods after rst_n fell, limit 10",
+               in_lo_periods(reset_start_max));
+    end
     return errors;
   endfunction
 

@@ -25,6 +25,11 @@ module tb;
 
   int     iterations = 300;
 
+  // set where the clk_lo chain runs through rst_n, with the longest wait from a select change
+  // to rst_n stretched past the switch's stop
+  bit     reset_runs_lo = 1'b0;
+  int     reset_after_change_ns = 12;
+
   // clk_hi half period by speed grade, in whole fs, so that the checker finds every edge of clk_hi
   // a whole number of half periods after hi_start
   longint  hi_half_fs = 451765;
@@ -167,6 +172,11 @@ module tb;
   endfunction
 
   function automatic bit mux_stopped();
+    if (reset_runs_lo) begin
+      return mux_known() && dut.state == 0 && !dut.enable_hi && dut.enable_lo && !dut.gate_hi && dut.gate_lo &&
+             !dut.u_hi_seen_sync.stage[1] && dut.u_lo_seen_sync.stage[1] && !mux_started && !switch_pending &&
+             u_core.core_reset === 1'b1 && u_core.core_quiet === 1'b1;
+    end
     return mux_known() && dut.state == 0 && !dut.enable_hi && !dut.enable_lo && !dut.gate_hi && !dut.gate_lo &&
            !dut.u_hi_seen_sync.stage[1] && !dut.u_lo_seen_sync.stage[1] && !mux_started && !switch_pending &&
            !clk_core;
@@ -193,10 +203,11 @@ module tb;
       end
     end
     if (!mux_stopped()) begin
-      fail("mux not stopped and known after 16 clk_lo periods of reset");
+      fail(reset_runs_lo ? "mux not known with only the clk_lo chain running after 16 clk_lo periods of reset"
+                         : "mux not stopped and known after 16 clk_lo periods of reset");
     end
-    $display("mux stopped and known      %0.2f clk_lo periods after both clocks run, limit 16",
-             known / LO_PERIOD);
+    $display("%s %0.2f clk_lo periods after both clocks run, limit 16",
+             reset_runs_lo ? "mux known, clk_lo chain on" : "mux stopped and known     ", known / LO_PERIOD);
   endtask
 
   // wait for the switch to finish, then check the core clock's period
@@ -255,6 +266,8 @@ module tb;
     bit      rising;
 
     void'($value$plusargs("iterations=%d", iterations));
+    void'($value$plusargs("reset_runs_lo=%d", reset_runs_lo));
+    void'($value$plusargs("reset_after_change_ns=%d", reset_after_change_ns));
 
     // power-up from unknown state
     power_up();
@@ -316,7 +329,7 @@ module tb;
         // reset shortly after a select change
         3: begin
           rate_hi_async = ~rate_hi_async;
-          wait_fs(0, 12000000);
+          wait_fs(0, reset_after_change_ns * 1000000);
           reset_pulse();
           settle("reset after change");
         end
