@@ -9,7 +9,7 @@ MEND_LP_DIR    := $(MEND_DIR)/1.6
 MEND_LP_CONFIG := signoff/$(DESIGN)_reset_1.6.toml
 MEND_LP_ARGS = LP_DIR=$(MEND_LP_DIR) LP_MEND_PATCH=eco/reset_mend/release_1.6.patch LP_CONFIG=$(MEND_LP_CONFIG) \
   LP_SIGNOFF_OUT=build/signoff/$(DESIGN)_reset_1.6 LP_FUNCTION_OUT=build/signoff/function_reset_1.6 \
-  LP_RESET_RUNS_LO=1
+  LP_RESET_RUNS_LO=1 LP_POWER_DIR=build/power-reset_1.6 LP_FLOW_CONFIG=flow/config_reset_low_power.mk
 MEND_LP_FINAL_DEF := $(MEND_LP_DIR)/final/$(DESIGN).def
 
 mend-lp-%:
@@ -21,7 +21,8 @@ MEND_FLAGS_SRC    := $(MEND_FLAGS_DIR)/src
 MEND_FLAGS_CONFIG := signoff/$(DESIGN)_reset_1.4.toml
 MEND_FLAGS_ARGS = SPARES_DIR=$(MEND_FLAGS_DIR) SPARES_SRC=$(MEND_FLAGS_SRC) SPARES_SRC_TARGET=mend-flags-src \
   SPARES_SYNTH_DIR=$(MEND_FLAGS_DIR)/synth SPARES_CONFIG=$(MEND_FLAGS_CONFIG) \
-  SPARES_SIGNOFF_OUT=build/signoff/$(DESIGN)_reset_1.4 SPARES_RESET_RUNS_LO=1
+  SPARES_SIGNOFF_OUT=build/signoff/$(DESIGN)_reset_1.4 SPARES_RESET_RUNS_LO=1 \
+  SPARES_FLOW_CONFIG=flow/config_reset_spares.mk
 MEND_FLAGS_FINAL_DEF := $(MEND_FLAGS_DIR)/final/$(DESIGN).def
 
 .PHONY: mend-flags-src
@@ -51,13 +52,18 @@ mend-grade-%:
 	$(MAKE) --no-print-directory $(MEND_GRADE_ARGS) grade-$*
 
 # CI: each release's cases, and the lock, design and bench checks of its configuration
-.PHONY: mend-function mend-clock-mux-fault
-mend-function: mend-lp-src mend-flags-src mend-grade-src
+.PHONY: mend-lp-function mend-flags-function mend-grade-function mend-clock-mux-fault
+mend-lp-function:
+	$(MAKE) --no-print-directory $(MEND_LP_ARGS) lp-src
 	$(PYTHON) -m model.gen_cases --check --release 1.5 --dir $(MEND_LP_DIR)/src/tests/cases
-	$(PYTHON) -m model.gen_cases --check --release 1.4 --dir $(MEND_FLAGS_SRC)/tests/cases
-	$(PYTHON) -m model.gen_cases --check --release 1.1 --dir $(MEND_GRADE_SRC)/tests/cases
 	signoff run $(MEND_LP_CONFIG) --only lock,design,bench --out build/signoff/function_reset_1.6
+
+mend-flags-function: mend-flags-src
+	$(PYTHON) -m model.gen_cases --check --release 1.4 --dir $(MEND_FLAGS_SRC)/tests/cases
 	signoff run $(MEND_FLAGS_CONFIG) --only lock,design,bench --out build/signoff/function_reset_1.4
+
+mend-grade-function: mend-grade-src
+	$(PYTHON) -m model.gen_cases --check --release 1.1 --dir $(MEND_GRADE_SRC)/tests/cases
 	signoff run $(MEND_GRADE_CONFIG) --only lock,design,bench --out build/signoff/function_reset_1.2
 
 # the switching simulation's reset checks must fail on the mux before the mend, which stops both chains in reset
