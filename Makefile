@@ -197,8 +197,8 @@ clock-report-signoff:
 own-checks: floorplan-check clock-report vt-share clock-mux-sim four-state-sim
 	$(MAKE) scan-shift-sim NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_DIR=build/scan_shift/final-$(FLOW_VARIANT)
 
-ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function grade-function grade-early spares-function spares-early flags-cases-check flags-function wide-cases-check wide-function wide-sweep-fault wide-ci-place lp-cases-check lp-function lp-ci-place
-	@echo "ci: 24 passed, 0 failed"
+ci: model-test cases-check lint function ci-place equivalence early floorplan-check scan-shift-sim eco-cases-check eco-function mend-grade-function grade-early spares-function spares-early flags-cases-check mend-flags-function wide-cases-check wide-function wide-sweep-fault wide-ci-place lp-cases-check mend-lp-function lp-ci-place mend-clock-mux-fault
+	@echo "ci: 25 passed, 0 failed"
 
 # release 1.1's cases, and the lock, design and bench checks of its configuration on the patched copy
 .PHONY: eco-cases-check eco-function

@@ -88,7 +88,7 @@ build = "make mend-flags-src"
 fails = "bench"
 
 [[fault]]
-patch = "eco/clamp_flags/faults/release_1_3_logic.patch"
+patch = "eco/reset_mend/faults/release_1_3_logic_1_4.patch"
 build = "make mend-flags-src"
 fails = "bench"
 

@@ -96,7 +96,7 @@ build = "make mend-lp-src"
 fails = "bench"
 
 [[fault]]
-patch = "eco/clamp_flags/faults/release_1_3_logic.patch"
+patch = "eco/reset_mend/faults/release_1_3_logic_1_6.patch"
 build = "make mend-lp-src"
 fails = "bench"
 

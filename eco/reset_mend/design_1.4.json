@@ -106,7 +106,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config_spares.mk",
+    "config": "flow/config_reset_spares.mk",
     "sdc": [
       "constraints/gabbro_cle.sdc"
     ]

@@ -106,7 +106,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config_low_power.mk",
+    "config": "flow/config_reset_low_power.mk",
     "sdc": [
       "constraints/gabbro_cle_wide_sram.sdc"
     ]
