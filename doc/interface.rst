@@ -103,7 +103,7 @@ Every output comes straight from a register. Ports on clk_core are timed against
 Training handshake
 ------------------
 
-``train_start`` is a level. It is accepted at a core clock edge where it is 1 while the core is out of reset, ``train_busy`` is 0 and no rate switch is in progress. That edge is T0 of the estimate. ``train_busy`` is 1 from edge T0 + 1 until the edge after the estimate ends, and ``train_done`` and ``train_error`` fall at edge T0 + 1. An estimate ends in one of two ways:
+``train_start`` is a level. It is accepted at a core clock edge where it is 1 while the core is out of reset, ``train_busy`` is 0 and no rate switch is in progress. That edge is T0 of the estimate. In this section and in Presets, an output is 1, or falls, from edge N when its register changes at edge N - 1, so edge N is the first edge that samples the new value. ``train_busy`` is 1 from edge T0 + 1 until the edge after the estimate ends, and ``train_done`` and ``train_error`` fall at edge T0 + 1. An estimate ends in one of two ways:
 
 * its preset word is accepted on ``preset_data`` at edge Tp, and ``train_done`` is 1 from edge Tp + 1;
 * it fails, and ``train_error`` is 1 from the edge after the failure is found, with the error code in the status word.
@@ -115,14 +115,19 @@ Training handshake
 
    * - Error code
      - Cause
+     - ``train_error`` is 1 from
    * - 1
      - lock timeout: no window passed by word ``LOCK_TIMEOUT``
+     - 4 edges after the later of word ``LOCK_TIMEOUT`` and word s + 19 of the last window's seed word s (edge T0 + 5 when ``LOCK_TIMEOUT`` is 0)
    * - 2
      - lock lost during averaging
+     - 5 edges after the last word of the failing window
    * - 3
      - rate switch during the estimate, or while its preset was waiting
+     - an edge of the old clock (see Rate switch)
    * - 4
      - no main cursor: h[0] of zero or less
+     - the edge after the select unit finds the cursor
 
 The rate of an estimate is the rate of the core clock at T0. A change of ``train_rate_hi`` starts a rate switch (see Rate switch below), which ends a running estimate with error code 3.
 
@@ -219,7 +224,7 @@ The ring runs on ``clk_ring``. Each node registers the byte that it takes and pa
      - 7:0
      - data bits 15 to 8
 
-A node that takes byte 0 with done at 0 and a hop count of zero serves the packet and passes byte 0 on with done set. With done at 0 and a nonzero hop count it passes byte 0 on with the count less one. With done at 1 it passes the packet unchanged. A served write takes bytes 2 and 3 into the register when byte 3 is taken, and passes them on unchanged. A served read passes on, in place of bytes 2 and 3, the register's value at the edge that takes byte 2. Addresses that the table does not list read 0 and ignore writes.
+A node that takes byte 0 with done at 0 and a hop count of zero serves the packet and passes byte 0 on with done set. With done at 0 and a nonzero hop count it passes byte 0 on with the count less one. With done at 1 it passes the packet unchanged. A served write takes bytes 2 and 3 into the register when byte 3 is taken, and passes them on unchanged. A served read passes on, in place of bytes 2 and 3, the register's value at the edge that takes byte 2. Addresses that the table does not list read 0, and writes to them or to read-only registers are ignored.
 
 Registers
 ~~~~~~~~~
@@ -234,7 +239,7 @@ Registers
      - Function
    * - 0x00
      - ID
-     - read
+     - read only
      - 0xCE01
      - block identifier
    * - 0x01
@@ -259,7 +264,7 @@ Registers
      - bits 7:0, the number of averaged periods less one
    * - 0x08
      - SETTINGS_STATUS
-     - read
+     - read only
      - 1
      - bit 0, the settings have not yet reached the core
    * - 0x10
@@ -269,12 +274,12 @@ Registers
      - bits 7:0, the result word to fetch; a write starts a fetch
    * - 0x11
      - RESULT_DATA
-     - read
+     - read only
      - 0
      - the fetched result word
    * - 0x12
      - RESULT_STATUS
-     - read
+     - read only
      - 0
      - bit 0, RESULT_DATA holds the word that the last write of RESULT_INDEX asked for
 
@@ -283,12 +288,12 @@ Unused bits read 0 and are not stored.
 Settings
 ~~~~~~~~
 
-Registers 0x01 to 0x04 are the settings. The ring domain holds them and sends a copy to the core after each write. The core takes every copy as it arrives, and applies the last one at the first edge where ``train_busy`` is 0, which can be the edge T0 of the next estimate. An estimate uses the settings that the core holds at T0, so a setting written during an estimate applies from the next estimate on, and an estimate never sees a setting change. While the core is idle a write reaches it within 8 ring cycles of the edge that takes the packet's byte 3. SETTINGS_STATUS is 1 from that write until the core has applied the copy.
+Registers 0x01 to 0x04 are the settings. The ring domain holds them and sends a copy to the core after each write. The core takes every copy as it arrives, and applies the last one at the first edge where ``train_busy`` is 0, which can be the edge T0 of the next estimate. An estimate uses the settings that the core holds at T0, so a setting written during an estimate applies from the next estimate on, and an estimate never sees a setting change. While the core is idle a write reaches it within 8 ring cycles of the edge that takes the packet's byte 3. SETTINGS_STATUS is 1 from that write until the core has applied the copy, and falls at the second or third clk_ring edge after the core edge that applies it.
 
 Results
 ~~~~~~~
 
-The core's results are read through a window. A write of RESULT_INDEX clears RESULT_STATUS and sends the index to the core, which reads the word at one core clock edge and sends it back. RESULT_DATA and RESULT_STATUS change together, within 8 ring cycles while the core runs. A fetch that meets a core in reset, or a core clock stopped by a rate switch, completes once the core runs again. A write of RESULT_INDEX while a fetch is open replaces its index, and RESULT_STATUS rises only for the newest index.
+The core's results are read through a window. A write of RESULT_INDEX clears RESULT_STATUS and sends the index to the core, which reads the word at one core clock edge and sends it back. RESULT_DATA and RESULT_STATUS change together. While the core runs they change at the third clk_ring edge after the edge that takes byte 3 of the RESULT_INDEX write, or at the fifth when the write replaces an open fetch. A fetch that meets a core in reset, or a core clock stopped by a rate switch, and a write that replaces such a fetch complete within 10 ring cycles of the first core edge out of reset or after the switch. A write of RESULT_INDEX while a fetch is open replaces its index, and RESULT_STATUS rises only for the newest index.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +301,7 @@ The core's results are read through a window. A write of RESULT_INDEX clears RES
    * - Index
      - Word
    * - 0x00
-     - status: bit 0 train_busy, bit 1 train_done, bit 2 train_error, bit 3 locked, bits 6:4 error code, bit 7 the core clock's rate (1 high), bits 15:8 the number of estimates ended since reset, modulo 256
+     - status: bit 0 train_busy, bit 1 train_done, bit 2 train_error, bit 3 locked, 1 from the lock decision of the running or last estimate and 0 from edge T0 + 3 of the next estimate and after a core reset (it stays 1 after an estimate that locked and then failed), bits 6:4 error code, 0 while train_error is 0, bit 7 the core clock's rate (1 high), bits 15:8 the number of estimates ended since reset, modulo 256
    * - 0x01 to 0x04
      - preset word bits 15:0, 31:16, 47:32, 63:48 of the last estimate that produced one
    * - 0x05 to 0x07
@@ -325,7 +330,7 @@ rst_n
 
 ``rst_n`` is asynchronous. Its minimum length is 16 clk_lo periods, which covers the controller's synchronizer, the start of the clk_lo chain and the core edges that clear the outputs. Both word clocks must run while it is low and afterwards.
 
-While the core clock runs, ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` fall at one of the first two core clock edges after ``rst_n`` falls, and the core stops taking ``train_start``, ``preset_ready`` and ring transfers at that edge. An estimate in progress is lost. The core clock then runs from clk_lo until ``rst_n`` rises. Where ``rst_n`` falls while the core clock is stopped, for a rate switch or at power-on, the clock starts from clk_lo within 10 clk_lo periods and the four outputs fall at its first edge, so they are 0 at the end of a reset of the minimum length. After ``rst_n`` rises the mux stops the clk_lo chain, starts the clock of the rate that ``train_rate_hi`` gives, and the core leaves reset within 24 clk_lo periods of the rise. Releases 1.0 to 1.6 stop the core clock in reset instead, so there the outputs fall only while the clock runs. At the first core clock edge out of reset the core can accept ``train_start``. The core's copy of the settings holds the reset values of the settings registers until the ring domain has sent its own again, which it does when it sees the core leave reset. An estimate accepted before then uses the reset values.
+While the core clock runs, ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` fall at one of the first two core clock edges after ``rst_n`` falls, and the core stops taking ``train_start``, ``preset_ready`` and ring transfers at that edge. An estimate in progress is lost. The core clock then runs from clk_lo until ``rst_n`` rises. Where ``rst_n`` falls while the core clock is stopped, for a rate switch or at power-on, the clock starts from clk_lo within 10 clk_lo periods and the four outputs fall at its first edge, so they are 0 at the end of a reset of the minimum length. After ``rst_n`` rises the mux stops the clk_lo chain, starts the clock of the rate that ``train_rate_hi`` gives, and the core leaves reset within 24 clk_lo periods of the rise. Releases 1.0 to 1.6 stop the core clock in reset instead, so there the outputs fall only while the clock runs. At the first core clock edge out of reset the core can accept ``train_start``. The core's copy of the settings holds the reset values of the settings registers until the ring domain has sent its own again, which it does when it sees the core leave reset. An estimate accepted before then uses the reset values. SETTINGS_STATUS reads 1 from the fourth clk_ring edge after ``rst_n`` falls (a copy that was waiting in the core can let it read 0 for one ring cycle before that edge). It falls at the sixth clk_ring edge after the core leaves reset, or at the tenth when a copy was on its way to the core as ``rst_n`` fell, since the core applies that copy before the new one. An estimate accepted at the first core edge out of reset holds the copy until it ends.
 
 The ring domain sees nothing of a core reset but the delay of a fetch or of a settings copy, which completes after the reset.
 
@@ -364,4 +369,4 @@ Requests that meet
    * - a settings copy and train_start at one edge
      - the copy is taken and the estimate uses it
    * - rst_n while a preset waits
-     - preset_valid falls on a core edge, with no transfer
+     - preset_valid falls on a core edge; a word that the DSP takes at that edge is not reported, since the reset clears train_done
