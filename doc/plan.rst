@@ -1,7 +1,7 @@
 gabbro-cle block plan
 =====================
 
-gabbro-cle estimates the loss of a receive lane's channel during link training and chooses the lane's equalizer presets. It is the channel-loss estimator of an ADC-based 106.25 Gb/s PAM4 receiver lane, and each of the sixteen lanes of the retimer carries one copy. The block registers the ADC word of 48 seven-bit samples, locks a PRBS13 replica to the far end's PAM2 training pattern, and averages a number of pattern periods into 8,191 bins of 16 bits, one per UI. The averaged period is correlated with the replica over 64 lags, which gives the pulse response. A 64-point FFT of the pulse response gives the loss in dB up to Nyquist, and a reweighted least-squares fit splits it into constant, skin and dielectric terms. The fitted loss at Nyquist selects the CTLE peaking code, and the pulse response gives three DFE seeds. The presets leave on a 64-bit valid/ready port to the lane's DSP equalizer.
+gabbro-cle estimates the loss of a receive lane's channel during link training and chooses the lane's equalizer presets. It is the channel-loss estimator of an ADC-based 106.25 Gb/s PAM4 receiver lane, and each of the sixteen lanes of the retimer carries one copy. The block registers the ADC word of 48 seven-bit samples, locks a PRBS13 replica to the far end's PAM2 training pattern, and averages a number of pattern periods into 8,191 bins of 16 bits, one per UI. The averaged period is correlated with the replica at 65 lags, the 64 of the pulse response and one at 4,096, far from it, whose correlation removes the offset that the m-sequence leaves off its peak. The difference gives the pulse response. A 64-point FFT of the pulse response gives the loss in dB up to Nyquist, and a reweighted least-squares fit splits it into constant, skin and dielectric terms. The fitted loss at Nyquist selects the CTLE peaking code, and the pulse response gives three DFE seeds. The presets leave on a 64-bit valid/ready port to the lane's DSP equalizer.
 
 The block is one flat level, ``gabbro_cle``, in the ASAP7 kit, with 13 SRAM macros. Its core clock runs at 1,106.77 MHz at high rate and 537.11 MHz at low rate. The ports, registers and their protocols are given in the interface specification (interface.rst). This document gives the arithmetic, the pipeline, the memories, the clocking and the floorplan.
 
@@ -42,9 +42,9 @@ An estimate starts when the training port accepts ``train_start`` and runs these
      - 51
    * - Hand-offs between units and the preset register
      -
-     - about 20
+     - 5
 
-The estimate's cycle count runs from the clock edge that accepts ``train_start`` to the first edge at which ``preset_valid`` is 1. The specification's limit is 52,000 cycles, stated at four engines. The workload run of the testbench measures 48,861 cycles with four engines and 51,597 with two, so every legal engine count meets the limit on a clean lock. With two engines the margin is 403 cycles, and a lock at a raw error rate of 10% uses about a quarter of it. The block is built with two engines, which come nearest the planned size (see runs/).
+The requirements give a correlation pass of 171 x 64 / E cycles. The 65th lag costs one more pass of 171 rows where E divides 64, so the correlation takes 5,651 cycles against 5,472 at two engines, 2,915 against 2,736 at four and 1,547 against 1,368 at eight, and misses that figure. The estimate's cycle count runs from the clock edge that accepts ``train_start`` to the first edge at which ``preset_valid`` is 1. The specification's limit is 52,000 cycles, stated at four engines. The workload run of the testbench measures 48,861 cycles with four engines and 51,597 with two, so every legal engine count meets the limit on a clean lock. With two engines the margin is 403 cycles, and a lock at a raw error rate of 10% uses about a quarter of it. The block is built with two engines, which come nearest the planned size (see runs/).
 
 Arithmetic
 ----------
