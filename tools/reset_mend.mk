@@ -9,7 +9,8 @@ MEND_LP_DIR    := $(MEND_DIR)/1.6
 MEND_LP_CONFIG := signoff/$(DESIGN)_reset_1.6.toml
 MEND_LP_ARGS = LP_DIR=$(MEND_LP_DIR) LP_MEND_PATCH=eco/reset_mend/release_1.6.patch LP_CONFIG=$(MEND_LP_CONFIG) \
   LP_SIGNOFF_OUT=build/signoff/$(DESIGN)_reset_1.6 LP_FUNCTION_OUT=build/signoff/function_reset_1.6 \
-  LP_RESET_RUNS_LO=1 LP_POWER_DIR=build/power-reset_1.6 LP_FLOW_CONFIG=flow/config_reset_low_power.mk
+  LP_RESET_RUNS_LO=1 LP_POWER_DIR=build/power-reset_1.6 LP_FLOW_CONFIG=flow/config_reset_low_power.mk \
+  EXTRA_INPUTS_4_1_cts=flow/cts_pre_reset_low_power.tcl
 MEND_LP_FINAL_DEF := $(MEND_LP_DIR)/final/$(DESIGN).def
 
 mend-lp-%:
