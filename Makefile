@@ -305,3 +305,10 @@ doc/images/routed-low_power.png: $(LP_FINAL_DEF) flow/placed_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(LP_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
 	  IMAGE_MEMORIES="fakeram7_256x256 fakeregfile_64x64" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(LP_DIR)/routed_image.log 2>&1
+
+# picture of release 1.6.1's routed layout
+doc/images/routed-reset_1.6.png: $(MEND_LP_FINAL_DEF) flow/placed_image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(MEND_LP_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \
+	  IMAGE_MEMORIES="fakeram7_256x256 fakeregfile_64x64" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(MEND_LP_DIR)/routed_image.log 2>&1

@@ -4,3 +4,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_low_power.mk
 
 export SCAN_SYNC_PASS_CELLS = BUF HB INV
+
+# the sample bus's port buffers and isolation cells FIRM before the tree (cts_pre_reset_low_power.tcl)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre_reset_low_power.tcl
