@@ -4,3 +4,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_spares.mk
 
 export REPAIR_SCAN_ENABLE = 1
+
+# the trunk's first branch point inside the spare plan's keepout (cts_post_reset_spares.tcl)
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post_reset_spares.tcl
