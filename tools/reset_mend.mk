@@ -23,7 +23,7 @@ MEND_FLAGS_CONFIG := signoff/$(DESIGN)_reset_1.4.toml
 MEND_FLAGS_ARGS = SPARES_DIR=$(MEND_FLAGS_DIR) SPARES_SRC=$(MEND_FLAGS_SRC) SPARES_SRC_TARGET=mend-flags-src \
   SPARES_SYNTH_DIR=$(MEND_FLAGS_DIR)/synth SPARES_CONFIG=$(MEND_FLAGS_CONFIG) \
   SPARES_SIGNOFF_OUT=build/signoff/$(DESIGN)_reset_1.4 SPARES_RESET_RUNS_LO=1 \
-  SPARES_FLOW_CONFIG=flow/config_reset_spares.mk
+  SPARES_FLOW_CONFIG=flow/config_reset_spares.mk EXTRA_INPUTS_4_1_cts=flow/cts_post_reset_spares.tcl
 MEND_FLAGS_FINAL_DEF := $(MEND_FLAGS_DIR)/final/$(DESIGN).def
 
 .PHONY: mend-flags-src
