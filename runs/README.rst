@@ -846,7 +846,197 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - low_power.rst
+   * - reset-grade-1, reset-lp-1
+     - 2647634
+     - make mend-grade-gds, make mend-lp-gds: releases 1.2.1 and 1.6.1's first layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - mend16-slack
+     - 2647634, layout of reset-lp-1
+     - signoff run --only slack,electrical: both pass
+     - +52.0
+     - 0
+     - +11.2
+     -
+     -
+     -
+     - reset_mend.rst
+   * - reset-1.6-record-1
+     - 2647634, layout of reset-lp-1
+     - signoff run signoff/gabbro_cle_reset_1.6.toml --record: SIGNOFF FAIL, crossings (a chain ending on a synchronizer's first stage) and faults (a fault's copy did not build)
+     - +52.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     -
+     - reset_mend.rst
+   * - reset-flags-1, reset-1.4-record-1
+     - 2647634
+     - make mend-flags-gds; its sign-off stopped after electrical failed on 72 scan enable pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - reset-1.2-record
+     - 606ccd5, layout of reset-grade-1
+     - signoff run signoff/gabbro_cle_reset_1.2.toml --record: SIGNOFF PASS (30 checks, 24 minutes)
+     - +33.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,565
+     - reset_mend.rst
+   * - reset-lp-2, reset-flags-2
+     - 606ccd5
+     - make mend-lp-gds with inverters passed at the chains' tails, make mend-flags-gds with the scan enable's repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - reset-1.6-record-2, reset-1.4-record-2
+     - 606ccd5, layouts of reset-lp-2 and reset-flags-2
+     - signoff run --record: SIGNOFF PASS (30 checks each); own checks then failed (isolation, spare placement)
+     - +47.4, +48.1
+     - 0
+     - +11.2, +10.3
+     - 0
+     - 0
+     - 10,642, 10,756
+     - reset_mend.rst
+   * - reset-lp-3
+     - 22da90b
+     - make mend-lp-gds with the isolation cells FIRM from the tree on: release 1.6.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - ci-mend-1
+     - 22da90b, clean clone
+     - .ci/run with an empty HOME: make ci, 25 targets passed in 29 minutes beside sign-offs
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - reset-1.6-record-3
+     - 22da90b, layout of reset-lp-3
+     - signoff run signoff/gabbro_cle_reset_1.6.toml --record: SIGNOFF PASS (30 checks, 29 minutes)
+     - +51.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 10,668
+     - reset_mend.rst
+   * - reset-flags-3, reset-flags-4
+     - 028b406
+     - make mend-flags-gds with the trunk's branch point moved, then with a buffer where release 1.3's trunk turns: release 1.4.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - power-9, views-8
+     - fdd3954 tools, layout of reset-lp-3
+     - make mend-lp-power; make handoff views-check views-signoff-ports HANDOFF_RELEASE=1.6.1 (three scan_in hold checks negative in the views)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - corr-cycles-1
+     - c81414c
+     - make corr-cycles: the correlation's core cycles at 2, 4 and 8 lag engines
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - reset-1.4-record-3
+     - 8a65846, layout of reset-flags-4
+     - signoff run signoff/gabbro_cle_reset_1.4.toml --record: SIGNOFF PASS (30 checks, 26 minutes)
+     - +44.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 10,760
+     - reset_mend.rst
+   * - release-8
+     - fdd3954, layout of reset-lp-3
+     - signoff run signoff/gabbro_cle_reset_1.6.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 26 minutes)
+     - +51.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 10,668
+     - reset_mend.rst
+   * - release-9
+     - 8a65846, layout of reset-grade-1
+     - signoff run signoff/gabbro_cle_reset_1.2.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 25 minutes)
+     - +33.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,565
+     - reset_mend.rst
+   * - release-10
+     - 7de0976, layout of reset-flags-4
+     - signoff run signoff/gabbro_cle_reset_1.4.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 25 minutes)
+     - +44.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 10,760
+     - reset_mend.rst
+   * - ci-mend-2
+     - 8a65846, clean clone
+     - .ci/run with an empty HOME: make ci, 25 targets passed in 28 minutes beside sign-offs
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
+   * - rebuild-2, rebuild-3, rebuild-4
+     - 2647634, c81414c, fdd3954, clean clones
+     - make mend-lp-gds, mend-grade-gds, mend-flags-gds with an empty build folder: every routed DEF equal to the one in the project's checkout
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_mend.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst), and release 1.6 patches release 1.5's copy with eco/low_power (low_power.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst), release 1.6 patches release 1.5's copy with eco/low_power (low_power.rst), and releases 1.6.1, 1.4.1 and 1.2.1 patch the copies of releases 1.6, 1.4 and 1.1 with eco/reset_mend (reset_mend.rst).
