@@ -19,7 +19,7 @@ The mends
 - ``core_ready`` is the last stage of the core's reset synchronizer (a new output ``released`` of cle_reset_sync), which ``rst_n`` clears without an edge. The register in cle_estimate_ctrl is gone, and the crossing waiver names ``u_core_reset.stage[2]``.
 - The read pipeline's gate takes ``take | capture`` alone.
 
-The other crossings were read for the same two patterns. ``core_quiet``, ``settings_ack``, ``settings_pending`` and ``fetch_ack`` are registers of the core with a synchronous reset that another domain reads as a level; with the clock running in reset each clears at the first core edges of every reset and holds through it. The mux controller's registers and the ring domain's run on clocks that never stop. ``settings_transfer`` and ``fetch_index`` load only on an issue of the ring domain, never on its reset, and no other register that a domain other than its own samples is loaded by a reset. The interface specification (section rst_n), the block plan (section Resets), the clock mux document and the integration manual describe the clock running from clk_lo in reset; the minimum length of ``rst_n`` stays 16 clk_lo periods.
+The other crossings were read for the same two patterns. ``core_quiet``, ``settings_ack``, ``settings_pending`` and ``fetch_ack`` are registers of the core with a synchronous reset that another domain reads as a level; with the clock running in reset each clears at the first core edges of every reset and holds through it. The mux controller's registers and the ring domain's run on clocks that never stop. ``settings_transfer`` and ``fetch_index`` load only as the ring domain raises a request, never on its reset, and no other register that a domain other than its own samples is loaded by a reset. The interface specification (section rst_n), the block plan (section Resets), the clock mux document and the integration manual describe the clock running from clk_lo in reset; the minimum length of ``rst_n`` stays 16 clk_lo periods.
 
 Tests
 -----
