@@ -121,6 +121,8 @@ Sign-off
      - reset-lp-3, reset-grade-1, reset-flags-4
      - SIGNOFF PASS with 31 checks and record 16 of 16 each, in 26, 25 and 25 minutes (commits fdd3954, 8a65846 and 7de0976)
 
+reset-signoff-1.6.1 ran ``make signoff-1.6.1 SIGNOFF_FLAGS="-j 12"`` in a clean clone of commit 66268d7 with an empty build folder, in 53 minutes. It built releases 1.0 to 1.3's layouts and release 1.6.1's, found the routed DEF equal to runs/release-1.6.1.def.sha256, and gave SIGNOFF PASS with 30 checks and record 16 of 16 (the lock check N/A, as the clone has no lock beside it; release-8 compared the lock), and the own checks passed.
+
 Quick runs with ``--only`` judged each new layout before its whole sign-off: slack and electrical on reset-lp-1 (setup +52.0, hold +11.2 ps), crossings and electrical on reset-lp-2, electrical, slack and crossings on reset-flags-2 (+48.1, +10.3 ps), and crossings, electrical and slack on reset-lp-3.
 
 .. code-block:: text

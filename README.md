@@ -20,7 +20,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.1, 1.4.1 and 1.6.1 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.1`, `make signoff-1.4.1` and `make signoff-1.6.1` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.1, 1.4.1 and 1.6.1 have not been through a whole `make signoff` yet. `make handoff HANDOFF_RELEASE=1.6.1` builds release 1.6.1's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.1, 1.4.1 and 1.6.1 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.1`, `make signoff-1.4.1` and `make signoff-1.6.1` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.1, 1.4.1 and 1.6.1 have not been through a whole `make signoff` yet (`make signoff-1.6.1` from a clean checkout of commit 66268d7 passed in 53 minutes). `make handoff HANDOFF_RELEASE=1.6.1` builds release 1.6.1's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -30,7 +30,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, releases 1.6.1, 1.4.1 and 1.2.1 (reset mends)
 
-Figures come from each release's sign-off with `--record` on its released layout, reset-1.6-record-3 (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 22da90b, layout reset-lp-3), reset-1.4-record-3 (commit 8a65846, layout reset-flags-4) and reset-1.2-record (commit 606ccd5, layout reset-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.1's power comes from power-9 (`make mend-lp-power`, power-8's method) and its views from views-8. Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/reset_mend.rst. CI at commits 22da90b and 8a65846 passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 29 and 28 minutes. `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-8 at commit fdd3954, release-9 at 8a65846, release-10 at 7de0976). The releases are tagged v1.6.1, v1.4.1 and v1.2.1. What is open is the hold that release 1.6.1's hand-off views give two scan inputs; the weaknesses are listed under Known weaknesses.
+Figures come from each release's sign-off with `--record` on its released layout, reset-1.6-record-3 (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 22da90b, layout reset-lp-3), reset-1.4-record-3 (commit 8a65846, layout reset-flags-4) and reset-1.2-record (commit 606ccd5, layout reset-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.1's power comes from power-9 (`make mend-lp-power`, power-8's method) and its views from views-8. Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/reset_mend.rst. CI at commits 22da90b and 8a65846 passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 29 and 28 minutes. `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-8 at commit fdd3954, release-9 at 8a65846, release-10 at 7de0976). `make signoff-1.6.1` from a clean checkout of commit 66268d7 rebuilt release 1.6.1's DEF byte for byte and gave SIGNOFF PASS with record 16 of 16 and its own checks passing, in 53 minutes (reset-signoff-1.6.1). The releases are tagged v1.6.1, v1.4.1 and v1.2.1. What is open is the hold that release 1.6.1's hand-off views give two scan inputs; the weaknesses are listed under Known weaknesses.
 
 | Target (specification) | Release 1.6.1 | Release 1.4.1 | Release 1.2.1 | Run | State |
 |---|---|---|---|---|---|
@@ -53,7 +53,7 @@ Figures come from each release's sign-off with `--record` on its released layout
 | DRC, LVS, routing, electrical, power grid | all pass | all pass | all pass | record runs | met |
 | Own checks: floorplan, scan shift through 16 chains on the routed netlist, four-state, clock mux switching, spare plan and spare check, isolation | all pass | all pass | all pass | own checks | met |
 | Hand-off views | views-check passes 11,471 items; of 190 port checks against the sign-off, every one where the view is the more optimistic is within 2 ps (worst +0.4 ps), but the views give scan_in[12] and scan_in[6] a hold of -3.5 and -0.4 ps at the fast corner (func_lo: -3.7 and -0.4 ps), where the sign-off gives +2.5 ps | not made | not made | views-8 | open: the views give two scan inputs a negative hold |
-| Routed DEF rebuilt byte for byte from a clean checkout | equal (clone of fdd3954) | equal (clone of fdd3954) | equal (clone of 2647634) | runs/reset_mend.rst | met |
+| Routed DEF rebuilt byte for byte from a clean checkout | equal (clone of fdd3954); `make signoff-1.6.1` from a clean checkout of 66268d7: equal, SIGNOFF PASS with record 16 of 16, own checks pass (53 minutes) | equal (clone of fdd3954) | equal (clone of 2647634) | runs/reset_mend.rst | met |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record 16 of 16 (26 minutes, commit fdd3954) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 7de0976) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 8a65846) | release-8, release-9, release-10 | met |
 
 ## Targets and results, release 1.6 (idle power recovery)
@@ -249,7 +249,7 @@ Releases 1.6.1, 1.4.1 and 1.2.1 add the first ten, release 1.6 the seven after t
 - From a random power-on state the clk_lo chain can open while a randomly enabled clk_hi chain is still closing, about one clk_lo period before the mux's reset closes it, as release 1.6's random gates could; the switching simulation from random states saw no phase under 452 ps.
 - Release 1.4.1 is a new layout, not a metal-only ECO, and its trunk is held to the spare plan's keepout by a buffer that its post-tree hook places where release 1.3's trunk turns, because the tree builder puts the first branch point elsewhere in each layout. Release 1.6.1 holds its isolation cells FIRM from the clock tree on, after its second layout's tree moved seven of them past 5 um.
 - Release 1.6.1's hand-off views give scan_in[12] and scan_in[6] a hold of -3.5 and -0.4 ps at the fast corner, where the sign-off gives +2.5 ps (views-8), so views-signoff-ports fails on them; the paths were not padded, and the top must add the margin. The hand-off views of releases 1.4.1 and 1.2.1 were not made, and their idle power was not measured; only their sign-off's workload power was.
-- Releases 1.2.1, 1.4.1 and 1.6.1 have not been through a whole `make signoff` from a clean checkout; their routed DEFs were rebuilt byte for byte from clean clones and signed off in the project's checkout.
+- Releases 1.2.1, 1.4.1 and 1.6.1 have not been through a whole `make signoff` from a clean checkout, and releases 1.4.1 and 1.2.1 not through their own `make signoff-1.4.1` and `make signoff-1.2.1`; their routed DEFs were rebuilt byte for byte from clean clones and signed off in the project's checkout, and release 1.6.1 passed `make signoff-1.6.1` from a clean checkout.
 - Release 1.6's plan was reviewed after the first form of its RTL had been written and simulated; the review's fixes went into the plan, the layout's scripts, the checks and the tests (runs/low_power.rst).
 - No test at the ports can tell whether release 1.6's capture is shut and its bus isolated between estimates, and a capture or isolation that opens one or two edges late is invisible at the ports, since the lock's first candidate is word 4; only the power runs show the gating. The new tests hold every estimate to a back end of 7,887 cycles that the bench derived, which the specification does not give.
 - An isolation cell's enable input stuck at 1 is untestable by scan; such a defect costs the lane the isolation's idle saving only.
