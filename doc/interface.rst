@@ -118,7 +118,7 @@ Training handshake
      - ``train_error`` is 1 from
    * - 1
      - lock timeout: no window passed by word ``LOCK_TIMEOUT``
-     - 4 edges after the later of word ``LOCK_TIMEOUT`` and word s + 19 of the last window's seed word s (edge T0 + 5 when ``LOCK_TIMEOUT`` is 0)
+     - 3 edges after word s + 19 of the last window's seed word s where s + 19 is at or after word ``LOCK_TIMEOUT``, else 4 edges after word ``LOCK_TIMEOUT`` (edge T0 + 5 when ``LOCK_TIMEOUT`` is 0)
    * - 2
      - lock lost during averaging
      - 5 edges after the last word of the failing window
@@ -293,7 +293,7 @@ Registers 0x01 to 0x04 are the settings. The ring domain holds them and sends a 
 Results
 ~~~~~~~
 
-The core's results are read through a window. A write of RESULT_INDEX clears RESULT_STATUS and sends the index to the core, which reads the word at one core clock edge and sends it back. RESULT_DATA and RESULT_STATUS change together. While the core runs they change at the third clk_ring edge after the edge that takes byte 3 of the RESULT_INDEX write, or at the fifth when the write replaces an open fetch. A fetch that meets a core in reset, or a core clock stopped by a rate switch, and a write that replaces such a fetch complete within 10 ring cycles of the first core edge out of reset or after the switch. A write of RESULT_INDEX while a fetch is open replaces its index, and RESULT_STATUS rises only for the newest index.
+The core's results are read through a window. A write of RESULT_INDEX clears RESULT_STATUS and sends the index to the core, which reads the word at one core clock edge and sends it back. RESULT_DATA and RESULT_STATUS change together. While the core runs they change at the third clk_ring edge after the edge that takes byte 3 of the RESULT_INDEX write, or by the eighth where another RESULT_INDEX write was taken in the five ring cycles before. A fetch that meets a core in reset, or a core clock stopped by a rate switch, and a write that replaces such a fetch complete within 10 ring cycles of the first core edge out of reset or after the switch. A write of RESULT_INDEX while a fetch is open replaces its index, and RESULT_STATUS rises only for the newest index.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ Other indexes read 0. Results are written as the estimate computes them: the cor
 Rate switch
 -----------
 
-``train_rate_hi`` is asynchronous. A change of it that lasts two clk_lo periods or more starts a rate switch. The core then ends a running estimate with error code 3, or withdraws a waiting preset with error code 3, on an edge of the old clock, and stops accepting ``train_start``. The core clock then stops, for between 10 and 40 clk_lo periods, and resumes at the new rate. A change back during the switch waits until the switch completes, and then starts another switch. A change shorter than two clk_lo periods may be missed, or may cause two switches. A DSP that sees ``preset_valid`` fall without a transfer keeps its previous presets.
+``train_rate_hi`` is asynchronous. A change of it that lasts two clk_lo periods or more starts a rate switch. The core then ends a running estimate with error code 3, or withdraws a waiting preset with error code 3, on an edge of the old clock, and stops accepting ``train_start``. The core clock then stops, for between 10 and 40 clk_lo periods, and resumes at the new rate. A ``train_start`` held through the switch is accepted within 46 clk_lo periods of the edge that raised error code 3. A change back during the switch waits until the switch completes, and then starts another switch. A change shorter than two clk_lo periods may be missed, or may cause two switches. A DSP that sees ``preset_valid`` fall without a transfer keeps its previous presets.
 
 Resets
 ------
