@@ -8,7 +8,7 @@ GRADE_FLOW_CONFIG := flow/config_$(GRADE).mk
 GRADE_CONFIG      := signoff/$(DESIGN)_$(GRADE).toml
 GRADE_RESULTS     := $(abspath $(GRADE_DIR)/flow)/orfs/results/asap7/$(DESIGN)/$(GRADE)
 GRADE_FINAL_DEF   := $(GRADE_DIR)/final/$(DESIGN).def
-# the sources, their make target and the sign-off's folder, which release 1.2.1 sets
+# the sources, their make target and the sign-off's folder, which release 1.2.2 sets
 GRADE_SRC         := $(ECO_SRC)
 GRADE_SRC_TARGET  := eco-src
 GRADE_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(GRADE)

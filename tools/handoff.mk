@@ -3,8 +3,8 @@
 # release 1.1's views, from the ECO's database, unless HANDOFF_RELEASE=1.0 asks for release 1.0's,
 # HANDOFF_RELEASE=1.2 for the 112 Gb/s grade's, HANDOFF_RELEASE=1.3 for the layout with spares or
 # HANDOFF_RELEASE=1.4 for the clamp flags' metal-only ECO on it, HANDOFF_RELEASE=1.5 for the derivative on
-# 256x256 SRAMs, HANDOFF_RELEASE=1.6 for its layout with the idle power recovered, and HANDOFF_RELEASE=1.6.1,
-# 1.4.1 or 1.2.1 for the layouts with the reset mends
+# 256x256 SRAMs, HANDOFF_RELEASE=1.6 for its layout with the idle power recovered, and HANDOFF_RELEASE=1.6.2,
+# 1.4.2 or 1.2.2 for the layouts with the reset mends
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_DIR      := build/handoff-$(HANDOFF_RELEASE)
 HANDOFF_WORK     := build/handoff_work-$(HANDOFF_RELEASE)
@@ -47,7 +47,7 @@ HANDOFF_GDS := build/low_power/final/$(DESIGN).gds
 HANDOFF_SDC := constraints/$(DESIGN)_wide_sram.sdc
 HANDOFF_PARASITICS := build/signoff/$(DESIGN)_low_power/parasitics
 MACRO_LIBS  := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
-else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.6.1)
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.6.2)
 HANDOFF_DB  := $(abspath build/reset_mend/1.6/flow)/orfs/results/asap7/$(DESIGN)/low_power/6_final.odb
 HANDOFF_DEF := build/reset_mend/1.6/final/$(DESIGN).def
 HANDOFF_GDS := build/reset_mend/1.6/final/$(DESIGN).gds
@@ -55,13 +55,13 @@ HANDOFF_SDC := constraints/$(DESIGN)_wide_sram.sdc
 HANDOFF_PARASITICS := build/signoff/$(DESIGN)_reset_1.6/parasitics
 HANDOFF_CLOCK_MUX_ARGS := CLOCK_MUX_RTL=$(abspath build/reset_mend/1.6)/src/rtl CLOCK_MUX_RESET_RUNS_LO=1
 MACRO_LIBS  := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
-else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.4.1)
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.4.2)
 HANDOFF_DB  := $(abspath build/reset_mend/1.4/flow)/orfs/results/asap7/$(DESIGN)/spares/6_final.odb
 HANDOFF_DEF := build/reset_mend/1.4/final/$(DESIGN).def
 HANDOFF_GDS := build/reset_mend/1.4/final/$(DESIGN).gds
 HANDOFF_PARASITICS := build/signoff/$(DESIGN)_reset_1.4/parasitics
 HANDOFF_CLOCK_MUX_ARGS := CLOCK_MUX_RTL=$(abspath build/reset_mend/1.4/src)/rtl CLOCK_MUX_RESET_RUNS_LO=1
-else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.2.1)
+else ifeq ($(HANDOFF_SNAPSHOT)$(HANDOFF_RELEASE),1.2.2)
 HANDOFF_DB  := $(abspath build/reset_mend/1.2/flow)/orfs/results/asap7/$(DESIGN)/112g/6_final.odb
 HANDOFF_DEF := build/reset_mend/1.2/final/$(DESIGN).def
 HANDOFF_GDS := build/reset_mend/1.2/final/$(DESIGN).gds

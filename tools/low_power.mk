@@ -6,7 +6,7 @@ LP             := low_power
 LP_DIR         := build/$(LP)
 LP_SRC         := $(LP_DIR)/src
 LP_PATCH       := eco/$(LP)/$(LP).patch
-# a patch applied after LP_PATCH, and the sign-off's folder, which release 1.6.1 sets
+# patches applied after LP_PATCH, in order, and the sign-off's folder, which release 1.6.2 sets
 LP_MEND_PATCH  :=
 LP_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(LP)
 LP_FUNCTION_OUT := build/signoff/function_$(LP)
@@ -30,7 +30,7 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS) RTL_FILES="$$(ls $(LP_SRC)/rtl
 lp-src: wide-src
 	rm -rf $(LP_DIR)/src.new && mkdir -p $(LP_DIR) && cp -r $(WIDE_SRC) $(LP_DIR)/src.new
 	patch -s -p1 --no-backup-if-mismatch -d $(LP_DIR)/src.new < $(LP_PATCH)
-	$(if $(LP_MEND_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(LP_DIR)/src.new < $(LP_MEND_PATCH))
+	$(foreach patch,$(LP_MEND_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(LP_DIR)/src.new < $(patch) &&) true
 	mkdir -p $(LP_SRC) && rsync -rc --delete $(LP_DIR)/src.new/ $(LP_SRC)/ && rm -rf $(LP_DIR)/src.new
 
 lp-%: lp-src

@@ -1,13 +1,14 @@
-# Releases 1.6.1, 1.4.1 and 1.2.1: releases 1.6, 1.4 and 1.2 with the reset mends (eco/reset_mend), each a
-# new layout in its release's flow variant and footprint, in build/reset_mend/1.6, 1.4 and 1.2. Every target
+# Releases 1.6.2, 1.4.2 and 1.2.2: releases 1.6, 1.4 and 1.2 with the reset mends (eco/reset_mend, each
+# release's patch and then its settings status patch), each a new layout in its release's flow variant and
+# footprint, in build/reset_mend/1.6, 1.4 and 1.2. Every target
 # of those variants runs for them as mend-lp-TARGET, mend-flags-TARGET and mend-grade-TARGET (mend-lp-gds,
 # mend-flags-own-checks, mend-grade-place, ...).
 MEND_DIR := build/reset_mend
 
-# release 1.6.1: release 1.6's sources and the mend, in the flow variant low_power
+# release 1.6.2: release 1.6's sources and the mend, in the flow variant low_power
 MEND_LP_DIR    := $(MEND_DIR)/1.6
 MEND_LP_CONFIG := signoff/$(DESIGN)_reset_1.6.toml
-MEND_LP_ARGS = LP_DIR=$(MEND_LP_DIR) LP_MEND_PATCH=eco/reset_mend/release_1.6.patch LP_CONFIG=$(MEND_LP_CONFIG) \
+MEND_LP_ARGS = LP_DIR=$(MEND_LP_DIR) LP_MEND_PATCH="eco/reset_mend/release_1.6.patch eco/reset_mend/status_1.6.patch" LP_CONFIG=$(MEND_LP_CONFIG) \
   LP_SIGNOFF_OUT=build/signoff/$(DESIGN)_reset_1.6 LP_FUNCTION_OUT=build/signoff/function_reset_1.6 \
   LP_RESET_RUNS_LO=1 LP_POWER_DIR=build/power-reset_1.6 LP_FLOW_CONFIG=flow/config_reset_low_power.mk \
   EXTRA_INPUTS_4_1_cts=flow/cts_pre_reset_low_power.tcl
@@ -16,7 +17,7 @@ MEND_LP_FINAL_DEF := $(MEND_LP_DIR)/final/$(DESIGN).def
 mend-lp-%:
 	$(MAKE) --no-print-directory $(MEND_LP_ARGS) lp-$*
 
-# release 1.4.1: release 1.4's sources and the mend, in the flow variant spares with its own netlist
+# release 1.4.2: release 1.4's sources and the mend, in the flow variant spares with its own netlist
 MEND_FLAGS_DIR    := $(MEND_DIR)/1.4
 MEND_FLAGS_SRC    := $(MEND_FLAGS_DIR)/src
 MEND_FLAGS_CONFIG := signoff/$(DESIGN)_reset_1.4.toml
@@ -30,12 +31,13 @@ MEND_FLAGS_FINAL_DEF := $(MEND_FLAGS_DIR)/final/$(DESIGN).def
 mend-flags-src: flags-src
 	rm -rf $(MEND_FLAGS_DIR)/src.new && mkdir -p $(MEND_FLAGS_DIR) && cp -r $(FLAGS_SRC) $(MEND_FLAGS_DIR)/src.new
 	patch -s -p1 --no-backup-if-mismatch -d $(MEND_FLAGS_DIR)/src.new < eco/reset_mend/release_1.4.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(MEND_FLAGS_DIR)/src.new < eco/reset_mend/status_1.4.patch
 	mkdir -p $(MEND_FLAGS_SRC) && rsync -rc --delete $(MEND_FLAGS_DIR)/src.new/ $(MEND_FLAGS_SRC)/ && rm -rf $(MEND_FLAGS_DIR)/src.new
 
 mend-flags-%:
 	$(MAKE) --no-print-directory $(MEND_FLAGS_ARGS) spares-$*
 
-# release 1.2.1: release 1.1's sources and the mend, in the flow variant 112g
+# release 1.2.2: release 1.1's sources and the mend, in the flow variant 112g
 MEND_GRADE_DIR    := $(MEND_DIR)/1.2
 MEND_GRADE_SRC    := $(MEND_GRADE_DIR)/src
 MEND_GRADE_CONFIG := signoff/$(DESIGN)_reset_1.2.toml
@@ -47,6 +49,7 @@ MEND_GRADE_FINAL_DEF := $(MEND_GRADE_DIR)/final/$(DESIGN).def
 mend-grade-src: eco-src
 	rm -rf $(MEND_GRADE_DIR)/src.new && mkdir -p $(MEND_GRADE_DIR) && cp -r $(ECO_SRC) $(MEND_GRADE_DIR)/src.new
 	patch -s -p1 --no-backup-if-mismatch -d $(MEND_GRADE_DIR)/src.new < eco/reset_mend/release_1.1.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(MEND_GRADE_DIR)/src.new < eco/reset_mend/status_1.1.patch
 	mkdir -p $(MEND_GRADE_SRC) && rsync -rc --delete $(MEND_GRADE_DIR)/src.new/ $(MEND_GRADE_SRC)/ && rm -rf $(MEND_GRADE_DIR)/src.new
 
 mend-grade-%:
@@ -77,7 +80,7 @@ mend-clock-mux-fault:
 	  || { echo "mend-clock-mux-fault: FAIL, no reset failed for want of core edges"; exit 1; }
 	@echo "mend-clock-mux-fault: PASS, the mux before the mend failed the reset checks"
 
-# the correlation's core cycles on the workload at 2, 4 and 8 lag engines, on release 1.6.1's sources
+# the correlation's core cycles on the workload at 2, 4 and 8 lag engines, on release 1.6.2's sources
 CORR_DIR := build/corr_cycles
 .PHONY: corr-cycles
 corr-cycles: mend-lp-src

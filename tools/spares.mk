@@ -9,7 +9,7 @@ SPARES_PLAN        := flow/spare_plan.txt
 SPARES_RESULTS     := $(abspath $(SPARES_DIR)/flow)/orfs/results/asap7/$(DESIGN)/$(SPARES)
 SPARES_FINAL_DEF   := $(SPARES_DIR)/final/$(DESIGN).def
 SPARES_CHAINS      := $(abspath $(SPARES_DIR)/flow)/scan_chains.txt
-# the sources, their make target, the netlist's folder and the sign-off's folder, which release 1.4.1 sets
+# the sources, their make target, the netlist's folder and the sign-off's folder, which release 1.4.2 sets
 SPARES_SRC         := $(ECO_SRC)
 SPARES_SRC_TARGET  := eco-src
 SPARES_SYNTH_DIR   := $(ECO_SYNTH_DIR)
