@@ -60,21 +60,21 @@ vt-share:
 
 # The whole sign-off from a clean checkout: each released layout rebuilt, signed off, held to the routed
 # DEF that runs/ records for it, and given the project's own checks. Each release has its own target
-# (signoff-1.0 to signoff-1.6, signoff-1.2.1, signoff-1.4.1 and signoff-1.6.1); release 1.1 is an ECO on
-# release 1.0's database, releases 1.2, 1.2.1, 1.3 and 1.4.1 compare their macros with release 1.1's,
-# release 1.4 is an ECO on release 1.3's database, and the spare plans of releases 1.5, 1.6 and 1.6.1 keep
+# (signoff-1.0 to signoff-1.6, signoff-1.2.2, signoff-1.4.2 and signoff-1.6.2); release 1.1 is an ECO on
+# release 1.0's database, releases 1.2, 1.2.2, 1.3 and 1.4.2 compare their macros with release 1.1's,
+# release 1.4 is an ECO on release 1.3's database, and the spare plans of releases 1.5, 1.6 and 1.6.2 keep
 # clear of the trunks of releases 1.1 to 1.3 and their frozen start is release 1.3's DEF, so those targets
 # build what they start from.
 SIGNOFF_FLAGS ?=
 ECO_CONFIG    := signoff/$(DESIGN)_$(ECO).toml
 FINAL_NETLIST := $(RESULTS)/6_final.v
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
-.PHONY: signoff-1.2.1 signoff-1.4.1 signoff-1.6.1
+.PHONY: signoff-1.2.2 signoff-1.4.2 signoff-1.6.2
 signoff:
 	@mkdir -p build && date +%s > build/signoff.start
 	$(MAKE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
-	$(MAKE) signoff-1.2.1 signoff-1.4.1 signoff-1.6.1
-	@echo "make signoff: releases 1.0 to 1.6, 1.2.1, 1.4.1 and 1.6.1 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
+	$(MAKE) signoff-1.2.2 signoff-1.4.2 signoff-1.6.2
+	@echo "make signoff: releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 signed off in $$(( ($$(date +%s) - $$(cat build/signoff.start)) / 60 )) minutes"
 
 signoff-1.0:
 	$(MAKE) gds
@@ -137,37 +137,37 @@ signoff-1.6:
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(LP)
 	$(MAKE) lp-own-checks
 
-# releases 1.2.1, 1.4.1 and 1.6.1, the reset mends of releases 1.2, 1.4 and 1.6 in new layouts
-signoff-1.2.1:
+# releases 1.2.2, 1.4.2 and 1.6.2, the reset mends of releases 1.2, 1.4 and 1.6 in new layouts
+signoff-1.2.2:
 	$(MAKE) gds
 	$(MAKE) eco-gds
 	$(MAKE) mend-grade-gds
-	$(MAKE) release-def-check RELEASES=1.2.1
+	$(MAKE) release-def-check RELEASES=1.2.2
 	signoff run $(MEND_GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_reset_1.2
 	$(MAKE) mend-grade-own-checks
 
-signoff-1.4.1:
+signoff-1.4.2:
 	$(MAKE) gds
 	$(MAKE) eco-gds
 	$(MAKE) grade-gds
 	$(MAKE) spares-gds
 	$(MAKE) mend-flags-gds
-	$(MAKE) release-def-check RELEASES=1.4.1
+	$(MAKE) release-def-check RELEASES=1.4.2
 	signoff run $(MEND_FLAGS_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_reset_1.4
 	$(MAKE) mend-flags-own-checks
 
-signoff-1.6.1:
+signoff-1.6.2:
 	$(MAKE) gds
 	$(MAKE) eco-gds
 	$(MAKE) grade-gds
 	$(MAKE) spares-gds
 	$(MAKE) mend-lp-gds
-	$(MAKE) release-def-check RELEASES=1.6.1
+	$(MAKE) release-def-check RELEASES=1.6.2
 	signoff run $(MEND_LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_reset_1.6
 	$(MAKE) mend-lp-own-checks
 
 # the rebuilt routed DEFs of the releases against the SHA-256 that runs/ records for each
-RELEASES        ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.2.1 1.4.1 1.6.1
+RELEASES        ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.2.2 1.4.2 1.6.2
 RELEASE_DEF_1.0 ?= build/final/$(DESIGN).def
 RELEASE_DEF_1.1 ?= $(ECO_FINAL_DEF)
 RELEASE_DEF_1.2 ?= $(GRADE_FINAL_DEF)
@@ -175,9 +175,9 @@ RELEASE_DEF_1.3 ?= $(SPARES_FINAL_DEF)
 RELEASE_DEF_1.4 ?= $(FLAGS_FINAL_DEF)
 RELEASE_DEF_1.5 ?= $(WIDE_FINAL_DEF)
 RELEASE_DEF_1.6 ?= $(LP_FINAL_DEF)
-RELEASE_DEF_1.2.1 ?= $(MEND_GRADE_FINAL_DEF)
-RELEASE_DEF_1.4.1 ?= $(MEND_FLAGS_FINAL_DEF)
-RELEASE_DEF_1.6.1 ?= $(MEND_LP_FINAL_DEF)
+RELEASE_DEF_1.2.2 ?= $(MEND_GRADE_FINAL_DEF)
+RELEASE_DEF_1.4.2 ?= $(MEND_FLAGS_FINAL_DEF)
+RELEASE_DEF_1.6.2 ?= $(MEND_LP_FINAL_DEF)
 .PHONY: release-def-check
 release-def-check:
 	@status=0; for pair in $(foreach release,$(RELEASES),$(release):$(RELEASE_DEF_$(release))); do \
@@ -306,7 +306,7 @@ doc/images/routed-low_power.png: $(LP_FINAL_DEF) flow/placed_image.tcl
 	  IMAGE_MEMORIES="fakeram7_256x256 fakeregfile_64x64" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(LP_DIR)/routed_image.log 2>&1
 
-# picture of release 1.6.1's routed layout
+# picture of release 1.6.2's routed layout
 doc/images/routed-reset_1.6.png: $(MEND_LP_FINAL_DEF) flow/placed_image.tcl
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(abspath $(MEND_LP_FINAL_DEF)) FLOW_IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.5 \

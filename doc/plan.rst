@@ -276,7 +276,7 @@ Resets
 
 ``rst_n`` enters the core through a reset synchronizer that asserts at once and releases only once the mux reports a running chain. The core's control registers have a synchronous reset, so their outputs change only on clock edges. The controller samples ``rst_n`` through a two-stage synchronizer without an asynchronous reset, so the running chain keeps clk_core going for at least two core edges after ``rst_n`` falls. Those edges clear ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` while the neighbours still run. The controller then stops the clk_hi chain and runs the clk_lo chain until ``rst_n`` rises, so that the synchronous resets also land where ``rst_n`` falls while the clock is stopped, for a rate switch or at power-on.
 
-After ``rst_n`` rises the controller stops the clk_lo chain and enables the chain that the synchronized select names. Once the chain is seen on, the core's reset synchronizer sees the mux running and releases the core two edges later. Every unit's clock gate but the result read pipeline's is forced on while the core is in reset, so the synchronous resets land. The read pipeline has no reset, and its gate stays shut in reset so that a fetched word holds while the ring domain samples it. Datapath registers have no reset. The ring domain reads ``core_ready`` from the last stage of the core's reset synchronizer, which ``rst_n`` clears without a clock edge, so that every core reset marks the settings for sending again.
+After ``rst_n`` rises the controller stops the clk_lo chain and enables the chain that the synchronized select names. Once the chain is seen on, the core's reset synchronizer sees the mux running and releases the core two edges later. Every unit's clock gate but the result read pipeline's is forced on while the core is in reset, so the synchronous resets land. The read pipeline has no reset, and its gate stays shut in reset so that a fetched word holds while the ring domain samples it. Datapath registers have no reset. The ring domain reads ``core_ready`` from the last stage of the core's reset synchronizer, which ``rst_n`` clears without a clock edge, so that every core reset marks the settings for sending again. The level that tells the ring domain a settings copy still waits in the core is held at 1 while the core is in reset, because the ring domain sees it and ``core_ready`` through separate synchronizers, in either order, and SETTINGS_STATUS must not fall between the two.
 
 Modes
 ~~~~~

@@ -80,7 +80,7 @@ reason = "the fetched word is held by the core from its acknowledge until the re
 [frozen]
 start = "build/eco/seed_clamp/final/gabbro_cle.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2.1 is a new layout of the 112 Gb/s grade, release 1.1's function with the reset mends, in release 1.1's footprint, so that one retimer floorplan takes either grade; the macros stand where they stand in release 1.1, which the project's floorplan check compares"
+reason = "release 1.2.2 is a new layout of the 112 Gb/s grade, release 1.1's function with the reset mends, in release 1.1's footprint, so that one retimer floorplan takes either grade; the macros stand where they stand in release 1.1, which the project's floorplan check compares"
 
 [[fault]]
 patch = "eco/seed_clamp/faults/release_clamp.patch"
@@ -94,5 +94,10 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/reset_mend/faults/fetch_forced_1_1.patch"
+build = "make mend-grade-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/reset_mend/faults/status_cleared_1_1.patch"
 build = "make mend-grade-src"
 fails = "bench"

@@ -80,7 +80,7 @@ reason = "the fetched word is held by the core from its acknowledge until the re
 [frozen]
 start = "build/spares/final/gabbro_cle.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4.1 is a new layout of release 1.4's function with the reset mends, with spare cells, in release 1.3's footprint, so that the top takes it where release 1.4 stood; the macros stand where they stand in release 1.1, which the project's floorplan check compares"
+reason = "release 1.4.2 is a new layout of release 1.4's function with the reset mends, with spare cells, in release 1.3's footprint, so that the top takes it where release 1.4 stood; the macros stand where they stand in release 1.1, which the project's floorplan check compares"
 
 [[fault]]
 patch = "eco/seed_clamp/faults/release_clamp.patch"
@@ -99,5 +99,10 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/reset_mend/faults/fetch_forced_1_4.patch"
+build = "make mend-flags-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/reset_mend/faults/status_cleared_1_4.patch"
 build = "make mend-flags-src"
 fails = "bench"

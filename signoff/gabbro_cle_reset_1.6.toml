@@ -88,7 +88,7 @@ reason = "the fetched word is held by the core from its acknowledge until the re
 [frozen]
 start = "build/spares/final/gabbro_cle.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6.1 is a new layout of release 1.6's function with the reset mends, in release 1.3's footprint, so that the top places it where release 1.6 stood; the standard cells are new, and the project's floorplan check compares the macros with the block plan"
+reason = "release 1.6.2 is a new layout of release 1.6's function with the reset mends, in release 1.3's footprint, so that the top places it where release 1.6 stood; the standard cells are new, and the project's floorplan check compares the macros with the block plan"
 
 [[fault]]
 patch = "eco/seed_clamp/faults/release_clamp.patch"
@@ -122,5 +122,10 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/reset_mend/faults/fetch_forced_1_6.patch"
+build = "make mend-lp-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/reset_mend/faults/status_cleared_1_6.patch"
 build = "make mend-lp-src"
 fails = "bench"

@@ -86,7 +86,7 @@
     "plusargs": [
       "+test=workload +cases=build/reset_mend/1.4/src/tests/cases/",
       "+test=lowrate,ratechange +cases=build/reset_mend/1.4/src/tests/cases/",
-      "+test=core_reset,ring_reset,reset_switch +cases=build/reset_mend/1.4/src/tests/cases/",
+      "+test=core_reset,ring_reset,reset_switch,status_reset +cases=build/reset_mend/1.4/src/tests/cases/",
       "+test=gaps_ready,lock +cases=build/reset_mend/1.4/src/tests/cases/",
       "+test=cases,flags_error4 +cases=build/reset_mend/1.4/src/tests/cases/",
       "+test=power_on,wrap,ring +verilator+rand+reset+2 +verilator+seed+19 +cases=build/reset_mend/1.4/src/tests/cases/",

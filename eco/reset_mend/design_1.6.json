@@ -86,7 +86,7 @@
     "plusargs": [
       "+test=workload +cases=build/reset_mend/1.6/src/tests/cases/",
       "+test=lowrate,ratechange,idle_retrain +cases=build/reset_mend/1.6/src/tests/cases/",
-      "+test=core_reset,ring_reset,idle_resets,reset_switch +cases=build/reset_mend/1.6/src/tests/cases/",
+      "+test=core_reset,ring_reset,idle_resets,reset_switch,status_reset +cases=build/reset_mend/1.6/src/tests/cases/",
       "+test=gaps_ready,lock,idle_gate +cases=build/reset_mend/1.6/src/tests/cases/",
       "+test=cases,flags_error4 +cases=build/reset_mend/1.6/src/tests/cases/",
       "+test=idle_start,wrap,ring +verilator+rand+reset+2 +verilator+seed+19 +cases=build/reset_mend/1.6/src/tests/cases/",
