@@ -56,47 +56,47 @@ gabbro_cle_low_power,synth_cells,58603
 gabbro_cle_low_power,timed_endpoints,88513
 gabbro_cle_low_power,wire_length_um,508158
 gabbro_cle_reset_1.2,bench_estimate_cycles,51597
-gabbro_cle_reset_1.2,cell_area_um2,10565.5
+gabbro_cle_reset_1.2,cell_area_um2,10564
 gabbro_cle_reset_1.2,core_area_um2,63049.6
 gabbro_cle_reset_1.2,die_area_um2,64161.8
 gabbro_cle_reset_1.2,excepted_endpoints,862
 gabbro_cle_reset_1.2,exceptions,22
-gabbro_cle_reset_1.2,hold_slack_ns,0.010789
+gabbro_cle_reset_1.2,hold_slack_ns,0.011597
 gabbro_cle_reset_1.2,max_delays_ns,14.507
 gabbro_cle_reset_1.2,period_ns,0.857142
-gabbro_cle_reset_1.2,power_mw,126.347
-gabbro_cle_reset_1.2,setup_slack_ns,0.033521
-gabbro_cle_reset_1.2,synth_cells,59141
-gabbro_cle_reset_1.2,timed_endpoints,89395
-gabbro_cle_reset_1.2,wire_length_um,493089
+gabbro_cle_reset_1.2,power_mw,126.112
+gabbro_cle_reset_1.2,setup_slack_ns,0.04052
+gabbro_cle_reset_1.2,synth_cells,59314
+gabbro_cle_reset_1.2,timed_endpoints,89401
+gabbro_cle_reset_1.2,wire_length_um,494986
 gabbro_cle_reset_1.4,bench_estimate_cycles,51597
-gabbro_cle_reset_1.4,cell_area_um2,10760.2
+gabbro_cle_reset_1.4,cell_area_um2,10747.1
 gabbro_cle_reset_1.4,core_area_um2,63049.6
 gabbro_cle_reset_1.4,die_area_um2,64161.8
 gabbro_cle_reset_1.4,excepted_endpoints,862
 gabbro_cle_reset_1.4,exceptions,22
-gabbro_cle_reset_1.4,hold_slack_ns,0.001755
+gabbro_cle_reset_1.4,hold_slack_ns,0.013051
 gabbro_cle_reset_1.4,max_delays_ns,14.5998
 gabbro_cle_reset_1.4,period_ns,0.90353
-gabbro_cle_reset_1.4,power_mw,119.963
-gabbro_cle_reset_1.4,setup_slack_ns,0.044586
-gabbro_cle_reset_1.4,synth_cells,59052
-gabbro_cle_reset_1.4,timed_endpoints,89425
-gabbro_cle_reset_1.4,wire_length_um,508203
+gabbro_cle_reset_1.4,power_mw,119.62
+gabbro_cle_reset_1.4,setup_slack_ns,0.058247
+gabbro_cle_reset_1.4,synth_cells,58991
+gabbro_cle_reset_1.4,timed_endpoints,89431
+gabbro_cle_reset_1.4,wire_length_um,488260
 gabbro_cle_reset_1.6,bench_estimate_cycles,51597
-gabbro_cle_reset_1.6,cell_area_um2,10667.6
+gabbro_cle_reset_1.6,cell_area_um2,10716.3
 gabbro_cle_reset_1.6,core_area_um2,63049.6
 gabbro_cle_reset_1.6,die_area_um2,64161.8
 gabbro_cle_reset_1.6,excepted_endpoints,862
 gabbro_cle_reset_1.6,exceptions,22
-gabbro_cle_reset_1.6,hold_slack_ns,0.002495
+gabbro_cle_reset_1.6,hold_slack_ns,0.011834
 gabbro_cle_reset_1.6,max_delays_ns,14.5998
 gabbro_cle_reset_1.6,period_ns,0.90353
-gabbro_cle_reset_1.6,power_mw,106.115
-gabbro_cle_reset_1.6,setup_slack_ns,0.051801
-gabbro_cle_reset_1.6,synth_cells,58574
-gabbro_cle_reset_1.6,timed_endpoints,88510
-gabbro_cle_reset_1.6,wire_length_um,506322
+gabbro_cle_reset_1.6,power_mw,106.309
+gabbro_cle_reset_1.6,setup_slack_ns,0.063298
+gabbro_cle_reset_1.6,synth_cells,59125
+gabbro_cle_reset_1.6,timed_endpoints,88516
+gabbro_cle_reset_1.6,wire_length_um,508657
 gabbro_cle_seed_clamp,bench_estimate_cycles,51597
 gabbro_cle_seed_clamp,cell_area_um2,10519.8
 gabbro_cle_seed_clamp,core_area_um2,63049.6
