@@ -258,11 +258,11 @@ Each seed runs three times. The first run starts from the unknown state with the
      - about half, the rest none
      -
 
-The figures are those of ``make mend-lp-own-checks`` on release 1.6.1's mux, which releases 1.2.1 and 1.4.1 share. Releases 1.0 to 1.6 stop the clock in reset, and their runs check instead that both chains are stopped after 16 T_lo of reset, with ``rst_n`` asserted 0 to 12 ns after a select change. They gave a shortest created phase of 22,341.85 ps (a switch stop), the mux stopped after 1.0 to 4.0 T_lo and the core out of reset 5.98 to 9.05 T_lo after the rise. With the checks of each reset on, their mux fails with no core edge in the resets that fall during a switch's stop (``make mend-clock-mux-fault``).
+The figures are those of ``make mend-lp-own-checks`` on release 1.6.2's mux, which releases 1.2.2 and 1.4.2 share, and which is release 1.6.1's. Releases 1.0 to 1.6 stop the clock in reset, and their runs check instead that both chains are stopped after 16 T_lo of reset, with ``rst_n`` asserted 0 to 12 ns after a select change. They gave a shortest created phase of 22,341.85 ps (a switch stop), the mux stopped after 1.0 to 4.0 T_lo and the core out of reset 5.98 to 9.05 T_lo after the rise. With the checks of each reset on, their mux fails with no core edge in the resets that fall during a switch's stop (``make mend-clock-mux-fault``).
 
 The checks were shown to fail on broken copies of the mux. A copy that enables the new chain in the same cycle as it disables the old one fails with both chains enabled and created phases down to 0.09 ps. A copy without the hold fails with switch stops of 4.00 to 5.00 T_lo. A copy that takes the clk_lo chain's start decision from a second synchronizer of the select fails in the runs with the synchronizer model, with both chains enabled at the release of reset and created phases down to 2.2 ps.
 
-The 112 Gb/s grade runs the same simulation with clk_hi at 857.142 ps (``+hi_half_fs=428571``) and a bound of 428.6 ps on created phases (``+min_phase_fs=428600``), as ``make grade-own-checks`` does. All 12 runs on release 1.2.1's mux passed. clk_hi's own phases, about 2.47 million a run at 428.571 ps, passed unchanged, the shortest created phase was the stop of 4,654.55 ps in reset, no created phase was high, switch stops lasted 12.00 to 13.05 T_lo and the core left reset 8.93 to 12.05 T_lo after the rise of ``rst_n``. Every created phase is a stop of 2.5 T_lo or more, so the bound binds only above 4.65 ns. ``make grade-clock-mux-fault`` shows that it is applied, on release 1.2's mux, whose stops are all switch stops: with a bound of 22.4 ns the run fails with a created low phase of 22,371.68 ps.
+The 112 Gb/s grade runs the same simulation with clk_hi at 857.142 ps (``+hi_half_fs=428571``) and a bound of 428.6 ps on created phases (``+min_phase_fs=428600``), as ``make grade-own-checks`` does. All 12 runs on release 1.2.2's mux, which is release 1.2.1's, passed. clk_hi's own phases, about 2.47 million a run at 428.571 ps, passed unchanged, the shortest created phase was the stop of 4,654.55 ps in reset, no created phase was high, switch stops lasted 12.00 to 13.05 T_lo and the core left reset 8.93 to 12.05 T_lo after the rise of ``rst_n``. Every created phase is a stop of 2.5 T_lo or more, so the bound binds only above 4.65 ns. ``make grade-clock-mux-fault`` shows that it is applied, on release 1.2's mux, whose stops are all switch stops: with a bound of 22.4 ns the run fails with a created low phase of 22,371.68 ps.
 
 The simulation has zero-delay cells and no model of a metastable output, so glitch freedom in the layout rests on the gating check at the AND gates and on the timing of the paths into the falling-edge registers.
 

@@ -229,10 +229,10 @@ For the top, release 1.6 changes the following:
 
 Figures come from power-8 and lp-signoff-3 on lp-4. The macros' idle power (0.90 mW) is their typical-only views' leakage, whatever the corner. Nothing that the top sees at the ports changes between estimates: the sample bus is sampled only from edge T0 + 2 of an estimate, and the first word that the estimate uses is word 4, as before (interface specification, section Sample bus). Each view's port slack with the constraints' input drivers agrees with the sign-off's own within 2 ps on all 191 compared checks where the view is the more optimistic (worst +0.4 ps), and no compared port has a negative slack (lowest +2.5 ps, scan_in hold at the fast corner; views-7). The top's clock tree must be balanced to release 1.6's insertion, 11 to 13 ps later than release 1.5's, and its hold at the sample bus must be checked with release 1.6's views. Everything else is release 1.5's: the outline, the notch, the pins and their order, the supply pins, the macro instances and their power for the IR budget, the clocks, their uncertainties and port budgets.
 
-Releases 1.6.1, 1.4.1 and 1.2.1, reset mends
+Releases 1.6.2, 1.4.2 and 1.2.2, reset mends
 --------------------------------------------
 
-Releases 1.6.1, 1.4.1 and 1.2.1 are releases 1.6, 1.4 and 1.2 with the reset handling mended (run record Releases 1.6.1, 1.4.1 and 1.2.1: reset mends). Their ports, register map, clocks, modes, constraints and macros are those of the releases they replace, and each is a new layout in that release's footprint: the sign-off's frozen check found ports, pins, pin order and outline unchanged from release 1.3's routed DEF for releases 1.6.1 and 1.4.1 and from release 1.1's for release 1.2.1. Release 1.4.1 is not a metal-only change of release 1.4, so every mask is new. ``make handoff HANDOFF_RELEASE=1.6.1`` builds release 1.6.1's views into build/handoff-1.6.1, and HANDOFF_RELEASE=1.4.1 and 1.2.1 name the other two.
+Releases 1.6.2, 1.4.2 and 1.2.2 are releases 1.6, 1.4 and 1.2 with the reset handling mended (run records Releases 1.6.1, 1.4.1 and 1.2.1: reset mends, and Releases 1.6.2, 1.4.2 and 1.2.2: settings status through a core reset). They replace releases 1.6.1, 1.4.1 and 1.2.1, which carry every mend but the one for SETTINGS_STATUS in the table below. Their ports, register map, clocks, modes, constraints and macros are those of the releases they replace, and each is a new layout in that release's footprint: the sign-off's frozen check found ports, pins, pin order and outline unchanged from release 1.3's routed DEF for releases 1.6.2 and 1.4.2 and from release 1.1's for release 1.2.2. Release 1.4.2 is not a metal-only change of release 1.4, so every mask is new. ``make handoff HANDOFF_RELEASE=1.6.2`` builds release 1.6.2's views into build/handoff-1.6.2, and HANDOFF_RELEASE=1.4.2 and 1.2.2 name the other two.
 
 For the top, the mended releases change the following:
 
@@ -241,7 +241,7 @@ For the top, the mended releases change the following:
 
    * - Item
      - Releases 1.6, 1.4 and 1.2
-     - Releases 1.6.1, 1.4.1 and 1.2.1
+     - Releases 1.6.2, 1.4.2 and 1.2.2
    * - Core clock while ``rst_n`` is low
      - stops once the running chain has given the core two or more edges, or never starts where ``rst_n`` falls with the clock stopped
      - runs from clk_lo until ``rst_n`` rises, starting within 10 clk_lo periods where ``rst_n`` falls with the clock stopped
@@ -254,17 +254,20 @@ For the top, the mended releases change the following:
    * - A result fetch that completes while the core is in reset
      - could return the word after the reset
      - returns the word that the core took before it
+   * - SETTINGS_STATUS when ``rst_n`` falls while a settings copy waits in the core (releases 1.6.1, 1.4.1 and 1.2.1 as the older releases)
+     - can read 0 for one ring cycle, at the third clk_ring edge after the fall
+     - stays 1 until the copy sent again after the reset is applied
    * - Core out of reset after the rise of ``rst_n``
      - 6 to 9 clk_lo periods
      - 9 to 12 clk_lo periods, within the same limit of 24
    * - clk_core insertion from clk_hi / clk_lo, slow corner, sign-off's extraction
      - release 1.6: 326.0 / 326.8 ps, skew 37.0 ps
-     - release 1.6.1: 317.0 / 318.1 ps, skew 30.1 ps
-   * - Block's own idle power at high rate, bus streaming / held, release 1.6 against 1.6.1
+     - release 1.6.2: 321.2 / 324.7 ps, skew 32.3 ps
+   * - Block's own idle power at high rate, bus streaming / held, release 1.6 against 1.6.2
      - 1.06 / 0.94 mW
-     - 1.00 / 0.88 mW
+     - 1.09 / 0.97 mW
 
-Figures come from reset-1.6-record, power-9 and the own checks of release 1.6.1 (runs/reset_mend.rst). Release 1.6.1's views (views-8) pass the views check's 11,471 items, and where a view's port slack is more optimistic than the sign-off's it is within 2 ps of it (worst +0.4 ps). The views give the hold of scan_in[12] and scan_in[6] at the fast corner as -3.5 and -0.4 ps (-3.7 and -0.4 ps in func_lo), where the sign-off gives +2.5 ps, so the top must give those two scan inputs 4 ps more hold than the views' budgets. The views of releases 1.4.1 and 1.2.1 have not been made. A top that holds ``preset_ready`` at 1 through a reset should expect ``preset_valid`` to fall on a core edge in reset, as before; a word taken at that edge is not reported (interface specification, section Requests that meet).
+Figures come from status-1.6-record, power-10 and the own checks of release 1.6.2 (runs/settings_status.rst). Release 1.6.2's views (views-9) pass the views check's 11,471 items, and each of the 191 port checks that compare them with the sign-off lies within its tolerance; the views give the scan inputs' hold at the fast corner as +5.9 ps, where the sign-off gives +11.8 ps. The views of releases 1.4.2 and 1.2.2 (views-10, views-11) pass the same check and all 192 of their port comparisons, with the lowest view hold +10.6 ps (scan_in, release 1.4.2) and +12.1 ps (train_rate_hi, release 1.2.2). A top that holds ``preset_ready`` at 1 through a reset should expect ``preset_valid`` to fall on a core edge in reset, as before; a word taken at that edge is not reported (interface specification, section Requests that meet).
 
 Outline
 -------

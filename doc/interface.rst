@@ -330,7 +330,7 @@ rst_n
 
 ``rst_n`` is asynchronous. Its minimum length is 16 clk_lo periods, which covers the controller's synchronizer, the start of the clk_lo chain and the core edges that clear the outputs. Both word clocks must run while it is low and afterwards.
 
-While the core clock runs, ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` fall at one of the first two core clock edges after ``rst_n`` falls, and the core stops taking ``train_start``, ``preset_ready`` and ring transfers at that edge. An estimate in progress is lost. The core clock then runs from clk_lo until ``rst_n`` rises. Where ``rst_n`` falls while the core clock is stopped, for a rate switch or at power-on, the clock starts from clk_lo within 10 clk_lo periods and the four outputs fall at its first edge, so they are 0 at the end of a reset of the minimum length. After ``rst_n`` rises the mux stops the clk_lo chain, starts the clock of the rate that ``train_rate_hi`` gives, and the core leaves reset within 24 clk_lo periods of the rise. Releases 1.0 to 1.6 stop the core clock in reset instead, so there the outputs fall only while the clock runs. At the first core clock edge out of reset the core can accept ``train_start``. The core's copy of the settings holds the reset values of the settings registers until the ring domain has sent its own again, which it does when it sees the core leave reset. An estimate accepted before then uses the reset values. SETTINGS_STATUS stays 1 through the reset where it was 1 as ``rst_n`` fell, and otherwise reads 1 from the fourth clk_ring edge after the fall at the latest. It falls at the sixth clk_ring edge after the core leaves reset, or at the tenth when a copy was on its way to the core as ``rst_n`` fell, since the core applies that copy before the new one. An estimate accepted at the first core edge out of reset holds the copy until it ends.
+While the core clock runs, ``preset_valid``, ``train_busy``, ``train_done`` and ``train_error`` fall at one of the first two core clock edges after ``rst_n`` falls, and the core stops taking ``train_start``, ``preset_ready`` and ring transfers at that edge. An estimate in progress is lost. The core clock then runs from clk_lo until ``rst_n`` rises. Where ``rst_n`` falls while the core clock is stopped, for a rate switch or at power-on, the clock starts from clk_lo within 10 clk_lo periods and the four outputs fall at its first edge, so they are 0 at the end of a reset of the minimum length. After ``rst_n`` rises the mux stops the clk_lo chain, starts the clock of the rate that ``train_rate_hi`` gives, and the core leaves reset within 24 clk_lo periods of the rise. Releases 1.0 to 1.6 stop the core clock in reset instead, so there the outputs fall only while the clock runs. At the first core clock edge out of reset the core can accept ``train_start``. The core's copy of the settings holds the reset values of the settings registers until the ring domain has sent its own again, which it does when it sees the core leave reset. An estimate accepted before then uses the reset values. SETTINGS_STATUS stays 1 through the reset where the core had not applied the last copy as ``rst_n`` fell, and otherwise reads 1 from the fourth clk_ring edge after the fall at the latest. It falls at the sixth clk_ring edge after the core leaves reset, or at the tenth when a copy was on its way to the core as ``rst_n`` fell, since the core applies that copy before the new one. An estimate accepted at the first core edge out of reset holds the copy until it ends.
 
 The ring domain sees nothing of a core reset but the delay of a fetch or of a settings copy. A fetch whose word the core had sent before the reset completes with that word, also while the core is in reset, and any other fetch or copy completes after the reset.
 

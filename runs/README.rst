@@ -1046,7 +1046,117 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,668
      - reset_mend.rst
+   * - status-lp-1, status-flags-1, status-grade-1
+     - 440060f
+     - make mend-lp-gds, mend-flags-gds, mend-grade-gds with the settings status mend: releases 1.6.2, 1.4.2 and 1.2.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - status-1.6-record
+     - 440060f, layout of status-lp-1
+     - signoff run signoff/gabbro_cle_reset_1.6.toml --record: SIGNOFF PASS (30 checks, 47 minutes)
+     - +63.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 10,716
+     - settings_status.rst
+   * - power-10, views-9
+     - 440060f, layout of status-lp-1
+     - make mend-lp-power; make handoff views-check views-signoff-ports HANDOFF_RELEASE=1.6.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - status-1.4-record
+     - 440060f, layout of status-flags-1
+     - signoff run signoff/gabbro_cle_reset_1.4.toml --record: SIGNOFF PASS (30 checks, 29 minutes)
+     - +58.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 10,747
+     - settings_status.rst
+   * - status-1.2-record
+     - 440060f, layout of status-grade-1
+     - signoff run signoff/gabbro_cle_reset_1.2.toml --record: SIGNOFF PASS (30 checks, 41 minutes)
+     - +40.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 10,564
+     - settings_status.rst
+   * - ci-status-1
+     - 440060f, clean clone
+     - .ci/run with an empty HOME: make ci, 25 targets passed in 35 minutes beside a sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - rebuild-5
+     - 990cc3e, clean clone
+     - make mend-lp-gds, mend-grade-gds, mend-flags-gds with an empty build folder: every routed DEF equal to runs/release-1.x.2.def.sha256 (19 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - release-11
+     - 990cc3e, layout of status-lp-1
+     - signoff run signoff/gabbro_cle_reset_1.6.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 55 minutes)
+     - +63.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 10,716
+     - settings_status.rst
+   * - views-10, views-11
+     - 990cc3e, layouts of status-flags-1 and status-grade-1
+     - make handoff views-check views-signoff-ports HANDOFF_RELEASE=1.4.2 and 1.2.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - release-12
+     - 990cc3e, layout of status-flags-1
+     - signoff run signoff/gabbro_cle_reset_1.4.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 25 minutes)
+     - +58.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 10,747
+     - settings_status.rst
+   * - release-13
+     - 1e550b6, layout of status-grade-1
+     - signoff run signoff/gabbro_cle_reset_1.2.toml --release: SIGNOFF PASS (31 checks, record 16 of 16, 23 minutes)
+     - +40.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 10,564
+     - settings_status.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 
-Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst), release 1.6 patches release 1.5's copy with eco/low_power (low_power.rst), and releases 1.6.1, 1.4.1 and 1.2.1 patch the copies of releases 1.6, 1.4 and 1.1 with eco/reset_mend (reset_mend.rst).
+Release 1.1 changes no file of rtl/ or tb/. Its RTL, testbench and test case change is the patch in eco/seed_clamp, applied to a copy in build/ (eco.rst). The 112 Gb/s grade (release 1.2) uses that copy unchanged (grade.rst). Release 1.3 uses the same copy too, in a layout of its own with spare cells (spares.rst). Release 1.4 patches that copy again with eco/clamp_flags (clamp_flags.rst), release 1.5 patches release 1.4's copy with eco/wide_sram (wide_sram.rst), release 1.6 patches release 1.5's copy with eco/low_power (low_power.rst), releases 1.6.1, 1.4.1 and 1.2.1 patch the copies of releases 1.6, 1.4 and 1.1 with eco/reset_mend's reset patches (reset_mend.rst), and releases 1.6.2, 1.4.2 and 1.2.2 add its settings status patches (settings_status.rst).

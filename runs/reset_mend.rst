@@ -229,6 +229,6 @@ Weaknesses and what was not done
 - The mended ``core_ready`` cannot be told from the old register at the ports once the clock runs in reset: the register then falls at the first core edge of the reset and stays 0 until the core leaves it, at least 4 ring periods, which the synchronizer always sees. No fault of the sign-off plants it alone; reset_switch failed on it only together with the stopped clock.
 - reset_switch shows the lost settings at 7 of its points only, all from low to high rate; most of its failures before the mend come from the outputs at the rise.
 - The four outputs are checked for unknown values at the rise of ``rst_n`` only, not at every edge of the stopped-clock window.
-- SETTINGS_STATUS can read 0 for one ring cycle just after ``rst_n`` falls while a copy was waiting in the core, because the reset clears ``settings_pending`` before the ring domain marks its settings (interface specification, section rst_n).
+- SETTINGS_STATUS can read 0 for one ring cycle just after ``rst_n`` falls while a copy was waiting in the core, because the reset clears ``settings_pending`` before the ring domain marks its settings (interface specification, section rst_n); releases 1.6.2, 1.4.2 and 1.2.2 mend it (settings_status.rst).
 - A power-on reset from a random start state can open the clk_lo chain while a randomly enabled clk_hi chain is still closing, about one T_lo before the mux's own reset closes it, as the old mux's random gates could; the switching simulation from random states saw no phase under 452 ps.
 - Every bound is an RTL figure; no simulation models a synchronizer's resolution in silicon.

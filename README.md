@@ -1,10 +1,10 @@
 # gabbro-cle
 
-gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC-based 106.25 Gb/s or 112 Gb/s PAM4 receiver lane. During link training it locks a PRBS13 replica to the far end's training pattern, averages the received pattern into 8,191 bins, correlates the average with the replica to get the pulse response, takes its FFT and the loss in dB up to Nyquist, fits the loss to constant, skin and dielectric terms, and hands the lane's DSP equalizer a CTLE peaking code and three DFE seeds. It is one flat block, `gabbro_cle`, in the ASAP7 kit with 13 SRAM macros (7 larger ones in releases 1.5, 1.6 and 1.6.1), clocked at 1,106.77 MHz at high rate (1,166.67 MHz in the 112 Gb/s grade) and 537.11 MHz at low rate.
+gabbro-cle is the channel-loss estimator and equalizer preset selector of an ADC-based 106.25 Gb/s or 112 Gb/s PAM4 receiver lane. During link training it locks a PRBS13 replica to the far end's training pattern, averages the received pattern into 8,191 bins, correlates the average with the replica to get the pulse response, takes its FFT and the loss in dB up to Nyquist, fits the loss to constant, skin and dielectric terms, and hands the lane's DSP equalizer a CTLE peaking code and three DFE seeds. It is one flat block, `gabbro_cle`, in the ASAP7 kit with 13 SRAM macros (7 larger ones in releases 1.5, 1.6 and 1.6.2), clocked at 1,106.77 MHz at high rate (1,166.67 MHz in the 112 Gb/s grade) and 537.11 MHz at low rate.
 
-![routed layout, release 1.6.1](doc/images/routed-reset_1.6.png)
+![routed layout, release 1.6.2](doc/images/routed-reset_1.6.png)
 
-This is release 1.6.1, with releases 1.4.1 and 1.2.1 beside it: releases 1.6, 1.4 and the 112 Gb/s grade (release 1.2) with three faults of the reset handling mended, which every earlier release carries. A core reset that fell while a rate switch had the core clock stopped lost the ring's settings for good, a reset with the clock stopped (that one, or power-on from some start states) left the training and preset outputs at their old values through `rst_n`, and a status fetch that completed in reset returned the word after the reset. In the mended releases the clock mux runs the clk_lo chain through every reset, the ring domain reads `core_ready` from the last stage of the core's reset synchronizer, which `rst_n` clears without a clock edge, and the result read pipeline's gate is no longer forced on in reset (interface specification, section rst_n; block plan, section Resets; doc/clock_mux.rst). Each release's bench takes three tests that fail before the mends (reset_switch, reset_fetch, and power_on or idle_start's first power-up check). The sources are those of releases 1.6, 1.4 and 1.1 with the patches in eco/reset_mend (`make mend-lp-src`, `mend-flags-src`, `mend-grade-src`). Each release is a new layout in its predecessor's flow variant and footprint (`make mend-lp-gds`, `mend-flags-gds` and `mend-grade-gds`, in build/reset_mend/1.6, 1.4 and 1.2, with flow/config_reset_low_power.mk, flow/config_reset_spares.mk and flow/config_112g.mk), signed off with the locked limits of releases 1.6, 1.3 and 1.2 (signoff/gabbro_cle_reset_1.6.toml, gabbro_cle_reset_1.4.toml and gabbro_cle_reset_1.2.toml). Release 1.4.1 is a new layout of release 1.4's sources with release 1.3's spare plan, not a metal-only ECO of release 1.4's database, so all its masks are new; release 1.4's own ECO (eco/clamp_flags/spare_edits.tcl) still builds release 1.4 and nothing else. The picture is release 1.6.1's routed layout (`make doc/images/routed-reset_1.6.png`). The runs are recorded in runs/reset_mend.rst.
+This is release 1.6.2, with releases 1.4.2 and 1.2.2 beside it: releases 1.6, 1.4 and the 112 Gb/s grade (release 1.2) with four faults of the reset handling mended, which every earlier release carries. A core reset that fell while a rate switch had the core clock stopped lost the ring's settings for good, a reset with the clock stopped (that one, or power-on from some start states) left the training and preset outputs at their old values through `rst_n`, a status fetch that completed in reset returned the word after the reset, and SETTINGS_STATUS could read 0 for one ring cycle after `rst_n` fell while a settings copy waited in the core, so that firmware waiting for it could start an estimate on the settings' reset values. In the mended releases the clock mux runs the clk_lo chain through every reset, the ring domain reads `core_ready` from the last stage of the core's reset synchronizer, which `rst_n` clears without a clock edge, the result read pipeline's gate is no longer forced on in reset, and the level that tells the ring domain a settings copy waits in the core is held at 1 while the core is in reset (interface specification, section rst_n; block plan, section Resets; doc/clock_mux.rst). Each release's bench takes four tests that fail before the mends (reset_switch, reset_fetch, status_reset, and power_on or idle_start's first power-up check). The sources are those of releases 1.6, 1.4 and 1.1 with each release's two patches in eco/reset_mend, the reset patch and then the settings status patch (`make mend-lp-src`, `mend-flags-src`, `mend-grade-src`). Releases 1.6.1, 1.4.1 and 1.2.1 (tags v1.6.1, v1.4.1 and v1.2.1) carry the first three mends only, and releases 1.6.2, 1.4.2 and 1.2.2 replace them. Each release is a new layout in its predecessor's flow variant and footprint (`make mend-lp-gds`, `mend-flags-gds` and `mend-grade-gds`, in build/reset_mend/1.6, 1.4 and 1.2, with flow/config_reset_low_power.mk, flow/config_reset_spares.mk and flow/config_112g.mk), signed off with the locked limits of releases 1.6, 1.3 and 1.2 (signoff/gabbro_cle_reset_1.6.toml, gabbro_cle_reset_1.4.toml and gabbro_cle_reset_1.2.toml). Release 1.4.2 is a new layout of release 1.4's sources with release 1.3's spare plan, not a metal-only ECO of release 1.4's database, so all its masks are new; release 1.4's own ECO (eco/clamp_flags/spare_edits.tcl) still builds release 1.4 and nothing else. The picture is release 1.6.2's routed layout (`make doc/images/routed-reset_1.6.png`). The runs are recorded in runs/reset_mend.rst and runs/settings_status.rst.
 
 Release 1.6 is release 1.5's derivative with its idle power recovered. Each lane of the retimer runs its estimator only during training and retraining, and idles the rest of the time with the ADC streaming. Release 1.6 stops the capture's clock between estimates with two clock gates at the clock root and isolates the sample bus behind its port buffers with one AND cell a pin, so the block's own idle power at high rate falls from 5.54 to 1.06 mW with the bus streaming, and the workload's from 23.86 to 21.02 mW. Its function at the ports, register map and constraints are release 1.5's, in release 1.3's footprint. The plan and its review are doc/plan.rst, section Idle power, and rows 31 to 41 of doc/design_review.rst. The sources are release 1.5's with the patch in eco/low_power (`make lp-src`), which rewrites the capture and adds five idle tests to the bench. `make lp-gds` builds the layout (flow variant low_power in build/low_power, flow/config_low_power.mk), `make lp-power` measures its power and `make idle-breakdown` sums it by instance class, and signoff/gabbro_cle_low_power.toml, with the locked limits of signoff/gabbro_cle_low_power.limits.toml, is its configuration. Its routed layout (lp-4) is doc/images/routed-low_power.png (`make doc/images/routed-low_power.png`), which looks as release 1.5's. The runs are recorded in runs/low_power.rst.
 
@@ -20,7 +20,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.1, 1.4.1 and 1.6.1 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.1`, `make signoff-1.4.1` and `make signoff-1.6.1` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.1, 1.4.1 and 1.6.1 have not been through a whole `make signoff` yet (`make signoff-1.6.1` from a clean checkout of commit 66268d7 passed in 53 minutes). `make handoff HANDOFF_RELEASE=1.6.1` builds release 1.6.1's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.2`, `make signoff-1.4.2` and `make signoff-1.6.2` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` yet (their layouts were rebuilt byte for byte in a clean clone and signed off in the project's checkout). `make handoff HANDOFF_RELEASE=1.6.2` builds release 1.6.2's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -28,33 +28,34 @@ No item is pending: the project has no tb/pending or signoff/pending, and no lim
 
 The third picture shows release 1.3's placed layout with the spare clusters in red and the clock trunk's keepout in orange (`make doc/images/spares-placed.png`).
 
-## Targets and results, releases 1.6.1, 1.4.1 and 1.2.1 (reset mends)
+## Targets and results, releases 1.6.2, 1.4.2 and 1.2.2 (reset mends)
 
-Figures come from each release's sign-off with `--record` on its released layout, reset-1.6-record-3 (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 22da90b, layout reset-lp-3), reset-1.4-record-3 (commit 8a65846, layout reset-flags-4) and reset-1.2-record (commit 606ccd5, layout reset-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.1's power comes from power-9 (`make mend-lp-power`, power-8's method) and its views from views-8. Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/reset_mend.rst. CI at commits 22da90b and 8a65846 passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 29 and 28 minutes. `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-8 at commit fdd3954, release-9 at 8a65846, release-10 at 7de0976). `make signoff-1.6.1` from a clean checkout of commit 66268d7 rebuilt release 1.6.1's DEF byte for byte and gave SIGNOFF PASS with record 16 of 16 and its own checks passing, in 53 minutes (reset-signoff-1.6.1). The releases are tagged v1.6.1, v1.4.1 and v1.2.1. What is open is the hold that release 1.6.1's hand-off views give two scan inputs; the weaknesses are listed under Known weaknesses.
+Figures come from each release's sign-off with `--record` on its released layout, status-1.6-record (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 440060f, layout status-lp-1), status-1.4-record (commit 440060f, layout status-flags-1) and status-1.2-record (commit 440060f, layout status-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.2's power comes from power-10 (`make mend-lp-power`, power-8's method), and the views from views-9, views-10 and views-11 (`make handoff views-check views-signoff-ports`). Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/settings_status.rst, and those of the first three mends, which releases 1.6.1, 1.4.1 and 1.2.1 carried alone, in runs/reset_mend.rst. CI at commit 440060f passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 35 minutes (ci-status-1). `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-11, release-12 and release-13), and rebuild-5 rebuilt the three routed DEFs byte for byte in a clean clone of commit 990cc3e. The releases are tagged v1.6.2, v1.4.2 and v1.2.2. What is open is listed under Known weaknesses.
 
-| Target (specification) | Release 1.6.1 | Release 1.4.1 | Release 1.2.1 | Run | State |
+| Target (specification) | Release 1.6.2 | Release 1.4.2 | Release 1.2.2 | Run | State |
 |---|---|---|---|---|---|
-| Resets: settings resent after a core reset in a switch's stop; training and preset outputs 0 at the end of a minimum-length reset from any start state; a fetch complete in reset returns the word before the reset | reset_switch, reset_fetch and idle_start's first power-up check pass; before the mend they fail (141 and 34 checks, 23 of 60 random start states); the sign-off's two planted faults fail the bench | the same with power_on | the same with power_on | record runs, runs/reset_mend.rst | met |
-| rst_n: core clock from clk_lo within 10 clk_lo periods of a fall with the clock stopped, core out of reset within 24 after the rise | first core edge at most 5.22 T_lo after the fall, out of reset 8.98 to 12.05 T_lo after the rise (12 switching runs) | as release 1.6.1 | at most 5.20 and 8.93 to 12.05 T_lo at the grade's clk_hi | own checks | met |
-| Correlation pass of 171 x 64 / engines cycles (5,472 at two engines) | 5,651 cycles at two engines by the plan's count, 5,653 from corr_go to corr_done; 2,915 (2,917) at four and 1,547 (1,549) at eight against 2,736 and 1,368 | the same | the same | corr-cycles-1 | missed: the 65th lag, at 4,096, removes the off-peak offset and costs one more pass of 171 rows; the whole estimate meets its limit |
+| Resets: settings resent after a core reset in a switch's stop; training and preset outputs 0 at the end of a minimum-length reset from any start state; a fetch complete in reset returns the word before the reset | reset_switch, reset_fetch and idle_start's first power-up check pass; before the mends they fail (141 and 34 checks, 23 of 60 random start states); the sign-off's planted faults fail the bench | the same with power_on | the same with power_on | record runs, runs/reset_mend.rst | met |
+| SETTINGS_STATUS 1 from a settings write until the core applies the copy, through a core reset | status_reset passes: every read at the six clk_ring edges after the fall of `rst_n`, four phases, both rates, returns 1; before the mend it fails 8 reads, all at the third edge; the planted fault fails the bench | the same | the same | record runs, runs/settings_status.rst | met |
+| rst_n: core clock from clk_lo within 10 clk_lo periods of a fall with the clock stopped, core out of reset within 24 after the rise | first core edge at most 5.22 T_lo after the fall, out of reset 8.98 to 12.05 T_lo after the rise (12 switching runs) | as release 1.6.2 | at most 5.20 and 8.93 to 12.05 T_lo at the grade's clk_hi | own checks | met |
+| Correlation pass of 171 x 64 / engines cycles (5,472 at two engines) | 5,651 cycles at two engines by the plan's count, 5,653 from corr_go to corr_done; 2,915 (2,917) at four and 1,547 (1,549) at eight against 2,736 and 1,368 | the same | the same | corr-cycles-1 (release 1.6.1's sources, whose correlation is unchanged) | missed: the 65th lag, at 4,096, removes the off-peak offset and costs one more pass of 171 rows; the whole estimate meets its limit |
 | Estimate within 52,000 cycles | 51,597 cycles | 51,597 | 51,597 | record runs | met |
-| Setup in func_hi, slow and fast corners | +51.8 / +253.8 ps at 903.53 ps (release 1.6: +47.9 / +241.2) | +44.6 / +249.0 ps at 903.53 ps (release 1.4: +44.1 / +255.3) | +33.5 / +242.3 ps at 857.142 ps (release 1.2: +36.9 / +222.2) | record runs | met |
-| Setup in func_lo and scan_shift, slow and fast corners | +292.0 / +360.4 ps and +258.2 / +342.0 ps | +297.5 / +363.5 ps in both | +274.7 / +340.1 ps in both | record runs | met |
-| Hold with 8 ps uncertainty, every mode | +2.5 ps at fast (scan_in[12] to a scan input), +29.3 ps at slow (release 1.6: +4.3) | +1.8 ps at fast (a macro's write data), +26.4 ps at slow (release 1.4: +10.6) | +10.8 ps at fast (a macro's write data), +34.8 ps at slow (release 1.2: +12.2) | record runs | met; releases 1.6.1 and 1.4.1 with 2.5 and 1.8 ps to spare |
-| clk_core insertion under 350 ps and skew under 80 ps, sign-off's extraction, slow corner | 317.0 / 318.1 ps from clk_hi / clk_lo, skew 30.1 ps (flow's extraction 311.6 / 313.1, 27.4; release 1.6: 326.0 / 326.8, 37.0) | 335.7 / 338.5 ps, skew 24.6 ps (flow's 332.3 / 334.7, 23.0; release 1.4: 322.9 / 323.7, 35.0) | 317.2 / 319.2 ps, skew 27.3 ps (release 1.2: 325.2 / 326.1, 31.8) | own checks | met; release 1.4.1 with 11.5 ps to spare, after its trunk buffer |
-| Static IR drop within 3% per rail | 0.75% on VDD, 0.73% on VSS | 0.75% / 0.74% | 0.82% / 0.81% | record runs | met |
-| Sign-off's power on the workload | 106.1 mW (goal at most 108.9 mW; release 1.6: 106.1) | 120.0 mW (release 1.4: 119.33) | 126.3 mW (release 1.2: 126.0) | record runs | met |
-| Idle at high / low rate, bus streaming, at most 2.0 / 1.0 mW (block's own) | 1.00 / 0.56 mW (release 1.6: 1.06 / 0.59); bus held 0.88 / 0.50 mW; every clock gate shut in each idle window; high-rate workload 21.03 mW (21.02) | not measured | not measured | power-9 | met |
+| Setup in func_hi, slow and fast corners | +63.3 / +257.2 ps at 903.53 ps (release 1.6: +47.9 / +241.2) | +58.2 / +240.0 ps at 903.53 ps (release 1.4: +44.1 / +255.3) | +40.5 / +216.8 ps at 857.142 ps (release 1.2: +36.9 / +222.2) | record runs | met |
+| Setup in func_lo and scan_shift, slow and fast corners | +298.5 / +363.7 ps and +298.5 / +360.6 ps | +296.7 / +363.1 ps in both | +273.8 / +339.9 ps in both | record runs | met |
+| Hold with 8 ps uncertainty, every mode | +11.8 ps at fast (scan_in[10] to a scan input), +29.6 ps at slow (release 1.6: +4.3) | +13.1 ps at fast (an averager slice's scan input), +36.2 ps at slow (release 1.4: +10.6) | +11.6 ps at fast (an averager lane's partial sum), +35.1 ps at slow (release 1.2: +12.2) | record runs | met |
+| clk_core insertion under 350 ps and skew under 80 ps, sign-off's extraction, slow corner | 321.2 / 324.7 ps from clk_hi / clk_lo, skew 32.3 ps (flow's extraction 318.1 / 321.0, 32.5; release 1.6: 326.0 / 326.8, 37.0) | 327.1 / 328.9 ps, skew 31.3 ps (flow's 322.7 / 324.4, 31.5; release 1.4: 322.9 / 323.7, 35.0) | 315.3 / 318.5 ps, skew 29.0 ps (flow's 312.4 / 315.2, 26.6; release 1.2: 325.2 / 326.1, 31.8) | own checks | met |
+| Static IR drop within 3% per rail | 0.75% on VDD, 0.74% on VSS | 0.75% / 0.74% | 0.82% / 0.81% | record runs | met |
+| Sign-off's power on the workload | 106.3 mW (goal at most 108.9 mW; release 1.6: 106.1) | 119.6 mW (release 1.4: 119.33) | 126.1 mW (release 1.2: 126.0) | record runs | met |
+| Idle at high / low rate, bus streaming, at most 2.0 / 1.0 mW (block's own) | 1.09 / 0.61 mW (release 1.6: 1.06 / 0.59); bus held 0.97 / 0.55 mW; high-rate workload 21.24 mW (21.02) | not measured | not measured | power-10 | met |
 | Ports, pins, pin order and outline as the release before | no change against release 1.3's DEF | no change against release 1.3's DEF | no change against release 1.1's DEF | record runs | met |
-| About 50,000 cells; SLVT at most 25% | 58,574 after synthesis, 67,644 placed; SLVT 3.0% | 59,052 after synthesis, 68,752 placed; SLVT 3.6% | 59,141 after synthesis, 67,517 placed; SLVT 3.7% | record runs, own checks | as the releases before; SLVT met |
-| Spares (1% to 3%, every point within 30 um of each kind) and isolation (every sample bus pin's buffer and AND cell within 5 um) | 53 clusters, 1.41%, worst 28.2 um (buf), nearest spare 7.2 um from the trunk; isolation at most 3.12 um | 59 clusters, 1.55%, worst 28.2 um (buf), nearest spare 8.4 um from the trunk; spare check fails on each bad copy | no spares, as release 1.2 | own checks | met |
+| About 50,000 cells; SLVT at most 25% | 59,125 after synthesis, 68,528 placed; SLVT 3.0% | 58,991 after synthesis, 68,570 placed; SLVT 3.0% | 59,314 after synthesis, 67,407 placed; SLVT 3.7% | record runs, own checks | as the releases before; SLVT met |
+| Spares (1% to 3%, every point within 30 um of each kind) and isolation (every sample bus pin's buffer and AND cell within 5 um) | 53 clusters, 1.39%, worst 28.1 um (aoi22), nearest spare 6.0 um from the trunk; isolation at most 3.50 um | 59 clusters, 1.55%, worst 28.5 um (xnor2), nearest spare 8.3 um from the trunk; spare check fails on each bad copy | no spares, as release 1.2 | own checks | met |
 | Function: bench, gate-level simulation of both netlists, equivalence, RTL checks, crossings | pass (bench 12 runs, gate-level 24 of 24) | pass | pass | record runs | met |
 | Mutants and coverage | 27 of 30 and 17 of 20; 99.5% lines, 99.1% branches | 27 of 30 and 16 of 20; 99.4% and 98.8% | 26 of 30 and 16 of 20; 99.4% and 98.8% | record runs | met; the survivors are those argued in runs/mutants.rst |
 | DRC, LVS, routing, electrical, power grid | all pass | all pass | all pass | record runs | met |
 | Own checks: floorplan, scan shift through 16 chains on the routed netlist, four-state, clock mux switching, spare plan and spare check, isolation | all pass | all pass | all pass | own checks | met |
-| Hand-off views | views-check passes 11,471 items; of 190 port checks against the sign-off, every one where the view is the more optimistic is within 2 ps (worst +0.4 ps), but the views give scan_in[12] and scan_in[6] a hold of -3.5 and -0.4 ps at the fast corner (func_lo: -3.7 and -0.4 ps), where the sign-off gives +2.5 ps | not made | not made | views-8 | open: the views give two scan inputs a negative hold |
-| Routed DEF rebuilt byte for byte from a clean checkout | equal (clone of fdd3954); `make signoff-1.6.1` from a clean checkout of 66268d7: equal, SIGNOFF PASS with record 16 of 16, own checks pass (53 minutes) | equal (clone of fdd3954) | equal (clone of 2647634) | runs/reset_mend.rst | met |
-| Release run (`--release`) | SIGNOFF PASS, 31 checks, record 16 of 16 (26 minutes, commit fdd3954) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 7de0976) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 8a65846) | release-8, release-9, release-10 | met |
+| Hand-off views | views-check passes 11,471 items; views-signoff-ports passes 191 port checks against release-11, the scan inputs' hold +5.9 ps at the fast corner against the sign-off's +11.8 ps | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +10.6 ps (scan_in, fast corner) against the sign-off's +17.3 ps | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +12.1 ps (train_rate_hi) | views-9, views-10, views-11 | met |
+| Routed DEF rebuilt byte for byte from a clean checkout | equal (clean clone of 990cc3e, rebuild-5) | equal (rebuild-5) | equal (rebuild-5) | rebuild-5 | met; `make signoff-1.6.2`, `signoff-1.4.2` and `signoff-1.2.2` were not run from a clean checkout |
+| Release run (`--release`) | SIGNOFF PASS, 31 checks, record 16 of 16 (55 minutes on seven threads beside rebuild-5, commit 990cc3e) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 990cc3e) | SIGNOFF PASS, 31 checks, record 16 of 16 (23 minutes, commit 1e550b6) | release-11, release-12, release-13 | met |
 
 ## Targets and results, release 1.6 (idle power recovery)
 
@@ -238,18 +239,18 @@ Figures come from release-2 (`signoff run signoff/gabbro_cle_seed_clamp.toml --r
 
 ## Known weaknesses
 
-Releases 1.6.1, 1.4.1 and 1.2.1 add the first ten, release 1.6 the seven after them, release 1.5 the five after those, release 1.4 the seven after those, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
+Releases 1.6.2, 1.4.2 and 1.2.2 add the first ten, release 1.6 the seven after them, release 1.5 the five after those, release 1.4 the seven after those, release 1.3 the five after those, release 1.2 the two after those, and every release keeps release 1.0's weaknesses that follow.
 
 - The correlation takes 171 ceil(65 / E) + 8 cycles, 5,651 at the block's two engines, against the requirements' 171 x 64 / E, 5,472 (2,915 against 2,736 at four engines, 1,547 against 1,368 at eight), because the lag at 4,096, which removes the off-peak offset, needs one more pass of 171 rows. The estimate as a whole meets its 52,000 cycles (block plan, section Estimate).
-- Releases 1.0 to 1.6 keep the three reset faults; releases 1.6.1, 1.4.1 and 1.2.1 replace releases 1.6, 1.4 and 1.2, and no mended form of releases 1.0, 1.1, 1.3 or 1.5 was made.
-- Release 1.6.1's worst hold slack is +2.5 ps at the fast corner, from scan_in[12] into a scan input (release 1.6: +4.3 ps), and release 1.4.1's +1.8 ps at a macro's write data (release 1.4: +10.6 ps); only the sign-off's extraction judges them, and no pad was added. Release 1.4.1's clk_core insertion is 338.5 ps against the limit of 350 ps (release 1.4: 323.7 ps), 13 ps of it from the trunk's detour and buffer that keep it in the spare plan's keepout.
+- Releases 1.0 to 1.6 keep the four reset faults and releases 1.6.1, 1.4.1 and 1.2.1 the SETTINGS_STATUS fault; releases 1.6.2, 1.4.2 and 1.2.2 replace releases 1.6, 1.4 and 1.2, and no mended form of releases 1.0, 1.1, 1.3 or 1.5 was made.
+- Release 1.4.2's clk_core insertion is 328.9 ps against the limit of 350 ps (release 1.4: 323.7 ps), with the trunk's detour and buffer that keep it in the spare plan's keepout; release 1.4.1's was 338.5 ps on the same settings, so the margin moves by about 10 ps between layouts.
 - The mended `core_ready` cannot be told from the old register at the ports once the clock runs in reset, because the register then falls at the first core edge of the reset and stays 0 for at least 4 ring periods; no planted fault has it alone.
 - reset_switch shows the lost settings at 7 of its points only, all from low to high rate, and checks the outputs for unknown values only at the rise of `rst_n`, not at every edge of the stopped-clock window.
-- SETTINGS_STATUS can read 0 for one ring cycle just after `rst_n` falls while a copy was waiting in the core, because the reset clears the core's pending flag before the ring domain marks its settings (interface specification, section rst_n).
+- status_reset reads three points a reset, 4 ring edges apart, at four phases of the fall; the simulation has no metastable synchronizer, so that either synchronizer sees its change first rests on the mend's argument (runs/settings_status.rst), not on a run.
 - From a random power-on state the clk_lo chain can open while a randomly enabled clk_hi chain is still closing, about one clk_lo period before the mux's reset closes it, as release 1.6's random gates could; the switching simulation from random states saw no phase under 452 ps.
-- Release 1.4.1 is a new layout, not a metal-only ECO, and its trunk is held to the spare plan's keepout by a buffer that its post-tree hook places where release 1.3's trunk turns, because the tree builder puts the first branch point elsewhere in each layout. Release 1.6.1 holds its isolation cells FIRM from the clock tree on, after its second layout's tree moved seven of them past 5 um.
-- Release 1.6.1's hand-off views give scan_in[12] and scan_in[6] a hold of -3.5 and -0.4 ps at the fast corner, where the sign-off gives +2.5 ps (views-8), so views-signoff-ports fails on them; the paths were not padded, and the top must add the margin. The hand-off views of releases 1.4.1 and 1.2.1 were not made, and their idle power was not measured; only their sign-off's workload power was.
-- Releases 1.2.1, 1.4.1 and 1.6.1 have not been through a whole `make signoff` from a clean checkout, and releases 1.4.1 and 1.2.1 not through their own `make signoff-1.4.1` and `make signoff-1.2.1`; their routed DEFs were rebuilt byte for byte from clean clones and signed off in the project's checkout, and release 1.6.1 passed `make signoff-1.6.1` from a clean checkout.
+- Release 1.4.2 is a new layout, not a metal-only ECO, and its trunk is held to the spare plan's keepout by a buffer that its post-tree hook places where release 1.3's trunk turns, because the tree builder puts the first branch point elsewhere in each layout. Release 1.6.2 holds its isolation cells FIRM from the clock tree on, after release 1.6.1's second layout's tree moved seven of them past 5 um.
+- The views' hold at the scan inputs reads 5 to 7 ps below the sign-off's in every mended release (views-9 to views-11), and the difference was not traced. Release 1.6.1's views read -3.5 ps at scan_in[12] against its sign-off's +2.5 ps (views-8); release 1.6.2's lowest is +5.9 ps, since its sign-off gives those inputs +11.8 ps. The idle power of releases 1.4.2 and 1.2.2 was not measured; only their sign-off's workload power was.
+- Releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` from a clean checkout, nor through their own `make signoff-1.6.2`, `signoff-1.4.2` and `signoff-1.2.2`; their routed DEFs were rebuilt byte for byte in a clean clone (rebuild-5) and signed off in the project's checkout. Release 1.6.1 passed `make signoff-1.6.1` from a clean checkout at its tag's commit.
 - Release 1.6's plan was reviewed after the first form of its RTL had been written and simulated; the review's fixes went into the plan, the layout's scripts, the checks and the tests (runs/low_power.rst).
 - No test at the ports can tell whether release 1.6's capture is shut and its bus isolated between estimates, and a capture or isolation that opens one or two edges late is invisible at the ports, since the lock's first candidate is word 4; only the power runs show the gating. The new tests hold every estimate to a back end of 7,887 cycles that the bench derived, which the specification does not give.
 - An isolation cell's enable input stuck at 1 is untestable by scan; such a defect costs the lane the isolation's idle saving only.
@@ -298,10 +299,10 @@ Releases 1.6.1, 1.4.1 and 1.2.1 add the first ten, release 1.6 the seven after t
 | constraints/ | the SDC of the three modes, for each grade |
 | flow/ | the flow's settings and the floorplan, pin, macro, power grid, scan, spare, isolation and report scripts, the spare plans, and review scripts (flow/review) |
 | scripts/ | table generators, the floorplan, SLVT and spare checks, the spare plan and its picture, the hold-buffer count by class, the views check and comparisons, the released constraints' writer and the ECO's netlist patch |
-| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml), of release 1.3 (gabbro_cle_spares.toml) of release 1.4 (gabbro_cle_clamp_flags.toml), of release 1.5 (gabbro_cle_wide_sram.toml), of release 1.6 (gabbro_cle_low_power.toml) and of releases 1.6.1, 1.4.1 and 1.2.1 (gabbro_cle_reset_1.6.toml, _1.4, _1.2), and the locked limits of each |
+| signoff/ | the sign-off configurations of release 1.0, of the ECO (gabbro_cle_seed_clamp.toml), of the 112 Gb/s grade (gabbro_cle_112g.toml), of release 1.3 (gabbro_cle_spares.toml) of release 1.4 (gabbro_cle_clamp_flags.toml), of release 1.5 (gabbro_cle_wide_sram.toml), of release 1.6 (gabbro_cle_low_power.toml) and of releases 1.6.2, 1.4.2 and 1.2.2 (gabbro_cle_reset_1.6.toml, _1.4, _1.2), and the locked limits of each |
 | grades/ | the 112 Gb/s grade's design description |
-| eco/ | the ECOs of release 1.1 (eco/seed_clamp) and release 1.4 (eco/clamp_flags), the derivative on 256x256 SRAMs (eco/wide_sram, release 1.5) and its idle-power release (eco/low_power, release 1.6), and the reset mends (eco/reset_mend, releases 1.6.1, 1.4.1 and 1.2.1): each one's patch of the RTL, testbench and cases, design description and faults; release 1.4's edit list onto the spares |
-| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares, the clamp flags, the 256x256 SRAMs, the idle power, the reset mends) and the SHA-256 of each release's routed DEF |
+| eco/ | the ECOs of release 1.1 (eco/seed_clamp) and release 1.4 (eco/clamp_flags), the derivative on 256x256 SRAMs (eco/wide_sram, release 1.5) and its idle-power release (eco/low_power, release 1.6), and the reset mends (eco/reset_mend, releases 1.6.2, 1.4.2 and 1.2.2, and the patches of releases 1.6.1, 1.4.1 and 1.2.1 that they build on): each one's patch of the RTL, testbench and cases, design description and faults; release 1.4's edit list onto the spares |
+| runs/ | the table of runs and their records (sign-off, clock tree, hold padding, mutants, hand-off views, power, the ECO, the grade, the spares, the clamp flags, the 256x256 SRAMs, the idle power, the reset mends, the settings status) and the SHA-256 of each release's routed DEF |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Use
@@ -310,11 +311,11 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, release 1.4's cases and its configuration's lock, design and bench checks, release 1.5's cases, its configuration's lock, design and bench checks, the rate-switch sweep on the flags-apart fault (`make wide-sweep-fault`, which passes only where the bench fails) and its flow through global placement, release 1.6's cases and its flow through global placement, the cases and the configuration's lock, design and bench checks of releases 1.6.1, 1.4.1 and 1.2.1 (in place of those of releases 1.6, 1.4 and 1.2), and the switching simulation's reset checks on the old mux, which must fail (`make mend-clock-mux-fault`) (25 targets). Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
+| `make ci` | the test command that `.ci/run` calls: model tests, case regeneration check, lint, testbench, mutants and coverage by `signoff`, the flow through global placement with its checks, the equivalence check, the early sign-off in every mode, the floorplan check, the scan shift simulation, release 1.1's cases and its configuration's lock, design and bench checks, the 112 Gb/s grade's lock, design and bench checks and its flow through placement with the early sign-off, the same for release 1.3 with its spare check on the placed DEF, release 1.4's cases and its configuration's lock, design and bench checks, release 1.5's cases, its configuration's lock, design and bench checks, the rate-switch sweep on the flags-apart fault (`make wide-sweep-fault`, which passes only where the bench fails) and its flow through global placement, release 1.6's cases and its flow through global placement, the cases and the configuration's lock, design and bench checks of releases 1.6.2, 1.4.2 and 1.2.2 (in place of those of releases 1.6, 1.4 and 1.2), and the switching simulation's reset checks on the old mux, which must fail (`make mend-clock-mux-fault`) (25 targets). Release 1.4's ECO stage is left out: it needs release 1.3's routed database, and the two would take CI past about 25 minutes (runs/signoff.rst) |
 | `make place` | synthesis through detailed placement |
 | `make mode-report` | placed setup and hold in every mode at both corners |
 | `make gds` | synthesis through the routed layout and its GDS |
-| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.6`, then `make signoff-1.2.1`, `make signoff-1.4.1` and `make signoff-1.6.1` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
+| `make signoff` | from a clean checkout: `make signoff-1.0` to `make signoff-1.6`, then `make signoff-1.2.2`, `make signoff-1.4.2` and `make signoff-1.6.2` in turn, and the time taken; each builds its release's layout (and what it starts from), checks the routed DEF against runs/, and runs its sign-off and own checks (release 1.1's also its end-point report) |
 | `make grade-gds`, `make grade-own-checks`, `make grade-power` | the 112 Gb/s grade's layout, its own checks and its power (any flow target runs for the grade as grade-TARGET) |
 | `make spares-gds`, `make spares-own-checks`, `make spares-power` | release 1.3's layout with spare cells, its own checks with the spare checks, and its power (any flow target runs for it as spares-TARGET) |
 | `make spare-plan`, `make spare-plan-check`, `make spare-check`, `make spare-check-faults` | the spare plan from release 1.1's rows and the released clock trunks, written or compared; the spare check on release 1.3's routed DEF and netlist, and on the bad copies it must fail |
@@ -323,12 +324,12 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make flags-src`, `make flags-gds` | release 1.4's sources (release 1.1's with eco/clamp_flags's patch) and its metal-only ECO on release 1.3's saved database, with the routing comparison against release 1.3 |
 | `make flags-own-checks`, `make flags-report`, `make flags-power` | release 1.4's own checks, setup and hold through the changed nets on both releases (after both sign-offs), and its power |
 | `make doc/images/routed-clamp_flags.png`, `make doc/images/eco-clamp_flags.png` | release 1.4's routed layout, and its ECO's corner with only the rerouted nets' wires |
-| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3`, `1.4`, `1.5`, `1.6`, `1.2.1`, `1.4.1` and `1.6.1` for those releases', each on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
+| `make handoff` | release 1.1's hand-off views into build/handoff-1.1 (`HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for the grade's, `HANDOFF_RELEASE=1.3`, `1.4`, `1.5`, `1.6`, `1.2.2`, `1.4.2` and `1.6.2` for those releases', each on its sign-off's extraction): GDS, LEF, netlists, SPEF, Liberty for each mode and corner, released SDC, clock mux report |
 | `make lp-src`, `make lp-gds`, `make lp-own-checks`, `make lp-power`, `make idle-breakdown`, `make lp-leakage`, `make lp-isolation-check`, `make lp-eco-start`, `make lp-spare-eco-test`, `make lp-clock-trace` | release 1.6's sources (release 1.5's with eco/low_power's patch), its layout (any flow target runs as lp-TARGET), its own checks with the isolation check, its power runs and their sum by instance class, its leakage at the slow and fast corners (`make wide-leakage` for release 1.5's), the routed database for metal-only ECOs with a trial of the ECO stage, and its clock tree traced sink by sink against release 1.5's |
-| `make mend-lp-src`, `make mend-lp-gds`, `make mend-lp-own-checks`, `make mend-lp-power`, and the same as mend-flags-* and mend-grade-* | releases 1.6.1, 1.4.1 and 1.2.1: the sources with eco/reset_mend's patches, the layouts (any target of the flow variants low_power, spares and 112g runs as mend-lp-TARGET, mend-flags-TARGET, mend-grade-TARGET), the own checks and release 1.6.1's power |
-| `make corr-cycles`, `make doc/images/routed-reset_1.6.png` | the correlation's core cycles at 2, 4 and 8 lag engines on the workload; release 1.6.1's routed layout |
+| `make mend-lp-src`, `make mend-lp-gds`, `make mend-lp-own-checks`, `make mend-lp-power`, and the same as mend-flags-* and mend-grade-* | releases 1.6.2, 1.4.2 and 1.2.2: the sources with eco/reset_mend's patches, the layouts (any target of the flow variants low_power, spares and 112g runs as mend-lp-TARGET, mend-flags-TARGET, mend-grade-TARGET), the own checks and release 1.6.2's power (releases 1.6.1, 1.4.1 and 1.2.1, with the reset patches alone, build at their tags) |
+| `make corr-cycles`, `make doc/images/routed-reset_1.6.png` | the correlation's core cycles at 2, 4 and 8 lag engines on the workload; release 1.6.2's routed layout |
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
-| `make release-def-check` | the routed DEFs of releases 1.0 to 1.6, 1.2.1, 1.4.1 and 1.6.1 against their SHA-256 in runs/ (`RELEASES` picks some) |
+| `make release-def-check` | the routed DEFs of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 against their SHA-256 in runs/ (`RELEASES` picks some) |
 | `make views-signoff-ports` | each view's port slack with the input drivers against the sign-off's own on the same layout (`SIGNOFF_RUN=build/signoff/NAME`) |
 | `make grades-port-slack` | the grade's port slack in its views' flat timing against release 1.1's |
 | `make views-check` | the views against the routed DEF and flat timing |
