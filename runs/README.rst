@@ -1156,6 +1156,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,564
      - settings_status.rst
+   * - ci-status-2, status-signoff-1.6.2
+     - bbc28fd, clean clones
+     - .ci/run with an empty HOME (25 targets passed, 21 minutes); make signoff-1.6.2: releases 1.0 to 1.3's layouts and release 1.6.2's, DEF check, sign-off (SIGNOFF PASS, record 16 of 16) and own checks (53 minutes)
+     - +63.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 10,716
+     - settings_status.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

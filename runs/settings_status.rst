@@ -170,10 +170,11 @@ views-9's first comparison, against status-1.6-record, failed one item: the GDS 
 CI
 --
 
-ci-status-1 ran ``.ci/run`` in a clean clone of commit 440060f with an empty HOME and passed its 25 targets in 35 minutes beside a sign-off, the three releases' lock, design and bench checks with status_reset among them.
+ci-status-1 ran ``.ci/run`` in a clean clone of commit 440060f with an empty HOME and passed its 25 targets in 35 minutes beside a sign-off, the three releases' lock, design and bench checks with status_reset among them. ci-status-2 ran the same at commit bbc28fd and passed in 21 minutes.
 
 Rebuild
 -------
 
 rebuild-5 ran ``make mend-lp-gds``, ``mend-grade-gds`` and ``mend-flags-gds`` in a clean clone of commit 990cc3e with an empty build folder, in 19 minutes, and each routed DEF came out equal to runs/release-1.6.2.def.sha256, release-1.2.2.def.sha256 and release-1.4.2.def.sha256 (``make release-def-check``). The layouts were first built from a working tree whose RTL was that of commit 440060f; the bench's test was added to the patches before that commit, which changes no input of a layout.
 
+status-signoff-1.6.2 ran ``make signoff-1.6.2 SIGNOFF_FLAGS="-j 8"`` in a clean clone of commit bbc28fd with an empty build folder, in 53 minutes beside ci-status-2. It built releases 1.0 to 1.3's layouts and release 1.6.2's, found the routed DEF equal to runs/release-1.6.2.def.sha256, gave SIGNOFF PASS with 30 checks and record 16 of 16 (the lock check N/A, as the clone has no lock beside it; release-11 compared the lock), and its own checks passed.

@@ -20,7 +20,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.2`, `make signoff-1.4.2` and `make signoff-1.6.2` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` yet (their layouts were rebuilt byte for byte in a clean clone and signed off in the project's checkout). `make handoff HANDOFF_RELEASE=1.6.2` builds release 1.6.2's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.2`, `make signoff-1.4.2` and `make signoff-1.6.2` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` yet (their layouts were rebuilt byte for byte in a clean clone and signed off in the project's checkout, and `make signoff-1.6.2` from a clean checkout of commit bbc28fd passed in 53 minutes). `make handoff HANDOFF_RELEASE=1.6.2` builds release 1.6.2's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -30,7 +30,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, releases 1.6.2, 1.4.2 and 1.2.2 (reset mends)
 
-Figures come from each release's sign-off with `--record` on its released layout, status-1.6-record (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 440060f, layout status-lp-1), status-1.4-record (commit 440060f, layout status-flags-1) and status-1.2-record (commit 440060f, layout status-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.2's power comes from power-10 (`make mend-lp-power`, power-8's method), and the views from views-9, views-10 and views-11 (`make handoff views-check views-signoff-ports`). Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/settings_status.rst, and those of the first three mends, which releases 1.6.1, 1.4.1 and 1.2.1 carried alone, in runs/reset_mend.rst. CI at commit 440060f passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 35 minutes (ci-status-1). `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-11, release-12 and release-13), and rebuild-5 rebuilt the three routed DEFs byte for byte in a clean clone of commit 990cc3e. The releases are tagged v1.6.2, v1.4.2 and v1.2.2. What is open is listed under Known weaknesses.
+Figures come from each release's sign-off with `--record` on its released layout, status-1.6-record (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 440060f, layout status-lp-1), status-1.4-record (commit 440060f, layout status-flags-1) and status-1.2-record (commit 440060f, layout status-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.2's power comes from power-10 (`make mend-lp-power`, power-8's method), and the views from views-9, views-10 and views-11 (`make handoff views-check views-signoff-ports`). Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/settings_status.rst, and those of the first three mends, which releases 1.6.1, 1.4.1 and 1.2.1 carried alone, in runs/reset_mend.rst. CI at commit 440060f passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 35 minutes (ci-status-1). `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-11, release-12 and release-13), and rebuild-5 rebuilt the three routed DEFs byte for byte in a clean clone of commit 990cc3e. `make signoff-1.6.2` from a clean checkout of commit bbc28fd rebuilt release 1.6.2's DEF byte for byte and gave SIGNOFF PASS with record 16 of 16 and its own checks passing, in 53 minutes (status-signoff-1.6.2), and CI passed at bbc28fd too (ci-status-2, 21 minutes). The releases are tagged v1.6.2, v1.4.2 and v1.2.2. What is open is listed under Known weaknesses.
 
 | Target (specification) | Release 1.6.2 | Release 1.4.2 | Release 1.2.2 | Run | State |
 |---|---|---|---|---|---|
@@ -54,7 +54,7 @@ Figures come from each release's sign-off with `--record` on its released layout
 | DRC, LVS, routing, electrical, power grid | all pass | all pass | all pass | record runs | met |
 | Own checks: floorplan, scan shift through 16 chains on the routed netlist, four-state, clock mux switching, spare plan and spare check, isolation | all pass | all pass | all pass | own checks | met |
 | Hand-off views | views-check passes 11,471 items; views-signoff-ports passes 191 port checks against release-11, the scan inputs' hold +5.9 ps at the fast corner against the sign-off's +11.8 ps | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +10.6 ps (scan_in, fast corner) against the sign-off's +17.3 ps | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +12.1 ps (train_rate_hi) | views-9, views-10, views-11 | met |
-| Routed DEF rebuilt byte for byte from a clean checkout | equal (clean clone of 990cc3e, rebuild-5) | equal (rebuild-5) | equal (rebuild-5) | rebuild-5 | met; `make signoff-1.6.2`, `signoff-1.4.2` and `signoff-1.2.2` were not run from a clean checkout |
+| Routed DEF rebuilt byte for byte from a clean checkout | equal (clean clone of 990cc3e, rebuild-5); `make signoff-1.6.2` from a clean checkout of bbc28fd: equal, SIGNOFF PASS with record 16 of 16, own checks pass (53 minutes) | equal (rebuild-5) | equal (rebuild-5) | rebuild-5, status-signoff-1.6.2 | met; `make signoff-1.4.2` and `signoff-1.2.2` were not run from a clean checkout |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record 16 of 16 (55 minutes on seven threads beside rebuild-5, commit 990cc3e) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 990cc3e) | SIGNOFF PASS, 31 checks, record 16 of 16 (23 minutes, commit 1e550b6) | release-11, release-12, release-13 | met |
 
 ## Targets and results, release 1.6 (idle power recovery)
@@ -250,7 +250,7 @@ Releases 1.6.2, 1.4.2 and 1.2.2 add the first ten, release 1.6 the seven after t
 - From a random power-on state the clk_lo chain can open while a randomly enabled clk_hi chain is still closing, about one clk_lo period before the mux's reset closes it, as release 1.6's random gates could; the switching simulation from random states saw no phase under 452 ps.
 - Release 1.4.2 is a new layout, not a metal-only ECO, and its trunk is held to the spare plan's keepout by a buffer that its post-tree hook places where release 1.3's trunk turns, because the tree builder puts the first branch point elsewhere in each layout. Release 1.6.2 holds its isolation cells FIRM from the clock tree on, after release 1.6.1's second layout's tree moved seven of them past 5 um.
 - The views' hold at the scan inputs reads 5 to 7 ps below the sign-off's in every mended release (views-9 to views-11), and the difference was not traced. Release 1.6.1's views read -3.5 ps at scan_in[12] against its sign-off's +2.5 ps (views-8); release 1.6.2's lowest is +5.9 ps, since its sign-off gives those inputs +11.8 ps. The idle power of releases 1.4.2 and 1.2.2 was not measured; only their sign-off's workload power was.
-- Releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` from a clean checkout, nor through their own `make signoff-1.6.2`, `signoff-1.4.2` and `signoff-1.2.2`; their routed DEFs were rebuilt byte for byte in a clean clone (rebuild-5) and signed off in the project's checkout. Release 1.6.1 passed `make signoff-1.6.1` from a clean checkout at its tag's commit.
+- Releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` from a clean checkout, and releases 1.4.2 and 1.2.2 not through their own `make signoff-1.4.2` and `signoff-1.2.2`; their routed DEFs were rebuilt byte for byte in a clean clone (rebuild-5) and signed off in the project's checkout. Release 1.6.2 passed `make signoff-1.6.2` from a clean checkout (status-signoff-1.6.2).
 - Release 1.6's plan was reviewed after the first form of its RTL had been written and simulated; the review's fixes went into the plan, the layout's scripts, the checks and the tests (runs/low_power.rst).
 - No test at the ports can tell whether release 1.6's capture is shut and its bus isolated between estimates, and a capture or isolation that opens one or two edges late is invisible at the ports, since the lock's first candidate is word 4; only the power runs show the gating. The new tests hold every estimate to a back end of 7,887 cycles that the bench derived, which the specification does not give.
 - An isolation cell's enable input stuck at 1 is untestable by scan; such a defect costs the lane the isolation's idle saving only.
