@@ -293,7 +293,7 @@ Registers 0x01 to 0x04 are the settings. The ring domain holds them and sends a 
 Results
 ~~~~~~~
 
-The core's results are read through a window. A write of RESULT_INDEX clears RESULT_STATUS and sends the index to the core, which reads the word at one core clock edge and sends it back. RESULT_DATA and RESULT_STATUS change together. While the core runs they change at the third clk_ring edge after the edge that takes byte 3 of the RESULT_INDEX write, or by the eighth where another RESULT_INDEX write was taken in the five ring cycles before. A fetch that meets a core in reset, or a core clock stopped by a rate switch, and a write that replaces such a fetch complete within 10 ring cycles of the first core edge out of reset or after the switch. A write of RESULT_INDEX while a fetch is open replaces its index, and RESULT_STATUS rises only for the newest index.
+The core's results are read through a window. A write of RESULT_INDEX clears RESULT_STATUS and sends the index to the core, which reads the word at one core clock edge and sends it back. RESULT_DATA and RESULT_STATUS change together. While the core runs they change at the third clk_ring edge after the edge that takes byte 3 of the RESULT_INDEX write, or by the eighth where another RESULT_INDEX write was taken in the ten ring cycles before. A fetch that meets a core in reset, or a core clock stopped by a rate switch, and a write that replaces such a fetch complete within 10 ring cycles of the first core edge out of reset or after the switch. A write of RESULT_INDEX while a fetch is open replaces its index, and RESULT_STATUS rises only for the newest index.
 
 .. list-table::
    :header-rows: 1
