@@ -13,6 +13,7 @@ GRADE_SRC         := $(ECO_SRC)
 GRADE_SRC_TARGET  := eco-src
 GRADE_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(GRADE)
 GRADE_RESET_RUNS_LO :=
+GRADE_POWER_DIR   := build/power-$(GRADE)
 GRADE_VARS = SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow PLACE_DIR=$(GRADE_DIR)/place \
   FINAL_DIR=$(GRADE_DIR)/final FINAL_DEF=$(GRADE_FINAL_DEF) FLOW_VARIANT=$(GRADE) SDC_FUNC=$(GRADE_SDC) \
   DESIGN_CONFIG_FILE=$(GRADE_FLOW_CONFIG) CHAINS=$(abspath $(GRADE_DIR)/flow)/scan_chains.txt \
@@ -54,7 +55,7 @@ grade-clock-mux-fault:
 # power of the grade's routed layout at the grade's clock and macro power, and of release 1.1's at its own
 .PHONY: grade-power eco-power
 grade-power:
-	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(GRADE_RESULTS) POWER_DIR=build/power-$(GRADE) \
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(GRADE_RESULTS) POWER_DIR=$(GRADE_POWER_DIR) \
 	  POWER_SDC=$(abspath $(GRADE_SDC)) POWER_LIMITS=$(abspath signoff/$(DESIGN)_$(GRADE).limits.toml) \
 	  POWER_PLUSARGS=+period_hi_ns=0.857142
 

@@ -238,3 +238,29 @@ views-signoff-ports:
 	$(PYTHON) scripts/compare_signoff_ports.py --views $(HANDOFF_WORK)/views --report flat_driven.rpt --signoff $(SIGNOFF_RUN) \
 	  --tolerance $(SIGNOFF_PORT_TOLERANCE) $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/signoff_ports.rpt; status=$$?; \
 	  cat $(HANDOFF_WORK)/signoff_ports.rpt; exit $$status
+
+# The scan inputs' hold to their first registers in one mode and corner, timed by the place-and-route
+# tool (which makes the views) and by OpenROAD (which the sign-off runs), on the same libraries,
+# parasitics and constraints as the views' flat timing with drivers, each with the clock reconvergence
+# pessimism that it removes (flow/review/port_crpr.tcl). OpenROAD reads the routed DEF.
+PORT_CRPR_MODE   ?= func_hi
+PORT_CRPR_CORNER ?= FF
+PORT_CRPR_PORTS  ?= $(foreach bit,$(shell seq 0 15),scan_in[$(bit)])
+PORT_CRPR_DIR    := $(HANDOFF_WORK)/port_crpr/$(PORT_CRPR_MODE).$(PORT_CRPR_CORNER)
+PORT_CRPR_LEFS   := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                    $(patsubst $(LIB_DIR)/%.lib,$(LEF_DIR)/%.lef,$(MACRO_LIBS))
+PORT_CRPR_ENV = CLE_MODE=$(PORT_CRPR_MODE) PORT_CRPR_LIBS="$(call handoff_libs,$(PORT_CRPR_CORNER))" \
+  PORT_CRPR_SPEF=$(abspath $(HANDOFF_SPEF_$(PORT_CRPR_CORNER))) \
+  PORT_CRPR_SDCS="$(abspath $(HANDOFF_VIEW_SDC) $(HANDOFF_DRIVERS_SDC))" PORT_CRPR_PORTS="$(PORT_CRPR_PORTS)" \
+  PORT_CRPR_ENDS=$(abspath $(PORT_CRPR_DIR))/ends.txt
+.PHONY: views-port-crpr
+views-port-crpr: $(HANDOFF_VIEW_SDC) $(HANDOFF_DRIVERS_SDC) $(HANDOFF_SPEF_$(PORT_CRPR_CORNER)) $(call handoff_libs,$(PORT_CRPR_CORNER))
+	rm -rf $(PORT_CRPR_DIR) && mkdir -p $(PORT_CRPR_DIR)
+	$(PORT_CRPR_ENV) PORT_CRPR_TIMER=pnr PORT_CRPR_DB=$(HANDOFF_DB) PORT_CRPR_OUT=$(abspath $(PORT_CRPR_DIR))/pnr.tsv \
+	  $(HANDOFF_LAYPNR) flow/review/port_crpr.tcl > $(PORT_CRPR_DIR)/pnr.log 2>&1 \
+	  || { tail -20 $(PORT_CRPR_DIR)/pnr.log; exit 1; }
+	$(PORT_CRPR_ENV) PORT_CRPR_TIMER=openroad PORT_CRPR_DB= PORT_CRPR_LEFS="$(PORT_CRPR_LEFS)" \
+	  PORT_CRPR_DEF=$(abspath $(HANDOFF_DEF)) PORT_CRPR_OUT=$(abspath $(PORT_CRPR_DIR))/openroad.tsv \
+	  openroad -no_init -threads $(HANDOFF_THREADS) -exit -no_splash flow/review/port_crpr.tcl > $(PORT_CRPR_DIR)/openroad.log 2>&1 \
+	  || { tail -20 $(PORT_CRPR_DIR)/openroad.log; exit 1; }
+	$(PYTHON) scripts/compare_port_crpr.py $(PORT_CRPR_DIR)/pnr.tsv $(PORT_CRPR_DIR)/openroad.tsv | tee $(PORT_CRPR_DIR)/compare.txt

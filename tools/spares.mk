@@ -15,6 +15,7 @@ SPARES_SRC_TARGET  := eco-src
 SPARES_SYNTH_DIR   := $(ECO_SYNTH_DIR)
 SPARES_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(SPARES)
 SPARES_RESET_RUNS_LO :=
+SPARES_POWER_DIR   := build/power-$(SPARES)
 SPARES_VARS = SYNTH_DIR=$(SPARES_SYNTH_DIR) FLOW_DIR=$(SPARES_DIR)/flow PLACE_DIR=$(SPARES_DIR)/place \
   FINAL_DIR=$(SPARES_DIR)/final FINAL_DEF=$(SPARES_FINAL_DEF) FLOW_VARIANT=$(SPARES) \
   DESIGN_CONFIG_FILE=$(SPARES_FLOW_CONFIG) CHAINS=$(SPARES_CHAINS) \
@@ -84,7 +85,7 @@ spares-eco-start: spare-report
 # power of release 1.3's routed layout, on the workload and idle after training, as power-3 on release 1.1's
 .PHONY: spares-power
 spares-power:
-	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(SPARES_RESULTS) POWER_DIR=build/power-$(SPARES)
+	$(MAKE) --no-print-directory power-report POWER_LAYOUT=$(SPARES_RESULTS) POWER_DIR=$(SPARES_POWER_DIR)
 
 # CI: the configuration on the patched copy (lock, design, bench), and the flow through placement with
 # the spare check and the early sign-off on the placed DEF
