@@ -267,7 +267,7 @@ For the top, the mended releases change the following:
      - 1.06 / 0.94 mW
      - 1.09 / 0.97 mW
 
-Figures come from status-1.6-record, power-10 and the own checks of release 1.6.2 (runs/settings_status.rst). Release 1.6.2's views (views-9) pass the views check's 11,471 items, and each of the 191 port checks that compare them with the sign-off lies within its tolerance; the views give the scan inputs' hold at the fast corner as +5.9 ps, where the sign-off gives +11.8 ps. The views of releases 1.4.2 and 1.2.2 (views-10, views-11) pass the same check and all 192 of their port comparisons, with the lowest view hold +10.6 ps (scan_in, release 1.4.2) and +12.1 ps (train_rate_hi, release 1.2.2). A top that holds ``preset_ready`` at 1 through a reset should expect ``preset_valid`` to fall on a core edge in reset, as before; a word taken at that edge is not reported (interface specification, section Requests that meet).
+Figures come from status-1.6-record, power-10 and the own checks of release 1.6.2 (runs/settings_status.rst). Release 1.6.2's views (views-9) pass the views check's 11,471 items, and each of the 191 port checks that compare them with the sign-off lies within its tolerance; the views give the scan inputs' hold at the fast corner as +5.9 ps, where the sign-off gives +11.8 ps. The difference is the clock reconvergence pessimism of the block's own clock path from the clock pin to the register at which the scan inputs' budgets are set, which the sign-off's timer removes and the views do not (6.1 ps at the fast corner, 11.1 ps at the slow); a register in the top shares no such path with the block's capturing registers, so the top should time the scan inputs with the views' figure. The views of releases 1.4.2 and 1.2.2 (views-10, views-11) pass the same check and all 192 of their port comparisons, with the lowest view hold +10.6 ps (scan_in, release 1.4.2) and +12.1 ps (train_rate_hi, release 1.2.2). A top that holds ``preset_ready`` at 1 through a reset should expect ``preset_valid`` to fall on a core edge in reset, as before; a word taken at that edge is not reported (interface specification, section Requests that meet).
 
 Outline
 -------

@@ -1166,6 +1166,36 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,716
      - settings_status.rst
+   * - power-11
+     - 3db592f, layouts of status-flags-1 and status-grade-1
+     - make mend-flags-power; make mend-grade-power (power-6's and power-4's methods; 12 runs, 64 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - port-crpr-1
+     - 3db592f, layouts of status-lp-1 and status-flags-1
+     - make views-port-crpr HANDOFF_RELEASE=1.6.2 (PORT_CRPR_CORNER=FF and SS) and HANDOFF_RELEASE=1.4.2: the scan inputs' hold in both timers differs by the clock reconvergence pessimism that OpenROAD removes
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
+   * - ci-status-3, status-signoff-2
+     - ba8675d, clean clones
+     - .ci/run with an empty HOME (25 targets passed, 28 minutes); make signoff-1.2.2 and make signoff-1.4.2: releases 1.0 to 1.3's layouts and the two releases', DEF checks, sign-offs (each SIGNOFF PASS, record 16 of 16) and own checks (75 minutes for both)
+     - +58.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 10,747
+     - settings_status.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

@@ -161,7 +161,60 @@ power-10 ran ``make mend-lp-power`` on status-lp-1 with power-9's harness, runs,
      - 21.03 / 12.98
      - 21.24 / 13.10
 
-The 0.09 mW more at idle is the clock tree's (0.53 mW against 0.44 at high rate), a new tree of the new layout, not the mend's register. No run measured the idle power of releases 1.4.2 and 1.2.2.
+The 0.09 mW more at idle is the clock tree's (0.53 mW against 0.44 at high rate), a new tree of the new layout, not the mend's register.
+
+power-11 ran ``make mend-flags-power`` on status-flags-1 and ``make mend-grade-power`` on status-grade-1 (commit 3db592f, into build/power-reset_1.4 and build/power-reset_1.2), in 64 minutes on four threads beside a sign-off, with the methods of power-6 (release 1.4) and power-4 (release 1.2): the same bench runs, windows, seed and constraints, clk_hi at 857.142 ps and the grade's constraints and allowance for release 1.2.2. Every run annotated 100% of the pins and passed its bench checks. In mW at the typical corner, with the macros' typical views as the sign-off's power check reads them, and the block's own figure without them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 (power-6)
+     - Release 1.4.2 (power-11)
+     - Release 1.4.2, own
+     - Release 1.2 (power-4)
+     - Release 1.2.2 (power-11)
+     - Release 1.2.2, own
+   * - workload, high rate
+     - 45.13
+     - 45.43
+     - 24.08
+     - 46.70
+     - 46.82
+     - 24.87
+   * - workload, low rate
+     - 28.03
+     - 28.15
+     - 14.23
+     - 28.08
+     - 28.12
+     - 14.19
+   * - idle, high rate, bus streaming
+     - 7.15
+     - 7.58
+     - 5.91
+     - 7.60
+     - 7.82
+     - 6.14
+   * - idle, low rate, bus streaming
+     - 4.42
+     - 4.62
+     - 2.95
+     - 4.49
+     - 4.58
+     - 2.91
+   * - idle, high / low rate, bus held
+     - 3.93 / 2.85
+     - 3.91 / 2.84
+     - 2.23 / 1.16
+     - 4.05 / 2.86
+     - 4.12 / 2.88
+     - 2.44 / 1.21
+
+Releases 1.4.2 and 1.2.2 carry none of release 1.6's idle-power measures (the capture's clock gates and the sample bus's isolation), so their idle figures lie near their predecessors' and above the 2.0 and 1.0 mW that release 1.6 meets; no target was set for them. The streaming idle figures at high rate rise by 0.43 mW against release 1.4 and by 0.22 mW against release 1.2; which cells or nets carry the rise was not traced. The sign-off's own power check (status-1.4-record, status-1.2-record) reads the workload as 119.6 and 126.1 mW.
+
+The views read the scan inputs' hold lower than the sign-off because the two timers remove the clock reconvergence pessimism differently. port-crpr-1 ran ``make views-port-crpr`` (flow/review/port_crpr.tcl, commit 3db592f) on release 1.6.2 in func_hi at FF and SS, and on release 1.4.2 in func_hi at FF: for each of the 16 scan inputs, the hold of its first register, timed by the place-and-route tool, in which the views and their flat timing are made, and by OpenROAD, which the sign-off's timing check runs, reading the routed DEF, each with the views' libraries, the sign-off's extraction of the corner and the released constraints with their drivers. The scan inputs' budgets are set at a register clock pin inside the block (``-reference_pin``), whose clock path shares the clock mux and the first buffers of the tree with the capturing register's. OpenROAD removes the pessimism of that shared path, 6.12 ps at FF and 11.11 ps at SS for release 1.6.2 and 6.23 ps at FF for release 1.4.2; the place-and-route tool removes none on these paths. Per input, the two slacks differ by that amount within 0.16 ps at FF and 1.08 ps at SS (release 1.4.2: 0.35 ps), and OpenROAD's figures equal the sign-off's: scan_in[10] of release 1.6.2 reads +5.88 ps in the place-and-route tool and +11.83 ps in OpenROAD (sign-off +11.8 ps), scan_in[7] of release 1.4.2 +10.81 and +17.32 ps (sign-off +17.3 ps). scan_in[15], budgeted against clk_ring, shares no path and differs by 0.12 ps at most. The views' Liberty arcs come from the same timer, and the views check finds them equal to its flat timing, so they carry no such removal either, and a top reads the scan inputs' hold at the views' lower figure; the shared path inside the block does not exist for a register in the top. The comparison script was seen to fail on a table with a figure that does not parse, on one whose startpoint differs and on one that lacks a port, and the timing script on an empty report.
+
 
 views-9 ran ``make handoff views-check HANDOFF_RELEASE=1.6.2`` on status-lp-1, and views-10 and views-11 the same for releases 1.4.2 and 1.2.2, the first views of those two layouts. Each views check passed its 11,471 items. ``make views-signoff-ports`` compared each view's port slack with its release's sign-off: 191 checks for release 1.6.2 against release-11, and 192 each for releases 1.4.2 and 1.2.2 against their record runs, all within tolerance. The lowest view hold is +5.9 ps at the scan inputs of release 1.6.2 (sign-off +11.8 ps), +10.6 ps at those of release 1.4.2 (+17.3 ps) and +12.1 ps at train_rate_hi of release 1.2.2. Release 1.6.1's views had read -3.5 ps at scan_in[12]; the new layout gives those inputs 9 ps more hold at sign-off.
 
@@ -170,7 +223,7 @@ views-9's first comparison, against status-1.6-record, failed one item: the GDS 
 CI
 --
 
-ci-status-1 ran ``.ci/run`` in a clean clone of commit 440060f with an empty HOME and passed its 25 targets in 35 minutes beside a sign-off, the three releases' lock, design and bench checks with status_reset among them. ci-status-2 ran the same at commit bbc28fd and passed in 21 minutes.
+ci-status-1 ran ``.ci/run`` in a clean clone of commit 440060f with an empty HOME and passed its 25 targets in 35 minutes beside a sign-off, the three releases' lock, design and bench checks with status_reset among them. ci-status-2 ran the same at commit bbc28fd and passed in 21 minutes. ci-status-3 ran the same at commit ba8675d and passed in 28 minutes beside status-signoff-2.
 
 Rebuild
 -------
@@ -178,3 +231,5 @@ Rebuild
 rebuild-5 ran ``make mend-lp-gds``, ``mend-grade-gds`` and ``mend-flags-gds`` in a clean clone of commit 990cc3e with an empty build folder, in 19 minutes, and each routed DEF came out equal to runs/release-1.6.2.def.sha256, release-1.2.2.def.sha256 and release-1.4.2.def.sha256 (``make release-def-check``). The layouts were first built from a working tree whose RTL was that of commit 440060f; the bench's test was added to the patches before that commit, which changes no input of a layout.
 
 status-signoff-1.6.2 ran ``make signoff-1.6.2 SIGNOFF_FLAGS="-j 8"`` in a clean clone of commit bbc28fd with an empty build folder, in 53 minutes beside ci-status-2. It built releases 1.0 to 1.3's layouts and release 1.6.2's, found the routed DEF equal to runs/release-1.6.2.def.sha256, gave SIGNOFF PASS with 30 checks and record 16 of 16 (the lock check N/A, as the clone has no lock beside it; release-11 compared the lock), and its own checks passed.
+
+status-signoff-2 ran ``make signoff-1.2.2`` and then ``make signoff-1.4.2`` in one clean clone of commit ba8675d with an empty build folder, with the sign-off's default threads, in 75 minutes for both, beside ci-status-3 and power-11. It built releases 1.0 to 1.3's layouts and the two releases', found each routed DEF equal to runs/release-1.2.2.def.sha256 and release-1.4.2.def.sha256, and gave SIGNOFF PASS with 30 checks and record 16 of 16 for each (the lock check N/A, as the clone has no lock beside it; release-12 and release-13 compared the lock), with the record runs' figures: setup +40.5 ps and hold +11.6 ps at 857.142 ps and 126.11 mW for release 1.2.2, setup +58.2 ps and hold +13.1 ps and 119.62 mW for release 1.4.2. The own checks of both passed, the spare check's bad copies each failing as expected.

@@ -20,7 +20,7 @@ Release 1.3 is the 106.25 Gb/s block's next tape-out database. It has release 1.
 
 Release 1.2 is the block's 112 Gb/s speed grade, a layout of its own of release 1.1's function at 1,166.67 MHz (857.142 ps) in the same footprint. It carries no spares; the plan of release 1.3 is meant for its next layout. Release 1.1 clamps each DFE seed of the preset word to one main cursor, -4,096 to 4,095, because the lane's equalizer loads the low 13 bits of each field. It is a functional ECO on release 1.0's routed database: the RTL, testbench and test case change is the patch in eco/seed_clamp, 90 cells were added and 72 removed in the select unit, and no port, pin, clock, placement or other wire moved but five neighbour wires (runs/eco.rst). Releases 1.2 and 1.3 take the same patched sources, which `make eco-src` makes.
 
-Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.2`, `make signoff-1.4.2` and `make signoff-1.6.2` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` yet (their layouts were rebuilt byte for byte in a clean clone and signed off in the project's checkout, and `make signoff-1.6.2` from a clean checkout of commit bbc28fd passed in 53 minutes). `make handoff HANDOFF_RELEASE=1.6.2` builds release 1.6.2's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
+Releases 1.0 to 1.2 stay as they were: rtl/ and tb/ are release 1.0's sources, `make gds` rebuilds its layout, `make eco-gds` release 1.1's, and `make grade-gds` release 1.2's (flow variant 112g in build/grade_112g). `make spares-gds` builds release 1.3 (flow variant spares in build/spares, flow/config_spares.mk, flow/spare_plan.txt), and signoff/gabbro_cle_spares.toml is its configuration. `make release-def-check` holds all ten routed DEFs to the SHA-256 recorded in runs/. `make signoff` rebuilds and signs off the layouts of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 from a clean checkout, and `make signoff-1.0` to `make signoff-1.6`, `make signoff-1.2.2`, `make signoff-1.4.2` and `make signoff-1.6.2` do one release each. Its last whole run, of commit 0c81008, took 204 minutes on twelve sign-off threads for releases 1.0 to 1.6 (signoff-10 to lp-signoff-5); releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` yet, but each through its own target from a clean checkout: `make signoff-1.6.2` at commit bbc28fd in 53 minutes, and `make signoff-1.2.2` and `make signoff-1.4.2` at commit ba8675d in 75 minutes for both. `make handoff HANDOFF_RELEASE=1.6.2` builds release 1.6.2's views (HANDOFF_RELEASE=1.6, 1.5, 1.4 or 1.3 an earlier release's), and doc/integration.rst is the top's integration manual, with what each release changes.
 
 No item is pending: the project has no tb/pending or signoff/pending, and no limit of the specification was found misstated.
 
@@ -30,7 +30,7 @@ The third picture shows release 1.3's placed layout with the spare clusters in r
 
 ## Targets and results, releases 1.6.2, 1.4.2 and 1.2.2 (reset mends)
 
-Figures come from each release's sign-off with `--record` on its released layout, status-1.6-record (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 440060f, layout status-lp-1), status-1.4-record (commit 440060f, layout status-flags-1) and status-1.2-record (commit 440060f, layout status-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.2's power comes from power-10 (`make mend-lp-power`, power-8's method), and the views from views-9, views-10 and views-11 (`make handoff views-check views-signoff-ports`). Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/settings_status.rst, and those of the first three mends, which releases 1.6.1, 1.4.1 and 1.2.1 carried alone, in runs/reset_mend.rst. CI at commit 440060f passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 35 minutes (ci-status-1). `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-11, release-12 and release-13), and rebuild-5 rebuilt the three routed DEFs byte for byte in a clean clone of commit 990cc3e. `make signoff-1.6.2` from a clean checkout of commit bbc28fd rebuilt release 1.6.2's DEF byte for byte and gave SIGNOFF PASS with record 16 of 16 and its own checks passing, in 53 minutes (status-signoff-1.6.2), and CI passed at bbc28fd too (ci-status-2, 21 minutes). The releases are tagged v1.6.2, v1.4.2 and v1.2.2. What is open is listed under Known weaknesses.
+Figures come from each release's sign-off with `--record` on its released layout, status-1.6-record (`signoff run signoff/gabbro_cle_reset_1.6.toml --record`, commit 440060f, layout status-lp-1), status-1.4-record (commit 440060f, layout status-flags-1) and status-1.2-record (commit 440060f, layout status-grade-1), and from each release's own checks on the same layout (`make mend-lp-own-checks`, `mend-flags-own-checks`, `mend-grade-own-checks`), unless a row names another run. Release 1.6.2's power comes from power-10 (`make mend-lp-power`, power-8's method), that of releases 1.4.2 and 1.2.2 from power-11 (`make mend-flags-power`, `mend-grade-power`, commit 3db592f), the views from views-9, views-10 and views-11 (`make handoff views-check views-signoff-ports`), and the cause of their lower scan-input hold from port-crpr-1 (`make views-port-crpr`, commit 3db592f). Figures of releases 1.6, 1.4 and 1.2 are those of their tables below. The runs are recorded in runs/settings_status.rst, and those of the first three mends, which releases 1.6.1, 1.4.1 and 1.2.1 carried alone, in runs/reset_mend.rst. CI at commit 440060f passed its 25 targets, the three mended releases' cases, lock, design and bench checks among them, in 35 minutes (ci-status-1). `signoff run --release` passed on each released layout, SIGNOFF PASS with 31 checks and record 16 of 16 (release-11, release-12 and release-13), and rebuild-5 rebuilt the three routed DEFs byte for byte in a clean clone of commit 990cc3e. `make signoff-1.6.2` from a clean checkout of commit bbc28fd rebuilt release 1.6.2's DEF byte for byte and gave SIGNOFF PASS with record 16 of 16 and its own checks passing, in 53 minutes (status-signoff-1.6.2), and CI passed at bbc28fd too (ci-status-2, 21 minutes). `make signoff-1.2.2` and `make signoff-1.4.2` from a clean checkout of commit ba8675d did the same for those releases, each SIGNOFF PASS with record 16 of 16 and its own checks passing, in 75 minutes for both (status-signoff-2), and CI passed at ba8675d (ci-status-3, 28 minutes). The releases are tagged v1.6.2, v1.4.2 and v1.2.2. What is open is listed under Known weaknesses.
 
 | Target (specification) | Release 1.6.2 | Release 1.4.2 | Release 1.2.2 | Run | State |
 |---|---|---|---|---|---|
@@ -45,7 +45,7 @@ Figures come from each release's sign-off with `--record` on its released layout
 | clk_core insertion under 350 ps and skew under 80 ps, sign-off's extraction, slow corner | 321.2 / 324.7 ps from clk_hi / clk_lo, skew 32.3 ps (flow's extraction 318.1 / 321.0, 32.5; release 1.6: 326.0 / 326.8, 37.0) | 327.1 / 328.9 ps, skew 31.3 ps (flow's 322.7 / 324.4, 31.5; release 1.4: 322.9 / 323.7, 35.0) | 315.3 / 318.5 ps, skew 29.0 ps (flow's 312.4 / 315.2, 26.6; release 1.2: 325.2 / 326.1, 31.8) | own checks | met |
 | Static IR drop within 3% per rail | 0.75% on VDD, 0.74% on VSS | 0.75% / 0.74% | 0.82% / 0.81% | record runs | met |
 | Sign-off's power on the workload | 106.3 mW (goal at most 108.9 mW; release 1.6: 106.1) | 119.6 mW (release 1.4: 119.33) | 126.1 mW (release 1.2: 126.0) | record runs | met |
-| Idle at high / low rate, bus streaming, at most 2.0 / 1.0 mW (block's own) | 1.09 / 0.61 mW (release 1.6: 1.06 / 0.59); bus held 0.97 / 0.55 mW; high-rate workload 21.24 mW (21.02) | not measured | not measured | power-10 | met |
+| Idle at high / low rate, bus streaming, at most 2.0 / 1.0 mW (block's own) | 1.09 / 0.61 mW (release 1.6: 1.06 / 0.59); bus held 0.97 / 0.55 mW; high-rate workload 21.24 mW (21.02) | 5.91 / 2.95 mW; bus held 2.23 / 1.16 mW; high-rate workload 24.08 mW (release 1.4, power-6, with the macros' views: idle 7.15 / 4.42 mW, against 7.58 / 4.62) | 6.14 / 2.91 mW; bus held 2.44 / 1.21 mW; high-rate workload 24.87 mW (release 1.2, power-4, with the macros' views: 7.60 / 4.49 mW, against 7.82 / 4.58) | power-10, power-11 | met for release 1.6.2; releases 1.4.2 and 1.2.2 carry none of release 1.6's idle measures and have no idle target, and their streaming idle at high rate is 0.43 and 0.22 mW above their predecessors', not traced |
 | Ports, pins, pin order and outline as the release before | no change against release 1.3's DEF | no change against release 1.3's DEF | no change against release 1.1's DEF | record runs | met |
 | About 50,000 cells; SLVT at most 25% | 59,125 after synthesis, 68,528 placed; SLVT 3.0% | 58,991 after synthesis, 68,570 placed; SLVT 3.0% | 59,314 after synthesis, 67,407 placed; SLVT 3.7% | record runs, own checks | as the releases before; SLVT met |
 | Spares (1% to 3%, every point within 30 um of each kind) and isolation (every sample bus pin's buffer and AND cell within 5 um) | 53 clusters, 1.39%, worst 28.1 um (aoi22), nearest spare 6.0 um from the trunk; isolation at most 3.50 um | 59 clusters, 1.55%, worst 28.5 um (xnor2), nearest spare 8.3 um from the trunk; spare check fails on each bad copy | no spares, as release 1.2 | own checks | met |
@@ -53,8 +53,8 @@ Figures come from each release's sign-off with `--record` on its released layout
 | Mutants and coverage | 27 of 30 and 17 of 20; 99.5% lines, 99.1% branches | 27 of 30 and 16 of 20; 99.4% and 98.8% | 26 of 30 and 16 of 20; 99.4% and 98.8% | record runs | met; the survivors are those argued in runs/mutants.rst |
 | DRC, LVS, routing, electrical, power grid | all pass | all pass | all pass | record runs | met |
 | Own checks: floorplan, scan shift through 16 chains on the routed netlist, four-state, clock mux switching, spare plan and spare check, isolation | all pass | all pass | all pass | own checks | met |
-| Hand-off views | views-check passes 11,471 items; views-signoff-ports passes 191 port checks against release-11, the scan inputs' hold +5.9 ps at the fast corner against the sign-off's +11.8 ps | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +10.6 ps (scan_in, fast corner) against the sign-off's +17.3 ps | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +12.1 ps (train_rate_hi) | views-9, views-10, views-11 | met |
-| Routed DEF rebuilt byte for byte from a clean checkout | equal (clean clone of 990cc3e, rebuild-5); `make signoff-1.6.2` from a clean checkout of bbc28fd: equal, SIGNOFF PASS with record 16 of 16, own checks pass (53 minutes) | equal (rebuild-5) | equal (rebuild-5) | rebuild-5, status-signoff-1.6.2 | met; `make signoff-1.4.2` and `signoff-1.2.2` were not run from a clean checkout |
+| Hand-off views | views-check passes 11,471 items; views-signoff-ports passes 191 port checks against release-11, the scan inputs' hold +5.9 ps at the fast corner against the sign-off's +11.8 ps, the difference being the 6.12 ps of clock reconvergence pessimism that the sign-off's timer removes on the scan inputs' budget and the views' timer does not (port-crpr-1) | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +10.6 ps (scan_in, fast corner) against the sign-off's +17.3 ps, 6.23 ps of it the same pessimism (port-crpr-1) | views-check passes 11,471 items; views-signoff-ports passes 192 port checks, the lowest view hold +12.1 ps (train_rate_hi) | views-9, views-10, views-11, port-crpr-1 | met |
+| Routed DEF rebuilt byte for byte from a clean checkout | equal (clean clone of 990cc3e, rebuild-5); `make signoff-1.6.2` from a clean checkout of bbc28fd: equal, SIGNOFF PASS with record 16 of 16, own checks pass (53 minutes) | equal (rebuild-5); `make signoff-1.4.2` from a clean checkout of ba8675d: equal, SIGNOFF PASS with record 16 of 16, own checks pass | equal (rebuild-5); `make signoff-1.2.2` from a clean checkout of ba8675d: the same | rebuild-5, status-signoff-1.6.2, status-signoff-2 | met |
 | Release run (`--release`) | SIGNOFF PASS, 31 checks, record 16 of 16 (55 minutes on seven threads beside rebuild-5, commit 990cc3e) | SIGNOFF PASS, 31 checks, record 16 of 16 (25 minutes, commit 990cc3e) | SIGNOFF PASS, 31 checks, record 16 of 16 (23 minutes, commit 1e550b6) | release-11, release-12, release-13 | met |
 
 ## Targets and results, release 1.6 (idle power recovery)
@@ -249,8 +249,9 @@ Releases 1.6.2, 1.4.2 and 1.2.2 add the first ten, release 1.6 the seven after t
 - status_reset reads three points a reset, 4 ring edges apart, at four phases of the fall; the simulation has no metastable synchronizer, so that either synchronizer sees its change first rests on the mend's argument (runs/settings_status.rst), not on a run.
 - From a random power-on state the clk_lo chain can open while a randomly enabled clk_hi chain is still closing, about one clk_lo period before the mux's reset closes it, as release 1.6's random gates could; the switching simulation from random states saw no phase under 452 ps.
 - Release 1.4.2 is a new layout, not a metal-only ECO, and its trunk is held to the spare plan's keepout by a buffer that its post-tree hook places where release 1.3's trunk turns, because the tree builder puts the first branch point elsewhere in each layout. Release 1.6.2 holds its isolation cells FIRM from the clock tree on, after release 1.6.1's second layout's tree moved seven of them past 5 um.
-- The views' hold at the scan inputs reads 5 to 7 ps below the sign-off's in every mended release (views-9 to views-11), and the difference was not traced. Release 1.6.1's views read -3.5 ps at scan_in[12] against its sign-off's +2.5 ps (views-8); release 1.6.2's lowest is +5.9 ps, since its sign-off gives those inputs +11.8 ps. The idle power of releases 1.4.2 and 1.2.2 was not measured; only their sign-off's workload power was.
-- Releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` from a clean checkout, and releases 1.4.2 and 1.2.2 not through their own `make signoff-1.4.2` and `signoff-1.2.2`; their routed DEFs were rebuilt byte for byte in a clean clone (rebuild-5) and signed off in the project's checkout. Release 1.6.2 passed `make signoff-1.6.2` from a clean checkout (status-signoff-1.6.2).
+- The views' hold at the scan inputs reads 6 ps (fast corner) to 10 ps (slow corner) below the sign-off's in every mended release (views-9 to views-11). port-crpr-1 traced it: the scan inputs' budgets are set at a register clock pin inside the block, and the sign-off's timer removes the clock reconvergence pessimism of the clock path that this pin shares with the capturing register (6.12 ps at FF and 11.11 ps at SS for release 1.6.2), while the place-and-route tool, whose timer makes the views, removes none. The sign-off's figures rest on that removal, which a register in the top does not share; the top reads the views' lower figure (release 1.6.2's lowest +5.9 ps, scan_in[10], fast corner). Release 1.6.1's views read -3.5 ps at scan_in[12] against its sign-off's +2.5 ps (views-8), a difference of the same size, which was not timed on that layout. No pad was added to the scan inputs for it.
+- Releases 1.4.2 and 1.2.2 have no idle-power measures; their own idle at high rate with the bus streaming is 5.91 and 6.14 mW (power-11), 0.43 and 0.22 mW above releases 1.4 and 1.2, which was not traced.
+- Releases 1.2.2, 1.4.2 and 1.6.2 have not been through a whole `make signoff` (all ten releases; at the pace of the last whole run and of status-signoff-2, over five hours) from a clean checkout; each passed its own `make signoff-1.x.2` from a clean checkout (status-signoff-1.6.2, status-signoff-2).
 - Release 1.6's plan was reviewed after the first form of its RTL had been written and simulated; the review's fixes went into the plan, the layout's scripts, the checks and the tests (runs/low_power.rst).
 - No test at the ports can tell whether release 1.6's capture is shut and its bus isolated between estimates, and a capture or isolation that opens one or two edges late is invisible at the ports, since the lock's first candidate is word 4; only the power runs show the gating. The new tests hold every estimate to a back end of 7,887 cycles that the bench derived, which the specification does not give.
 - An isolation cell's enable input stuck at 1 is untestable by scan; such a defect costs the lane the isolation's idle saving only.
@@ -331,6 +332,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | `make views-compare` | release 1.1's timing views against release 1.0's, table by table |
 | `make release-def-check` | the routed DEFs of releases 1.0 to 1.6, 1.2.2, 1.4.2 and 1.6.2 against their SHA-256 in runs/ (`RELEASES` picks some) |
 | `make views-signoff-ports` | each view's port slack with the input drivers against the sign-off's own on the same layout (`SIGNOFF_RUN=build/signoff/NAME`) |
+| `make views-port-crpr` | the scan inputs' hold to their first registers in the place-and-route tool and in OpenROAD, with the clock reconvergence pessimism that each removes (`HANDOFF_RELEASE`, `PORT_CRPR_MODE`, `PORT_CRPR_CORNER`) |
 | `make grades-port-slack` | the grade's port slack in its views' flat timing against release 1.1's |
 | `make views-check` | the views against the routed DEF and flat timing |
 | `make power-report` | power of the routed layout in each rate mode, on the workload and idle after training, into build/power |
