@@ -1196,6 +1196,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 10,747
      - settings_status.rst
+   * - ci-status-4
+     - 6dcdae2, clean clone
+     - .ci/run with an empty HOME: make ci, 25 targets passed in 24 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - settings_status.rst
 
 The RTL was frozen at commit 4899a28, after the testbench, mutants, coverage, gate-level simulation and the equivalence and RTL checks had passed on it. An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit. Two were made: e1a9a25 (an assertion that judged the start state before the first reset) and 736d6e5 (a clock gate for each region of the spectrum unit).
 

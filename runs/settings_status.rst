@@ -223,7 +223,7 @@ views-9's first comparison, against status-1.6-record, failed one item: the GDS 
 CI
 --
 
-ci-status-1 ran ``.ci/run`` in a clean clone of commit 440060f with an empty HOME and passed its 25 targets in 35 minutes beside a sign-off, the three releases' lock, design and bench checks with status_reset among them. ci-status-2 ran the same at commit bbc28fd and passed in 21 minutes. ci-status-3 ran the same at commit ba8675d and passed in 28 minutes beside status-signoff-2.
+ci-status-1 ran ``.ci/run`` in a clean clone of commit 440060f with an empty HOME and passed its 25 targets in 35 minutes beside a sign-off, the three releases' lock, design and bench checks with status_reset among them. ci-status-2 ran the same at commit bbc28fd and passed in 21 minutes. ci-status-3 ran the same at commit ba8675d and passed in 28 minutes beside status-signoff-2. ci-status-4 ran the same at commit 6dcdae2, which adds port-crpr-1's scripts and target and the power runs' folders, and passed in 24 minutes.
 
 Rebuild
 -------
